@@ -20,6 +20,33 @@ clock_tree_synthesis \
   -macro_clustering_max_diameter $clock_macro_cluster_diameter \
   -apply_ndr none \
   -repair_clock_nets
+
+# port registers at the root of their tree
+# A port register on the divided clock's tree sees, in test mode, clk through the
+# bypass mux and that tree, 0.67 ns after the mean of the port registers on clk's
+# tree (run R4, limit 0.5 ns). Each listed register, or the inverter in front of its
+# clock pin, is hung from the tree's root net at the mux.
+set block [ord::get_db_block]
+foreach {register_name root_pin_name} $clock_root_sinks {
+  set root_net [[sta::sta_to_db_pin [get_pins $root_pin_name]] getNet]
+  set sink [[$block findInst $register_name] findITerm CLK]
+  set driver [[$sink getNet] getFirstOutput]
+  if { [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]] } {
+    set sink [[$driver getInst] findITerm A]
+    set driver [[$sink getNet] getFirstOutput]
+  }
+  set old_net [$sink getNet]
+  $sink disconnect
+  $sink connect $root_net
+  utl::info FLW 51 "[[$sink getInst] getName]/[[$sink getMTerm] getName] moved from [$old_net getName] to [$root_net getName]"
+  if { [llength [$old_net getITerms]] == 1 } {
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old_net
+    utl::info FLW 52 "[$input_net getName] loses its unloaded tree buffer"
+  }
+}
 detailed_placement
 global_connect
 

@@ -8,7 +8,9 @@ set_dont_use $dont_use_cells
 # shared ties
 # The floorplan gives every constant pin a tie cell of its own, about 4,600 in
 # all, mostly the reset pins of flops that have no reset. One tie cell drives up
-# to eight pins that lie together, within the kit's fanout limit.
+# to eight pins that lie together, within the kit's fanout limit. Pins are grouped
+# by their own place: grouped by the SRAM's origin, eight mask pins spread over
+# 400 um shared one tie cell and reached 2.7 ns of slew (run R4).
 set block [ord::get_db_block]
 set tie_fanout 8
 set stripe [ord::microns_to_dbu 20.0]
@@ -22,7 +24,11 @@ foreach {tie_master_name tie_pin_name} [concat $tie_high_cell $tie_low_cell] {
     set net [[$inst findITerm $tie_pin_name] getNet]
     foreach iterm [$net getITerms] {
       if { [$iterm getInst] ne $inst } {
-        lassign [[$iterm getInst] getLocation] x y
+        # An SRAM's pins spread along its edge, so each pin counts at its own place.
+        lassign [$iterm getAvgXY] found x y
+        if { !$found } {
+          lassign [[$iterm getInst] getLocation] x y
+        }
         set row [expr {$y / $stripe}]
         set key [expr {$row % 2 ? -$x : $x}]
         lappend loads [list $row $key $x $y $iterm]

@@ -15,6 +15,11 @@ set clock_buffer_distance 100
 set clock_macro_cluster_size 4
 set clock_macro_cluster_diameter 150
 
+# Port registers hung from the root of their tree, each with the root's driver pin.
+set clock_root_sinks {
+  {u_core.u_tx_port.tx_ready_q$_DFF_NN0_} u_core.u_clock_reset.u_div8_mux.u_mux/X
+}
+
 # repair after the tree
 set clock_setup_margin 0.10
 set clock_hold_margin 0.10
