@@ -43,15 +43,16 @@ power: $(RESULT_DIR)/3_power.odb
 place: $(RESULT_DIR)/4_2_placed.odb $(foreach mode,$(MODES),$(REPORT_DIR)/place_$(mode).txt)
 picture: $(REPORT_DIR)/placed.png
 cts: $(RESULT_DIR)/5_1_cts.odb
-route: $(RESULT_DIR)/5_2_route.odb
+route: $(RESULT_DIR)/5_3_eco.odb
 final: $(RESULT_DIR)/6_final.odb
 gds: $(RESULT_DIR)/6_final.gds
 
 # A stage runs again only when the hash of its inputs and settings changes, so a new
-# date on an unchanged file rebuilds nothing.
+# date on an unchanged file rebuilds nothing. The hash takes the files' contents and not
+# their paths, so a build folder keeps its stages when it is moved.
 define stamp
 	@mkdir -p $(STAMP_DIR)
-	@sha256sum $(1) > $@.files
+	@sha256sum $(1) > $@.files && sed -i "s/ .*//" $@.files
 	@{ cat $@.files; echo '$(2)'; } | sha256sum > $@.new
 	@rm $@.files
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -124,16 +125,17 @@ $(STAMP_DIR)/cts.hash: $(RESULT_DIR)/4_2_placed.odb FORCE
 $(RESULT_DIR)/5_1_cts.odb: $(STAMP_DIR)/cts.hash
 	$(call run,5_1_cts,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/cts.tcl)
 
-# global route, repair, antennas and detailed route
+# global route, repair, antennas and detailed route, then the post-route ECO in the
+# same session (flow/scripts/eco.tcl): 5_2_route.odb before it, 5_3_eco.odb after
 $(STAMP_DIR)/route.hash: $(RESULT_DIR)/5_1_cts.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/route.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_SETUP))
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/route.tcl flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/eco.tcl $(BLOCK_SETUP))
 
-$(RESULT_DIR)/5_2_route.odb: $(STAMP_DIR)/route.hash
+$(RESULT_DIR)/5_3_eco.odb: $(STAMP_DIR)/route.hash
 	$(call run,5_2_route,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/route.tcl)
 
 # filler cells, final database and extracted timing
-$(STAMP_DIR)/final.hash: $(RESULT_DIR)/5_2_route.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/final.tcl flow/scripts/corners.tcl $(BLOCK_SETUP))
+$(STAMP_DIR)/final.hash: $(RESULT_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl $(BLOCK_SETUP))
 
 $(RESULT_DIR)/6_final.odb: $(STAMP_DIR)/final.hash
 	$(call run,6_final,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/final.tcl)
@@ -187,7 +189,7 @@ check-floorplan: $(RESULT_DIR)/$(FLOORPLAN_STAGE).odb
 
 # project checks
 # The sign-off command measures everything else. These cover the four-state reset,
-# supply electromigration and the clock tree.
+# supply electromigration, the clock tree and the signal layers.
 CHECK_DIR := build/checks
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RESET_SIM_FILES := $(KIT_VIEWS)/sg13g2_io/verilog/sg13g2_io.v \
@@ -199,8 +201,10 @@ RESET_SIM_FILES := $(KIT_VIEWS)/sg13g2_io/verilog/sg13g2_io.v \
 EM_DB ?= $(RESULT_DIR)/6_final.odb
 EM_DIR ?= build/signoff_full/ir
 CLOCK_DB_DIR ?= $(RESULT_DIR)
+LAYER_DB ?= $(RESULT_DIR)/6_final.odb
+LAYER_TOP := Metal5
 
-.PHONY: reset-sim em-check clock-check
+.PHONY: reset-sim em-check clock-check layer-check
 
 reset-sim:
 	@mkdir -p $(CHECK_DIR)/reset
@@ -221,6 +225,13 @@ clock-check:
 	  > $(CHECK_DIR)/clock_check.log 2>&1; grep -v '^\[' $(CHECK_DIR)/clock_check.log
 	@grep -q '^CLOCK PASS' $(CHECK_DIR)/clock_check.log
 
+# signal routing layers, which sign-off's top_layer item can't judge at the bond pads
+layer-check:
+	@mkdir -p $(CHECK_DIR)
+	env LAYER_DB=$(LAYER_DB) LAYER_TOP=$(LAYER_TOP) $(OPENROAD) -no_init -no_splash -exit flow/scripts/layer_check.tcl \
+	  > $(CHECK_DIR)/layer_check.log 2>&1; grep -v '^\[' $(CHECK_DIR)/layer_check.log
+	@grep -q '^LAYER PASS' $(CHECK_DIR)/layer_check.log
+
 # scan shift through every chain
 # The target reads the placed database as it stands and does not rebuild it, so that a
 # damaged copy is simulated as it is.
@@ -235,7 +246,7 @@ scan-sim:
 # The project's own sign-off scripts are make targets listed in SIGNOFF_SCRIPTS, run
 # after the command.
 # The scripts run whatever the command's verdict, and the target fails if either failed.
-SIGNOFF_SCRIPTS := reset-sim scan-sim clock-check em-check check-floorplan
+SIGNOFF_SCRIPTS := reset-sim scan-sim clock-check em-check layer-check check-floorplan
 
 .PHONY: signoff
 

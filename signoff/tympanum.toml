@@ -172,3 +172,11 @@ build = "openroad -no_init -no_splash -exit tests/faults/damage_clock_trunk.tcl"
 command = "make clock-check"
 says = "FAIL trunk/rule"
 needs = ["build/tympanum/6_final.odb"]
+
+# deliberate test bug: a signal net from the rx_data[0] pad gains a wire on TopMetal1
+[[fault]]
+name = "signal_above_metal5"
+build = "openroad -no_init -no_splash -exit tests/faults/damage_signal_layer.tcl"
+command = "make layer-check"
+says = "LAYER FAIL"
+needs = ["build/tympanum/6_final.odb"]

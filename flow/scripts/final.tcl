@@ -1,5 +1,7 @@
 source flow/scripts/corners.tcl
-read_db $::env(RESULT_DIR)/5_2_route.odb
+source flow/scripts/extract.tcl
+read_db $::env(RESULT_DIR)/5_3_eco.odb
+set via_resistance [lef_via_resistance]
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -20,12 +22,8 @@ write_def $::env(RESULT_DIR)/6_final.def
 write_verilog $::env(RESULT_DIR)/6_final.v
 
 # extracted timing
-# The extraction goes to STA through SPEF, which each corner reads.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULT_DIR)/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULT_DIR)/6_final.spef
-}
+# Extracted as sign-off extracts (extract.tcl), through SPEF for each corner.
+extract_corners $::env(RESULT_DIR)/6_final $via_resistance
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/final_limits.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORT_DIR)/final_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORT_DIR)/final_hold.txt
