@@ -153,15 +153,19 @@ def boxes(cells):
     return region.merged()
 
 
-def fill(region, number, fill_box, pitch_x, pitch_y):
-    """Fill the region with fill_box (um) on a pitch, return the filled region"""
+def fill(region, number, fill_box, pitch_x, pitch_y, footprint=None):
+    """Fill the region with fill_box (um) on a pitch, return the filled region.
+
+    The fill cell's footprint, fill_box unless given, is what lands on the grid from
+    the die's origin and must fit in the region."""
     target = layer(number, 22)
     fill_cell = layout.create_cell(f"FILL_{number}")
     box = pya.DBox(*fill_box).to_itype(layout.dbu)
     fill_cell.shapes(target).insert(box)
+    footprint_box = box if footprint is None else pya.DBox(*footprint).to_itype(layout.dbu)
     scratch = layout.create_cell(f"FILL_{number}_SCRATCH")
     origin = pya.Point(die.left, die.bottom)
-    scratch.fill_region(region, fill_cell.cell_index(), box, pya.Vector(int(pitch_x / layout.dbu), 0),
+    scratch.fill_region(region, fill_cell.cell_index(), footprint_box, pya.Vector(int(pitch_x / layout.dbu), 0),
                         pya.Vector(0, int(pitch_y / layout.dbu)), origin)
     # Flattening with pruning removes the fill cell too.
     scratch.flatten(-1, True)
@@ -211,7 +215,10 @@ for number, name in ((126, "TopMetal1"), (134, "TopMetal2")):
 
 # Activ and GatPoly: 3.6 um Activ squares at 5 um outside the rows and wells, each under
 # a GatPoly square that encloses it by 0.2 um. A GatPoly filler that crosses an Activ
-# filler breaks GFil.j at every crossing, so the two either nest or stay apart.
+# filler breaks GFil.j at every crossing, so the two either nest or stay apart. The
+# GatPoly square's footprint is the Activ square, so both land on one grid, and its free
+# region is 0.2 um smaller to match; placed by its own box, each GatPoly square sat
+# 0.2 um up and right of its Activ square, and R4's layout broke GFil.j 72,660 times.
 # The front-end layers are read only where they touch that space.
 feol_free = (inside - rows.sized(um(1.2)) - srams - pad_ring - no_fill).merged()
 near = feol_free.sized(um(2.0))
@@ -224,7 +231,7 @@ fill(feol_free - blocked, 1, (0, 0, 3.6, 3.6), 5.0, 5.0)
 log("Activ filled")
 blocked = drawn((1, 0), (5, 0), (6, 0), (14, 0), (7, 21), (28, 0), within=near).sized(um(1.2))
 blocked += wells.sized(um(1.2)) + trans_near.sized(um(1.2)) + drawn((5, 23), within=near)
-fill(feol_free - blocked, 5, (-0.2, -0.2, 3.8, 3.8), 5.0, 5.0)
+fill((feol_free - blocked).sized(-um(0.2)), 5, (-0.2, -0.2, 3.8, 3.8), 5.0, 5.0, footprint=(0, 0, 3.6, 3.6))
 log("GatPoly filled")
 
 # densities over the die
