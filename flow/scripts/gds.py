@@ -190,7 +190,9 @@ chip_area = die.width() * die.height()
 
 # Metal1 to Metal5: 3 um squares at 3.6 um on Metal1 and Metal2 and 2.6 um squares at
 # 4.2 um on Metal3 to Metal5, which the SRAMs and pads already bring near the 60%
-# ceiling, then 1 um squares at 1.44 um between the wires, 0.44 um from other shapes.
+# ceiling, then 1 um squares at 1.42 um between the wires (the kit's 0.42 um filler
+# space), 0.44 um from other shapes. At 1.44 um, the 800 um window from (1600, 400) held
+# 24.96% of Metal2 in R4's layout, against 25%.
 # The small squares keep every 800 um window of the lane band over 25%, where the routes
 # leave little room for the large ones (run R3). The SRAMs keep their own Metal1 to
 # Metal4, and the pad cells their metal, while the pad ring's fillers take fill.
@@ -203,7 +205,7 @@ for number, name, size, pitch in ((8, "Metal1", 3.0, 3.6), (10, "Metal2", 3.0, 3
         free -= srams
     free.flatten()
     large = fill(free, number, (0, 0, size, size), pitch, pitch)
-    fill(free - large.sized(um(0.44)), number, (0, 0, 1.0, 1.0), 1.44, 1.44)
+    fill(free - large.sized(um(0.44)), number, (0, 0, 1.0, 1.0), 1.42, 1.42)
     log(f"{name} filled")
 
 # TopMetal1 and TopMetal2: 6 um squares at 9.2 um, 3.1 um from other shapes.
