@@ -2,25 +2,42 @@
 #
 # The repairs before detailed routing see global routes. Nets that the detailed
 # router took round SRAM row B came out longer, with loads up to 730 fF and setup
-# misses to -1.38 ns at sign-off (run R4). This part times the extracted detailed
-# routes at both corners, repairs on them, and routes again only the nets that it
-# changed.
+# misses to -1.38 ns at sign-off (run R4). This stage times the extracted detailed
+# routes at both corners, repairs on them, and routes the design again.
 #
-# It runs in the route stage's own session (route.tcl), after the detailed route.
-# The detailed router routes incrementally only within the session that routed the
-# design: read back from the database in a new session, it stopped on its own jogs
-# onto the SRAMs' off-grid pins (DRT-1010), and with those nets cleared it routed
-# every net again over the old wires (393,770 violations after the first pass).
-#
-# Needs: via_resistance (extract.tcl's lef_via_resistance, read before setRC.tcl),
-# route_args, and the settings of the block's eco.tcl.
+# Every signal net is routed again, from a new global route. The detailed router
+# routes incrementally only in the session that routed the design: read back from
+# the database, it stopped on its own jogs onto the SRAMs' off-grid pins
+# (DRT-1010), and with those nets cleared it routed every net again over the old
+# wires (393,770 violations after the first pass). In the route stage's session,
+# the resizer stopped on the mix of global-route and extracted parasitics
+# (EST-0104, run R6).
+
+source flow/scripts/corners.tcl
+source flow/scripts/extract.tcl
+read_db $::env(RESULT_DIR)/5_2_route.odb
+set via_resistance [lef_via_resistance]
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+source $::env(BLOCK_DIR)/clock.tcl
+
+set route_layers Metal2-[lindex [split $signal_layers -] 1]
+set_routing_layers -signal $route_layers -clock $route_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set route_args [list -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 
 source $::env(BLOCK_DIR)/eco.tcl
 
 # parasitics of the detailed routes
 # Extracted as sign-off extracts them (extract.tcl). The nets that the repair
-# changes are estimated from their global routes.
-estimate_parasitics -global_routing
+# changes are estimated from placement.
+estimate_parasitics -placement
 extract_corners $::env(RESULT_DIR)/5_3_eco_before $via_resistance
 source $platform_dir/setRC.tcl
 
@@ -33,26 +50,6 @@ proc eco_report { label } {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 eco_report "before repair"
-
-# pins of each routed net, by their cells and places
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list [$bterm getName]]
-  }
-  return [lsort $pins]
-}
-set wired [dict create]
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net getWire] ne "NULL" } {
-    dict set wired [$net getName] [net_pins $net]
-  }
-}
 
 # capture mode's half-period paths
 # In capture mode the divided clock's falling-edge register and the lock-up
@@ -80,28 +77,30 @@ foreach {pin_name cell} $eco_hold_delay_pins {
   utl::info FLW 72 "$cell before $pin_name"
 }
 
-global_route -start_incremental
 detailed_placement
 global_connect
-
-# Nets whose pins were changed or moved lose their detailed wires.
-set changed 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if { [dict exists $wired $name] && [$net getWire] ne "NULL" \
-    && [net_pins $net] ne [dict get $wired $name] } {
-    odb::dbWire_destroy [$net getWire]
-    incr changed
-  }
-}
-utl::info FLW 70 "$changed routed nets changed by the repair lose their wires"
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
 check_placement -verbose
 
+# a new route of every signal net
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 70 "$cleared signal nets cleared for the new route"
+global_route -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt -verbose
 estimate_parasitics -global_routing
-eco_report "after repair, on global routes"
+eco_report "after repair, on the new global routes"
+repair_antennas sg13g2_antennanp -iterations 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco_antenna.rpt
+global_connect
+check_placement -verbose
 
-# detailed route of the changed nets
+# detailed route
 detailed_route {*}$route_args
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp

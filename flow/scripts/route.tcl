@@ -1,7 +1,5 @@
 source flow/scripts/corners.tcl
-source flow/scripts/extract.tcl
 read_db $::env(RESULT_DIR)/5_1_cts.odb
-set via_resistance [lef_via_resistance]
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -81,6 +79,3 @@ if { ![design_is_routed] } {
   utl::error FLW 60 "unrouted nets remain"
 }
 write_db $::env(RESULT_DIR)/5_2_route.odb
-
-# post-route ECO on the extracted detailed routes, in this session
-source flow/scripts/eco.tcl

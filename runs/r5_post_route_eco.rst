@@ -1,0 +1,81 @@
+R4 in full, R5 and the post-route ECO
+=====================================
+
+R4's whole sign-off
+-------------------
+
+``signoff run`` on a copy of ``signoff/tympanum.toml`` naming R4's build ran
+every group in 61 minutes (8 threads; DRC 3,605 s, LVS 890 s). Verdict
+SIGNOFF FAIL, 24 groups passed: lock, design, size, bench, placement,
+structure, antenna, grid, parasitics, crossings, corners, equiv, coverage,
+constrained, exceptions, sdc, macros, gatesim, mutants, power (35.8 mW), ir,
+rtl, lvs, goals. Failed:
+
+- electrical: 164 slew pins at the slow corner, led by SRAM ``A_BM`` inputs at
+  2.73 ns (limit 0.595 ns), and 25 capacitance pins, led by
+  ``scan_lockup_4_2/Q`` at 442.5 fF (limit 300 fF).
+- slack: setup -1.378 ns in func and -1.410 ns in capture at the slow corner;
+  hold -0.680, -0.402 and -0.266 ns at the slow, typical and fast corners, all
+  on one endpoint, the scan input of ``tx_ready_q``.
+- clocks: capture-mode port skew 0.668 ns (limit 0.5 ns) at ``tx_ready_q``.
+- routing: ``top_layer``, the 29 ports on the bond pads' TopMetal2.
+- drc: GFil.j 72,660 markers (the GatPoly fillers), M2Fil.h one window at
+  24.96% of Metal2 (1600, 400 to 2400, 1200 um; 25% minimum), TM1.b one
+  TopMetal1 notch of 1.6 um (1.64 um minimum) at (2637.8, 1438.3 um).
+- faults: the clock-check fault's clean run found no database, since the copy
+  of the configuration named another build folder than the fault's command;
+  ``make clock-check`` on R4 then failed on 2,142 narrow trunk shapes.
+- record: no row in runs/signoff.csv for that copy's name.
+
+Causes and fixes
+----------------
+
+- The tie cells were grouped by their loads' cell origins, so eight mask pins
+  of one SRAM, spread over 400 um of its edge, shared one tie cell at the
+  SRAM's corner. Ties now group by each pin's own place (detail_place.tcl).
+  R5's extracted slow corner has no SRAM pin among its slew violators.
+- ``tx_ready_q`` is clocked, in capture mode, through the divider's bypass mux
+  and two more buffer levels of the divided tree. Its clock pin's inverter now
+  hangs from the tree's root at the mux (cts.tcl, clock.tcl).
+- The flow read R4's worst setup path at -0.54 ns where sign-off read
+  -1.38 ns. The platform's ``setRC.tcl`` sets each via to 2 ohms, a tenth of
+  the technology LEF's figure, and sign-off extracts with the LEF's vias and
+  takes the capacitance times 1.12 at the slow corner and 0.88 at the fast one.
+  Extracted that way (extract.tcl), the flow reads R4 at -1.38 ns, 39.18 ns
+  TNS, with the same slew figures as sign-off.
+- The rest of the setup, slew and load misses sit on nets that the detailed
+  router took round SRAM row B. The route stage now ends with a post-route ECO
+  (eco.tcl) that repairs on that extraction. In trial runs on R4's routed
+  database it took setup from -1.43 ns to -0.18 ns with 11 buffers, 22 resized
+  cells and 271 changed nets.
+- The trunk shapes that the clock check failed all lie within 5 um of a pin
+  of their net, 1,924 of 2,142 touching it: the router narrows the rule's
+  wires where they reach a pin. The check counts those as tapers.
+- GFil.j: each GatPoly filler had landed 0.2 um up and right of its Activ
+  filler. M2Fil.h: the 1 um metal fillers now stand at 1.42 um, the kit's
+  filler space. TM1.b: the north VSS strap now keeps clear of its own net's
+  stripes (not yet in a routed run).
+
+The ECO in a session of its own did not work
+--------------------------------------------
+
+Run as its own stage on R4's routed database, the ECO repaired as planned,
+but the detailed router then stopped on its own jogs onto the SRAMs' off-grid
+pins, read back from the database (``[ERROR DRT-1010] Unsupported
+non-orthogonal wire``). With the nets on SRAM and pad pins cleared as well, it
+routed every net again over the old wires (393,770 violations after the first
+pass). With ``global_route -start_incremental`` open during the repair,
+``repair_timing`` stopped on ``GRT-0703``. The router routes incrementally
+only in the session that routed the design (its antenna rounds do so), so the
+ECO runs at the end of the route stage's session.
+
+R5
+--
+
+R5 ran the flow from synthesis at fec317c (ties by pin, ``tx_ready_q`` at the
+root) through routing, 8 threads: placement 4,988 tie pins on 624 tie cells,
+clock tree 865 trunk nets, route stage 2,444 s to 0 router violations. Its
+routed database, extracted as sign-off extracts, reads func setup -1.61 ns
+(TNS -69.44 ns), again at the report memory's ``A_DIN[4]``, and no SRAM pin
+among its slew violators. R5 was not taken further: R6 reran its route stage
+with the ECO.
