@@ -253,11 +253,15 @@ scan-sim:
 # The project's own sign-off scripts are make targets listed in SIGNOFF_SCRIPTS, run
 # after the command.
 # The scripts run whatever the command's verdict, and the target fails if either failed.
+# SIGNOFF_ARGS passes options to the command, such as --record after a change that
+# moves the recorded figures.
 SIGNOFF_SCRIPTS := reset-sim scan-sim clock-check em-check layer-check check-floorplan
 
 .PHONY: signoff
 
+SIGNOFF_ARGS ?=
+
 signoff: $(RESULT_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full; echo $$? > build/signoff_full.status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff_full; echo $$? > build/signoff_full.status
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) FLOORPLAN_STAGE=4_2_placed
 	exit $$(cat build/signoff_full.status)

@@ -53,11 +53,14 @@ Causes and fixes
   wires where they reach a pin. The check counts those as tapers.
 - GFil.j: each GatPoly filler had landed 0.2 um up and right of its Activ
   filler. M2Fil.h: the 1 um metal fillers now stand at 1.42 um, the kit's
-  filler space. TM1.b: the north VSS strap now keeps clear of its own net's
-  stripes (not yet in a routed run).
+  filler space. TM1.b: the north VSS strap stands 1.6 um from a VSS stripe,
+  since the power stage kept it clear of other nets' wires only. A fix that
+  keeps it clear of its own net's stripes as well put it 2.4 um away in a
+  power-stage run, and was taken back out so that R7 stays on R5's grid; it
+  waits for the next full run.
 
-The ECO in a session of its own did not work
---------------------------------------------
+Where the ECO can run
+---------------------
 
 Run as its own stage on R4's routed database, the ECO repaired as planned,
 but the detailed router then stopped on its own jogs onto the SRAMs' off-grid
