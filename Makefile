@@ -33,7 +33,7 @@ SDC_capture ?= constraints/capture.sdc
 SDC_SHARED := $(wildcard constraints/*.tcl)
 FLOW_SDC := $(SDC_func)
 
-.PHONY: synth floorplan power place picture cts route eco final gds ci-place clean FORCE
+.PHONY: synth floorplan power place picture cts route final gds ci-place clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -44,7 +44,6 @@ place: $(RESULT_DIR)/4_2_placed.odb $(foreach mode,$(MODES),$(REPORT_DIR)/place_
 picture: $(REPORT_DIR)/placed.png
 cts: $(RESULT_DIR)/5_1_cts.odb
 route: $(RESULT_DIR)/5_2_route.odb
-eco: $(RESULT_DIR)/5_3_eco.odb
 final: $(RESULT_DIR)/6_final.odb
 gds: $(RESULT_DIR)/6_final.gds
 
@@ -133,15 +132,8 @@ $(STAMP_DIR)/route.hash: $(RESULT_DIR)/5_1_cts.odb FORCE
 $(RESULT_DIR)/5_2_route.odb: $(STAMP_DIR)/route.hash
 	$(call run,5_2_route,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/route.tcl)
 
-# post-route ECO on the extracted detailed routes, and a new route
-$(STAMP_DIR)/eco.hash: $(RESULT_DIR)/5_2_route.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/eco.tcl $(BLOCK_SETUP))
-
-$(RESULT_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.hash
-	$(call run,5_3_eco,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/eco.tcl)
-
 # filler cells, final database and extracted timing
-$(STAMP_DIR)/final.hash: $(RESULT_DIR)/5_3_eco.odb FORCE
+$(STAMP_DIR)/final.hash: $(RESULT_DIR)/5_2_route.odb FORCE
 	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl $(BLOCK_SETUP))
 
 $(RESULT_DIR)/6_final.odb: $(STAMP_DIR)/final.hash
