@@ -33,7 +33,7 @@ SDC_capture ?= constraints/capture.sdc
 SDC_SHARED := $(wildcard constraints/*.tcl)
 FLOW_SDC := $(SDC_func)
 
-.PHONY: synth floorplan power place picture cts route final gds ci-place clean FORCE
+.PHONY: synth floorplan power place picture picture-routed cts route final gds ci-place clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -42,6 +42,7 @@ floorplan: $(RESULT_DIR)/2_floorplan.odb
 power: $(RESULT_DIR)/3_power.odb
 place: $(RESULT_DIR)/4_2_placed.odb $(foreach mode,$(MODES),$(REPORT_DIR)/place_$(mode).txt)
 picture: $(REPORT_DIR)/placed.png
+picture-routed: $(REPORT_DIR)/routed.png
 cts: $(RESULT_DIR)/5_1_cts.odb
 route: $(RESULT_DIR)/5_2_route.odb
 final: $(RESULT_DIR)/6_final.odb
@@ -117,6 +118,10 @@ $(STAMP_DIR)/picture.hash: $(RESULT_DIR)/4_2_placed.odb FORCE
 
 $(REPORT_DIR)/placed.png: $(STAMP_DIR)/picture.hash
 	$(call run,picture,env QT_QPA_PLATFORM=offscreen PICTURE=$@ $(OPENROAD) -no_init -no_splash -gui -exit flow/scripts/picture.tcl)
+
+# routed layout picture
+$(REPORT_DIR)/routed.png: $(RESULT_DIR)/6_final.odb flow/scripts/picture.tcl
+	$(call run,picture_routed,env QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DB=6_final ROUTES=1 $(OPENROAD) -no_init -no_splash -gui -exit flow/scripts/picture.tcl)
 
 # clock trees and their repair, both corners
 $(STAMP_DIR)/cts.hash: $(RESULT_DIR)/4_2_placed.odb FORCE

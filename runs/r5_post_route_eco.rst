@@ -62,15 +62,34 @@ Causes and fixes
 Where the ECO can run
 ---------------------
 
-Run as its own stage on R4's routed database, the ECO repaired as planned,
-but the detailed router then stopped on its own jogs onto the SRAMs' off-grid
-pins, read back from the database (``[ERROR DRT-1010] Unsupported
-non-orthogonal wire``). With the nets on SRAM and pad pins cleared as well, it
-routed every net again over the old wires (393,770 violations after the first
-pass). With ``global_route -start_incremental`` open during the repair,
-``repair_timing`` stopped on ``GRT-0703``. The router routes incrementally
-only in the session that routed the design (its antenna rounds do so), so the
-ECO runs at the end of the route stage's session.
+Run as its own stage on R4's routed database (trial runs), the ECO repaired
+as planned, but the detailed router then stopped on its own jogs onto the
+SRAMs' off-grid pins, read back from the database (``[ERROR DRT-1010]
+Unsupported non-orthogonal wire``). With the nets on SRAM and pad pins
+cleared as well, it routed every net again over the old wires (393,770
+violations after the first pass). With ``global_route -start_incremental``
+open during the repair, ``repair_timing`` stopped on ``GRT-0703``. The router
+routes incrementally only in the session that routed the design, as its
+antenna rounds do.
+
+R6 ran the ECO at the end of the route stage's session (route stage at
+204ef6c). The route stage repeated R5 exactly (setup -1.61 ns, TNS
+-69.44 ns before the ECO), and the first ``repair_design`` on the extracted
+parasitics stopped with ``[ERROR EST-0104] inconsistent parasitics state``,
+under the session's global-route estimate.
+
+R7 ran the ECO as a stage of its own on that database (``make eco``,
+0537cd1, 2,554 s): it extracted, repaired with placement estimates for the
+changed nets (4 buffers, 9 resized cells, 50 hold buffers and the delay cell
+on ``tx_ready_q``'s scan input; repair_timing ended at -0.152 ns against its
+0.15 ns margin), cleared every signal net's wires and routed the design again
+from a new global route (15,457 > 4,201 > 4,025 > 200 > ... > 0 violations,
+then one antenna round). The new routes took other detours than those the
+repair was made for: the final stage's extracted slow corner read setup
+-4.41 ns, TNS -197.9 ns, with 100 slew and load violators led by 3.5 ns at
+``_56428_/A1``. R7 was dropped and the separate stage taken out (17630a8).
+R8 runs the ECO at the end of the route stage's session again, with placement
+estimates under the extraction.
 
 R5
 --
@@ -80,5 +99,10 @@ root) through routing, 8 threads: placement 4,988 tie pins on 624 tie cells,
 clock tree 865 trunk nets, route stage 2,444 s to 0 router violations. Its
 routed database, extracted as sign-off extracts, reads func setup -1.61 ns
 (TNS -69.44 ns), again at the report memory's ``A_DIN[4]``, and no SRAM pin
-among its slew violators. R5 was not taken further: R6 reran its route stage
-with the ECO.
+among its slew violators.
+
+R5F took that routed database (as the route stage wrote it again in R6,
+identical in its figures) through the final stage (92 s) and the layout
+stream (292 s) at 17630a8. Layer densities: Activ 40.9%, GatPoly 21.3%,
+Metal1 to Metal5 41.0 to 48.7%, TopMetal1 49.5%, TopMetal2 44.5%. R5F is
+the layout of the full sign-off below.

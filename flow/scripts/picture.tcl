@@ -1,10 +1,16 @@
-read_db $::env(RESULT_DIR)/4_2_placed.odb
+# PICTURE_DB names the stage, 4_2_placed by default; with ROUTES=1 the signal
+# routes are drawn too.
+set stage [expr {[info exists ::env(PICTURE_DB)] ? $::env(PICTURE_DB) : "4_2_placed"}]
+read_db $::env(RESULT_DIR)/$stage.odb
 
 # placement view without the grid
 gui::set_display_controls "*" visible true
 gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/*" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Heat Maps/*" visible false
+if { ![info exists ::env(ROUTES)] || !$::env(ROUTES) } {
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+}
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
