@@ -88,8 +88,18 @@ then one antenna round). The new routes took other detours than those the
 repair was made for: the final stage's extracted slow corner read setup
 -4.41 ns, TNS -197.9 ns, with 100 slew and load violators led by 3.5 ns at
 ``_56428_/A1``. R7 was dropped and the separate stage taken out (17630a8).
-R8 runs the ECO at the end of the route stage's session again, with placement
-estimates under the extraction.
+
+R8 ran the ECO at the end of the route stage's session again (25e8e6a, on
+R5's clock tree database, 6 threads beside the sign-off run), with placement
+estimates under the extraction and the changed nets marked for the
+incremental global route by taking a pin off and putting it back. The route
+stage repeated R5 (-1.61 ns, TNS -69.44 ns before the ECO), the repair ran
+without EST-0104 and changed or added 332 nets, and ``global_route
+-end_incremental`` then crashed (``Signal 11 received``) after 64 minutes.
+That version is not in the flow, which at 17630a8 ends the route stage without
+an ECO. The next try should leave the incremental global route to the resizer
+itself, as the route stage's own repairs after global routing do, and destroy
+no wire by hand.
 
 R5
 --
@@ -106,3 +116,45 @@ identical in its figures) through the final stage (92 s) and the layout
 stream (292 s) at 17630a8. Layer densities: Activ 40.9%, GatPoly 21.3%,
 Metal1 to Metal5 41.0 to 48.7%, TopMetal1 49.5%, TopMetal2 44.5%. R5F is
 the layout of the full sign-off below.
+
+R5F's sign-off
+--------------
+
+``make signoff SIGNOFF_ARGS=--record`` at 17630a8 on R5F (8 threads, 64
+minutes for the command; DRC 3,811 s, LVS 1,008 s), then the project's
+scripts. Verdict SIGNOFF FAIL: 26 groups passed; failed drc, slack and
+electrical; routing open (the ``top_layer`` tool row).
+
+=============================  =========================================
+item                           R5F
+=============================  =========================================
+setup, func, slow / typ / fast -1.608 (4 ends) / +1.473 / +2.251 ns
+setup, capture, slow / typ /   -1.608 (23 ends) / +0.967 / +1.622 ns
+fast
+setup, shift                   +4.877 / +5.670 / +5.388 ns
+hold, every mode               +0.161 / +0.102 / +0.040 ns
+recovery, func, slow           -0.528 ns, 337 ends
+slew, slow corner              57 pins, worst 3.506 ns (limit 2.507)
+load, slow corner              17 pins, worst 395.1 fF (limit 300)
+port skew, capture, slow       0.339 ns (R4: 0.668)
+DRC                            TM1.b 1 (R4: GFil.j 72,660, M2Fil.h 1)
+LVS                            clean
+power (workload, typical)      35.8 mW
+IR drop                        VDD 2.23 mV (0.19%), VSS 1.98 mV (0.17%)
+EM (make em-check)             worst 20.3% of the LEF limit at 1.25 times
+placed cells, utilization      42,598, 55.1%
+faults                         7 of 7 caught
+=============================  =========================================
+
+The project's scripts all passed: reset-sim, scan-sim (8 chains, 6,752
+bits), clock-check (865 trunk nets on the rule; ``clk`` 1.04 to 3.16 ns),
+em-check, layer-check and check-floorplan. ``runs/signoff.csv`` holds the
+recorded figures.
+
+The recovery miss is new: the route stage's hold repair for the divided
+clock's captures put ``hold16109`` (dlygate4sd3_1, 1.78 ns into 222 fF) on the
+reset synchronizer's output, which feeds ``tx_ready_q``'s scan input and the
+reset tree. A delay cell on that scan input alone, before the tree's hold
+repair, is the fix for the next run. The typical-corner slew on SRAM mask
+pins (0.70 ns against 0.476 ns at ``g_history[7]``'s ``A_BM[47]``) says a tie
+cell should drive fewer SRAM pins.

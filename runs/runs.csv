@@ -18,3 +18,8 @@ R1,2026-12-22,9678b86,detailed route,39225,,52.5,-2.060,-29.980,,,,-1.89,0,0,rep
 R2,2026-12-22,607a4bd,global route (stopped),42333,769188,55.0,0.160,0.000,,,,0.080,,,passage floorplan; setup and hold one corner at a time after the tree; global route stopped after 17 min and 91 extra iterations
 R3,2026-12-22,226b283,GDS,42717,774139,55.2,-4.125,-114.900,,-4.125,-144.700,-0.699,0,0,sign-off layout and timing groups; 49 min route; slew up to 8.5 ns on nets rerouted round row B; hold misses left by repair; DRC and LVS not run
 R4,2026-12-22,3c6b339,GDS,42628,773011,55.1,-1.378,-34.000,,-1.410,-49.640,-0.680,0,0,sign-off layout and timing groups; hold repaired past clk_div8 (1 end left); repair after the last global routes; 45 min route; 164 slew pins led by tied SRAM A_BM inputs
+R5,2026-12-22,fec317c,detailed route,,,,-1.610,-69.440,,,,-1.58,0,0,ties by pin; tx_ready_q at its tree's root; route stage 2444 s; flow's extraction with the LEF's vias (slack as sign-off extracts; hold with both corners loaded)
+R6,2026-12-22,204ef6c,detailed route (stopped),,,,-1.610,-69.440,,,,,0,0,post-route ECO in the route stage's session stopped on EST-0104
+R7,2026-12-23,0537cd1,GDS (dropped),,,,-4.410,-197.930,,,,-1.70,0,0,ECO stage that routes every net again: new detours; flow's extracted figures
+R5F,2026-12-23,17630a8,sign-off,42598,772325,55.1,-1.608,,4.877,-1.608,,0.040,0,1,full sign-off: FAIL on drc (TM1.b); slack (setup; recovery -0.528); electrical (57 slew and 17 load pins); top_layer open as a tool row; LVS clean; 35.8 mW; IR 0.19%; EM 20.3%
+R8,2026-12-23,25e8e6a,detailed route (crashed),,,,-1.610,-69.440,,,,,0,0,ECO in the route session with placement estimates: global_route -end_incremental crashed (signal 11) after marking 332 nets; not in the flow
