@@ -89,8 +89,8 @@ repair was made for: the final stage's extracted slow corner read setup
 -4.41 ns, TNS -197.9 ns, with 100 slew and load violators led by 3.5 ns at
 ``_56428_/A1``. R7 was dropped and the separate stage taken out (17630a8).
 
-R8 ran the ECO at the end of the route stage's session again (25e8e6a, on
-R5's clock tree database, 6 threads beside the sign-off run), with placement
+R8 ran the ECO at the end of the route stage's session again (a trial change on
+17630a8, not kept, on R5's clock tree database, 6 threads beside the sign-off run), with placement
 estimates under the extraction and the changed nets marked for the
 incremental global route by taking a pin off and putting it back. The route
 stage repeated R5 (-1.61 ns, TNS -69.44 ns before the ECO), the repair ran

@@ -22,4 +22,4 @@ R5,2026-12-22,fec317c,detailed route,,,,-1.610,-69.440,,,,-1.58,0,0,ties by pin;
 R6,2026-12-22,204ef6c,detailed route (stopped),,,,-1.610,-69.440,,,,,0,0,post-route ECO in the route stage's session stopped on EST-0104
 R7,2026-12-23,0537cd1,GDS (dropped),,,,-4.410,-197.930,,,,-1.70,0,0,ECO stage that routes every net again: new detours; flow's extracted figures
 R5F,2026-12-23,17630a8,sign-off,42598,772325,55.1,-1.608,,4.877,-1.608,,0.040,0,1,full sign-off: FAIL on drc (TM1.b); slack (setup; recovery -0.528); electrical (57 slew and 17 load pins); top_layer open as a tool row; LVS clean; 35.8 mW; IR 0.19%; EM 20.3%
-R8,2026-12-23,25e8e6a,detailed route (crashed),,,,-1.610,-69.440,,,,,0,0,ECO in the route session with placement estimates: global_route -end_incremental crashed (signal 11) after marking 332 nets; not in the flow
+R8,2026-12-23,17630a8 + trial,detailed route (crashed),,,,-1.610,-69.440,,,,,0,0,ECO in the route session with placement estimates: global_route -end_incremental crashed (signal 11) after marking 332 nets; not in the flow
