@@ -90,23 +90,33 @@ $(STAMP_DIR)/power.hash: $(RESULT_DIR)/2_floorplan.odb FORCE
 $(RESULT_DIR)/3_power.odb: $(STAMP_DIR)/power.hash
 	$(call run,3_power,$(OPENROAD_RUN) flow/scripts/power.tcl)
 
+# wire RC of the estimates, fitted to a sign-off run's extraction
+WIRE_RC := flow/scripts/wire_rc.tcl $(BLOCK_DIR)/wire_rc.tcl
+
+# refit of the wire RC from the routed database and sign-off's typical extraction
+.PHONY: wire-rc
+wire-rc:
+	@test -n "$(RUN)" || { echo "name the run that made the database: make wire-rc RUN=..."; exit 1; }
+	$(OPENROAD) -python -exit flow/scripts/fit_rc.py $(RESULT_DIR)/6_final.odb \
+	  build/signoff_full/parasitics/typ_1p20V_25C.spef $(BLOCK_DIR)/wire_rc.tcl $(RUN)
+
 # global placement
 $(STAMP_DIR)/global.hash: $(RESULT_DIR)/3_power.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/platform.tcl $(BLOCK_SETUP),$(TIMING_DRIVEN))
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/platform.tcl $(WIRE_RC) $(BLOCK_SETUP),$(TIMING_DRIVEN))
 
 $(RESULT_DIR)/4_1_global.odb: $(STAMP_DIR)/global.hash
 	$(call run,4_1_global,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/global_place.tcl)
 
 # repair, detailed placement and placement repair
 $(STAMP_DIR)/placed.hash: $(RESULT_DIR)/4_1_global.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/detail_place.tcl flow/scripts/platform.tcl $(BLOCK_SETUP))
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/detail_place.tcl flow/scripts/platform.tcl $(WIRE_RC) $(BLOCK_SETUP))
 
 $(RESULT_DIR)/4_2_placed.odb: $(STAMP_DIR)/placed.hash
 	$(call run,4_2_placed,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/detail_place.tcl)
 
 # placed reports by mode
 $(STAMP_DIR)/report_%.hash: $(RESULT_DIR)/4_2_placed.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(SDC_SHARED) flow/scripts/report.tcl flow/scripts/platform.tcl $(BLOCK_SETUP))
+	$(call stamp,$< $(SDC_$*) $(SDC_SHARED) flow/scripts/report.tcl flow/scripts/platform.tcl $(WIRE_RC) $(BLOCK_SETUP))
 
 $(REPORT_DIR)/place_%.txt: $(STAMP_DIR)/report_%.hash
 	$(call run,report_$*,env MODE=$* SDC_FILE=$(SDC_$*) REPORT_DB=4_2_placed.odb REPORT_FILE=$@ $(OPENROAD_RUN) flow/scripts/report.tcl)
@@ -125,21 +135,21 @@ $(REPORT_DIR)/routed.png: $(RESULT_DIR)/6_final.odb flow/scripts/picture.tcl
 
 # clock trees and their repair, both corners
 $(STAMP_DIR)/cts.hash: $(RESULT_DIR)/4_2_placed.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/cts.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_SETUP))
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/cts.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(WIRE_RC) $(BLOCK_SETUP))
 
 $(RESULT_DIR)/5_1_cts.odb: $(STAMP_DIR)/cts.hash
 	$(call run,5_1_cts,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/cts.tcl)
 
 # global route, repair, antennas and detailed route
 $(STAMP_DIR)/route.hash: $(RESULT_DIR)/5_1_cts.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/route.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_SETUP))
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/route.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(WIRE_RC) $(BLOCK_SETUP))
 
 $(RESULT_DIR)/5_2_route.odb: $(STAMP_DIR)/route.hash
 	$(call run,5_2_route,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/route.tcl)
 
 # filler cells, final database and extracted timing
 $(STAMP_DIR)/final.hash: $(RESULT_DIR)/5_2_route.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl $(BLOCK_SETUP))
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl $(WIRE_RC) $(BLOCK_SETUP))
 
 $(RESULT_DIR)/6_final.odb: $(STAMP_DIR)/final.hash
 	$(call run,6_final,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/final.tcl)

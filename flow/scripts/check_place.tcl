@@ -1,6 +1,6 @@
 source flow/scripts/platform.tcl
 read_db $::env(RESULT_DIR)/$::env(CHECK_DB)
-source $platform_dir/setRC.tcl
+source flow/scripts/wire_rc.tcl
 set block [ord::get_db_block]
 set failures 0
 

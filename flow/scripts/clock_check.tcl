@@ -30,7 +30,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # slow corner, propagated
-source $platform_dir/setRC.tcl
+source flow/scripts/wire_rc.tcl
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 if { $routed } {

@@ -1,6 +1,6 @@
 source flow/scripts/corners.tcl
 read_db $::env(RESULT_DIR)/4_2_placed.odb
-source $platform_dir/setRC.tcl
+source flow/scripts/wire_rc.tcl
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
@@ -61,6 +61,17 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+
+# scan inputs on a buffer of their own
+set isolation_index 0
+foreach pin_name $hold_isolated_pins {
+  set pin [get_pins $pin_name]
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  insert_buffer -buffer_cell $hold_isolation_buffer -load_pins $pin \
+    -buffer_name hold_isolation_$isolation_index
+  utl::info FLW 53 "$pin_name isolated from $net_name"
+  incr isolation_index
+}
 
 # timing repair at both corners
 repair_design

@@ -1,6 +1,6 @@
 source flow/scripts/platform.tcl
 read_db $::env(RESULT_DIR)/4_1_global.odb
-source $platform_dir/setRC.tcl
+source flow/scripts/wire_rc.tcl
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
@@ -14,9 +14,13 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set tie_fanout 8
 set stripe [ord::microns_to_dbu 20.0]
+
+# SRAM pins take two to a tie cell. Eight mask pins on one tie cell reached 0.70 ns
+# of slew at the typical corner, against the SRAM's limit of 0.476 ns (run R5F).
+set tie_macro_fanout 2
 foreach {tie_master_name tie_pin_name} [concat $tie_high_cell $tie_low_cell] {
   set tie_master [[ord::get_db] findMaster $tie_master_name]
-  set loads {}
+  set loads [dict create 0 {} 1 {}]
   foreach inst [$block getInsts] {
     if { [$inst getMaster] ne $tie_master } {
       continue
@@ -31,34 +35,40 @@ foreach {tie_master_name tie_pin_name} [concat $tie_high_cell $tie_low_cell] {
         }
         set row [expr {$y / $stripe}]
         set key [expr {$row % 2 ? -$x : $x}]
-        lappend loads [list $row $key $x $y $iterm]
+        set macro [[[$iterm getInst] getMaster] isBlock]
+        dict lappend loads $macro [list $row $key $x $y $iterm]
       }
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
-  set loads [lsort -integer -index 1 $loads]
-  set loads [lsort -integer -index 0 $loads]
   set group_count 0
-  for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
-    set group [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
-    set name tie_[string range $tie_master_name 7 end]_$group_count
-    set inst [odb::dbInst_create $block $tie_master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    [$inst findITerm $tie_pin_name] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      lassign $load row key x y iterm
-      $iterm connect $net
-      incr sum_x $x
-      incr sum_y $y
+  set pin_count 0
+  dict for {macro pins} $loads {
+    set fanout [expr {$macro ? $tie_macro_fanout : $tie_fanout}]
+    set pins [lsort -integer -index 1 $pins]
+    set pins [lsort -integer -index 0 $pins]
+    incr pin_count [llength $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first $fanout} {
+      set group [lrange $pins $first [expr {$first + $fanout - 1}]]
+      set name tie_[string range $tie_master_name 7 end]_$group_count
+      set inst [odb::dbInst_create $block $tie_master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      [$inst findITerm $tie_pin_name] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load row key x y iterm
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $inst setPlacementStatus PLACED
+      incr group_count
     }
-    $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $inst setPlacementStatus PLACED
-    incr group_count
   }
-  utl::info FLW 40 "[llength $loads] pins on $group_count $tie_master_name cells"
+  utl::info FLW 40 "$pin_count pins on $group_count $tie_master_name cells"
 }
 global_connect
 

@@ -2,7 +2,7 @@ source flow/scripts/corners.tcl
 source flow/scripts/extract.tcl
 read_db $::env(RESULT_DIR)/5_2_route.odb
 set via_resistance [lef_via_resistance]
-source $platform_dir/setRC.tcl
+source flow/scripts/wire_rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

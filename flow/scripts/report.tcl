@@ -1,6 +1,6 @@
 source flow/scripts/platform.tcl
 read_db $::env(RESULT_DIR)/$::env(REPORT_DB)
-source $platform_dir/setRC.tcl
+source flow/scripts/wire_rc.tcl
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement

@@ -1,6 +1,6 @@
 source flow/scripts/corners.tcl
 read_db $::env(RESULT_DIR)/5_1_cts.odb
-source $platform_dir/setRC.tcl
+source flow/scripts/wire_rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -29,7 +29,10 @@ report_tns -max
 report_worst_slack -min
 
 # repair on global-route parasitics
-repair_design
+# The fitted wire RC misses single nets by 12% at the median (run R5F's fit), so the
+# electrical repair keeps that much in hand.
+set repair_margin 15
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
 repair_hold $clock_hold_margin $hold_repair_skipped_clocks
 global_route -start_incremental
@@ -49,7 +52,7 @@ global_connect
 # channel or the east passage, and drivers sized for the direct path then broke the
 # slew limit by up to 6 ns and setup by 4 ns after detailed routing (run R3).
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
 repair_hold $clock_hold_margin $hold_repair_skipped_clocks
 global_route -start_incremental

@@ -24,6 +24,13 @@ set clock_root_sinks {
 set clock_setup_margin 0.10
 set clock_hold_margin 0.10
 
+# Scan inputs isolated before hold repair
+# tx_ready_q's scan input hangs on the reset synchronizer's output with the reset
+# tree. Hold repair put its delay cell on that shared net, which cost every reset
+# pin 1.5 ns of recovery slack (run R5F). A buffer of its own takes that delay.
+set hold_isolated_pins {u_core.u_tx_port.tx_ready_q$_DFF_NN0_/SCD}
+set hold_isolation_buffer sg13g2_buf_1
+
 # The divided clock's captures are repaired apart (repair_hold). Their extra delay costs
 # nothing, since they have over 5 ns of setup slack.
 set hold_repair_skipped_clocks {clk_div8}

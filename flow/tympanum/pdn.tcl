@@ -89,14 +89,19 @@ foreach inst [$block getInsts] {
     utl::error FLW 10 "no ring side or rail for [$inst getName] on [$net getName]"
   }
 
-  # strap window clear of other nets' wires on the strap's layer
+  # strap window clear of other wires on the strap's layer
+  # The net's own stripes count too: a VSS strap 1.6 um from a VSS stripe on
+  # TopMetal1 broke TM1.b, which holds notches within one net as well (run R4).
   set taken {}
   foreach other [$block getNets] {
-    if { $other eq $net || ![$other isSpecial] } {
+    if { ![$other isSpecial] } {
       continue
     }
     foreach swire [$other getSWires] {
       foreach wire [$swire getWires] {
+        if { $other eq $net && [$wire getWireShapeType] eq "RING" } {
+          continue
+        }
         if { ![$wire isVia] && [$wire getTechLayer] eq $layer && [$wire yMax] > $ring_y0 && [$wire yMin] < $rail_y1 } {
           lappend taken [list [expr {[$wire xMin] - $strap_spacing}] [expr {[$wire xMax] + $strap_spacing}]]
         }
