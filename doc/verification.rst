@@ -31,9 +31,11 @@ race in a case is at least 500 ns from its boundary. The model also refuses a
 stimulus whose outcome the specification leaves free: a status request while a
 set is in progress or waiting, a ``THRESHOLD`` or ``WINDOW`` write during a
 set, a ``NOMINAL`` or ``TOLERANCE`` write during a report step, a detector clear
-or reference load that meets a set, an acquisition reset during a report step,
-``rst_n`` while reports are still in the report memory, and a status request
-on the last idle set. The model reads the status flag for active detectors as
+that meets a set, a reference load that meets a set whose magnitudes reach the
+detectors, an acquisition reset during a report step, ``rst_n`` while reports
+are still in the report memory, and a status request on the last idle set. A
+load after a stop that meets only idle sets is accepted, because the two sets
+whose taps the specification leaves free give no report. The model reads the status flag for active detectors as
 at least ``L`` sets taken since the last clear.
 
 ``python3 -m pytest model/test_model.py`` checks the model against cases worked
@@ -41,10 +43,11 @@ by hand from the specification: magnitude rounding and saturation, ``phi`` at
 its limits, the wrap of ``tau`` below zero, seed values and the tolerance
 boundary, register clamping, the floor rounding, a peak on a window's last
 set, the straddling pairs example at full scale, truncated loads and stray
-bytes, and a ``sync`` level held high across a set's take. Three of its cases
-feed the generator a stimulus that it must refuse: a status request behind a
-set, a ``sync`` edge on a set's last byte, and a ``sync`` word shorter than the
-specification's 4 cycles.
+bytes, a ``sync`` level held high across a set's take, and a load after a stop
+behind an idle set. Four of its cases feed the generator a stimulus that it
+must refuse: a status request behind a set, a ``sync`` edge on a set's last
+byte, a ``sync`` word shorter than the specification's 4 cycles, and a load
+after a stop behind an active set.
 
 Cases
 -----
@@ -63,9 +66,10 @@ Case                  What it covers                                   Specifica
 ``chirps``            stretched up and down HFM chirps in noise on     Interpolation, Scale seed
                       every channel, with seeds
 ``even_odd``          peaks on even and odd sets at ``L`` = 512        Requests that meet (history memory)      R1, R6
-``reset_chip``        ``rst_n`` mid-packet and mid-correlation, a      Resets, Registers                        R6
+``reset_chip``        ``rst_n`` mid-packet and mid-correlation, a      Resets, Registers, Packet errors         R6
                       status request in the first allowed cycle,
-                      then every register at its reset value
+                      every register at its reset value, then
+                      capture mode with back-to-back bytes
 ``reset_acquisition`` acquisition reset with a set in progress, one    Resets (acquisition reset packet)        R3
                       waiting and a packet cut, the next packet in
                       the next cycle, reports held across the reset
@@ -82,10 +86,13 @@ Case                  What it covers                                   Specifica
                       ``sync`` held high for 20 us across the take
                       of a waiting set, which clears the timestamp
                       once
-``config_overrun``    register writes during acquisition,              Sample sets, Registers                   R2
-                      ``MAG_SHIFT`` during a set, a refused load,
+``config_overrun``    register writes during acquisition,              Sample sets, Registers,                  R2
+                      ``MAG_SHIFT`` during a set, a refused load,      Requests that meet (coefficient memory)
                       bunched sets with one waiting and two dropped,
-                      a stop with a set waiting
+                      a stop with a set waiting, a load right after
+                      a stop while two idle sets at ``L`` = 512 still
+                      read the memory, and a restart at ``L`` = 64
+                      on the taps written during those sets
 ``window_edge``       peaks on a window's last set, the straddling     Peak detection, Scale seed               R7, R6
                       pairs example at a hundredth of its scale, a
                       stop, reload and restart with ``L`` unchanged
@@ -102,6 +109,50 @@ last clear. Every case therefore gives the same reports from any starting
 contents of the history, which is what the gate-level runs from random and
 all-ones memories rely on (R6).
 
+The last part of ``reset_chip`` runs in capture mode, with ``test_mode`` at 1
+and ``scan_en`` at 0. The specification's mode table gives what changes there:
+``rx_clk`` and the divided clock are replaced by ``clk``, and ``rst_n`` reaches
+every flop past the reset synchronizers. The bench enters the mode while
+``rst_n`` is low, releases ``rst_n`` between two ``clk`` edges, and then sends
+one byte in every ``clk`` cycle. The output port still moves once in 8 cycles,
+so the bench takes each byte once, in the middle of its period, and fails if the
+port moves within a period. The part sends a status request with an acquisition reset
+in the next cycle, then 80 packets back to back, malformed headers and
+truncated register writes, and then a status request. It holds no
+sample set, so the status report does not depend on timing, and the model only
+counts the bytes in ``clk`` cycles. The stimulus word ``7NNNNNNN`` enters the
+mode with ``rst_n`` held low for ``NNNNNNN`` ns.
+
+Scan shift and capture
+----------------------
+
+``make scan-sim`` simulates the placed netlist in Verilator. After the shift
+through every chain it runs four capture patterns as the test program does:
+each load is shifted in at 40 ns, ``scan_en`` falls, one capture pulse comes
+at the functional period, the outputs are strobed, ``scan_en`` rises and the
+next edge shifts the unload, which also carries the next load. The capture
+constraints give ``tx_data``, ``tx_valid`` and ``tx_sop`` two ``clk`` periods,
+so the bench asserts the test program's side of that exception. The run fails
+with a ``SCAN FAIL`` line when a strobe comes less than two periods (15.024 ns)
+after the capture edge or after any other edge, and when the next ``clk``
+edge comes less than 20 ns after a capture edge.
+
+Each strobed output is compared with the bit that its port register unloads.
+The script traces every tester output from its pad to its register in the
+placed database and counts that register's place in its chain from the scan
+output. Lock-up latches hold no bit. The one flop on the falling edge,
+``tx_ready_q``, adds no shift cycle, so the flop ahead of it loses its
+captured bit, and the script refuses an output register in that place. All ten
+registers sit in chain 6, 136 to 145 bits from its scan output. With every bit
+place moved by one, 18 of the 40 comparisons fail, so the comparison does see
+the wrong bit.
+
+The plusargs ``+strobe_ns=`` and ``+next_edge_ns=`` move the tester's timing,
+and options after the script's three arguments reach the simulation. The
+sign-off fault ``tests/faults/one_period_strobe.sh`` sets the strobe to one
+period, and ``make scan-sim`` then prints ``SCAN FAIL outputs strobed 7.512 ns
+after the capture edge`` for each pattern.
+
 Mutants that no pin-level test reaches
 --------------------------------------
 
@@ -116,17 +167,6 @@ Module                     Change                               Why no pin-level
                                                                 ``m1 > m2`` fails for any ``m2``, and the same
                                                                 update loads ``m2`` with 0. The clear value of
                                                                 ``m2`` never reaches a candidate.
-``tympanum_formatter``     ``abandon`` true while idle          It loses a held status request only when an
-                                                                acquisition reset lands in the one core cycle in
-                                                                which that request starts, the cycle a report step
-                                                                ends. The specification gives no cycle count for the
-                                                                report step, so no stimulus can aim there.
-``tympanum_async_fifo``    entry 4's clock gate forced on, by   The entry then loads at every ``rx_clk`` edge, but
-                           its test pin or its enable           the read side takes it within three ``clk`` cycles
-                                                                of its write, before the next ``rx_clk`` edge. Only
-                                                                an entry already read changes.
-``tympanum_reset_sync``    ``rst_n`` inverted on the test mode  The path is selected only with ``test_mode`` at 1,
-                           path                                 which the specification rules out in functional use.
 ``tympanum_sequencer``     history write position not reset     Every history read is relative to the write
                                                                 position, and the idle sets keep the memory's
                                                                 earlier contents out of every report, so the
@@ -136,19 +176,50 @@ Module                     Change                               Why no pin-level
                            start                                which value applies.
 ========================== ==================================== ====================================================
 
+Five survivors of earlier draws are now caught, four of them only in capture
+mode. There the write clock of the receiver FIFO is ``clk``, so the next byte
+reaches an entry before the read side takes it, and the byte of a reset packet
+can follow a status request's in the next cycle. The coefficient memory's
+survivor needs a load after a stop behind idle sets, which the specification
+allows.
+
+============================== ==================================== ==================== =============================================
+Module                         Change                               Case                 What the bench sees
+============================== ==================================== ==================== =============================================
+``tympanum_formatter``         ``abandon`` true while idle          ``reset_chip``       the status request in flight at the
+                                                                                         acquisition reset gives no report
+``tympanum_async_fifo``        entry 4's clock gate forced on, by   ``reset_chip``       one malformed packet too many and one
+                               its test pin or its enable                                truncated packet too few
+``tympanum_reset_sync``        ``rst_n`` inverted on the test mode  ``reset_chip``       the core stays in reset, and both
+                               path                                                      capture-mode status reports are missing
+``tympanum_coefficient_ram``   write ready forced on during reads   ``config_overrun``   tap words written during a round go to the
+                                                                                         read address, and 16 reports of the restart
+                                                                                         differ
+============================== ==================================== ==================== =============================================
+
+
 What was run
 ------------
 
-The model's pytest cases pass, and the generator writes all twelve cases with
-every case agreeing in all sixteen corners. The sign-off bench check runs the
-twelve cases on the RTL and all pass, in about 14 s together. The sign-off
-mutation check with its default draw catches 26 of 30 mutants over all
-modules and 16 of 20 in control logic. The ``sync`` case catches the edge
-detector's delayed ``sync`` level stuck at 0, which turned a long high level
-into repeated clears. The table above accounts for seven of the eight
-survivors, two of them in its FIFO row.
-The eighth forces the coefficient memory's write ready on during reads, so a
-tap word written while a set is still correlated goes to the read address.
-A test reaches it with a load right after a stop, while the last sets are
-still correlated, followed by a restart that uses the new taps. No case holds
-that stimulus yet, because the model refuses a load that meets a set.
+The model's 21 pytest cases pass, and the generator writes all twelve cases
+with every case agreeing in all sixteen corners. The bench runs stay at twelve,
+the most that sign-off takes, so the new stimulus extends ``reset_chip`` and
+``config_overrun`` instead of adding runs.
+
+==================================================== ============================================
+Run                                                  Result
+==================================================== ============================================
+sign-off bench check on the RTL                      12 of 12 cases pass, 16 s together
+sign-off mutation check, default draw, before        26 of 30 over all modules, 16 of 20 in
+                                                     control logic
+sign-off mutation check, default draw, after         29 of 30 over all modules, 18 of 20 in
+                                                     control logic
+``make scan-sim`` on the current placed database     8 chains of 812 shift cycles, 6,752 bits,
+                                                     4 captures with 40 strobes matching their
+                                                     unload bits, 163 s
+the same with ``+strobe_ns=7.512``                   ``SCAN FAIL`` for each capture
+==================================================== ============================================
+
+The three survivors left are the ones in the table above. The capture-mode
+part of ``reset_chip`` has not yet run on the netlists in the sign-off gate
+simulation.

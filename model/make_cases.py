@@ -31,22 +31,23 @@ class Stimulus:
     def __init__(self):
         self.words = []
         self.time = 0.0
+        self.port_ns = RX_NS
 
     # Port words
 
     def byte(self, value, sop=False):
         self.words.append((0x100 if sop else 0) | (value & 0xFF))
-        self.time += RX_NS
+        self.time += self.port_ns
 
     def idle(self, cycles):
         while cycles > 0:
             step = min(cycles, 0x0FFFFFFF)
             self.words.append(0x10000000 | step)
-            self.time += step * RX_NS
+            self.time += step * self.port_ns
             cycles -= step
 
     def idle_ns(self, duration):
-        self.idle(math.ceil(duration / RX_NS))
+        self.idle(math.ceil(duration / self.port_ns))
 
     def idle_until(self, time):
         if time > self.time:
@@ -69,6 +70,12 @@ class Stimulus:
 
         # the third rising edge of rx_clk after rst_n rises takes the next byte
         self.idle(2)
+
+    def capture_mode(self, duration):
+        """rst_n for duration ns while test_mode rises, then bytes and idles in clk cycles."""
+        self.words.append(0x70000000 | duration)
+        self.time += duration + CLK_NS
+        self.port_ns = CLK_NS
 
     def end(self):
         self.words.append(0xF0000000)
@@ -287,6 +294,22 @@ def reset_chip():
     stimulus.idle_ns(30000)
     stimulus.status()
     stimulus.idle(200)
+
+    # Capture mode, which runs the receiver on clk with the reset synchronizers bypassed.
+    # Back-to-back bytes pass every FIFO entry with the next byte already on the port.
+    stimulus.capture_mode(600)
+    stimulus.idle(40)
+
+    # an acquisition reset in the cycle after a status request, which is in flight
+    stimulus.status()
+    stimulus.acquisition_reset()
+    stimulus.idle(200)
+    for _ in range(40):
+        stimulus.packet([0xE1])
+        stimulus.packet([0x20, 0x33])
+    stimulus.idle(40)
+    stimulus.status()
+    stimulus.idle(800)
     stimulus.end()
     return stimulus
 
@@ -586,6 +609,26 @@ def config_overrun():
     stimulus.sample_set(sets[length + 52])
     stimulus.idle_ns(2 * period + 30000)
     stimulus.status()
+    stimulus.idle(40)
+
+    # a load right after a stop, while two idle sets at L = 512 still read the memory
+    stimulus.write(CONTROL, 3)
+    stimulus.write(REF_LENGTH, 512)
+    stimulus.sample_set(sets[0])
+    stimulus.sample_set(sets[1])
+    stimulus.write(CONTROL, 0)
+    replacement = hfm_reference(64, True, rng)
+    stimulus.load(0, replacement)
+
+    # restart at L = 64 on taps written during those sets
+    stimulus.configure([], length=64, control=3)
+    signal = Signal(64 + 30, rng, 300)
+    for channel in (1, 3, 6):
+        signal.plant(channel, replacement, 64, 64 + 4 + channel, 4)
+        signal.plant(channel, references[1], 64, 64 + 18 + channel, 4)
+    stimulus.send_sets(signal.sets(), 64, window)
+    stimulus.idle_ns(30000)
+    stimulus.status()
     stimulus.idle(200)
     stimulus.end()
     return stimulus
@@ -824,6 +867,9 @@ def check_short_reference(reports, chip, built):
 
 def check_config_overrun(reports, chip, built):
     require(statuses(reports)[-1]["dropped"] == 2, "config_overrun drops two sets")
+    require(any(kind == "load_meets_idle_sets" for kind, _, _ in chip.log), "config_overrun loads during idle sets")
+    restart = [r for r in arrivals(reports)[-12:] if r[0] & 0x08 == 0]
+    require(len(restart) >= 3, "config_overrun reports the reloaded reference after the restart")
 
 
 CHECKS = {

@@ -184,6 +184,23 @@ def test_status_request_racing_a_set_is_refused():
         expected_reports(stimulus.words)
 
 
+@pytest.mark.parametrize("sets_before, refused", [(0, False), (63, True)])
+def test_load_after_a_stop_is_refused_only_behind_an_active_set(sets_before, refused):
+    stimulus = small_setup(64)
+    for _ in range(sets_before):
+        stimulus.sample_set([(0, 0)] * 8)
+        stimulus.idle_ns(correlation_ns(64) + 1000)
+    stimulus.sample_set([(0, 0)] * 8)
+    stimulus.write(CONTROL, 0)
+    stimulus.load(0, hfm_reference(64, True, np.random.default_rng(3)))
+    stimulus.end()
+    if refused:
+        with pytest.raises(ModelError, match="meets an active set"):
+            expected_reports(stimulus.words)
+    else:
+        expected_reports(stimulus.words)
+
+
 def test_sync_racing_a_set_is_refused():
     stimulus = small_setup()
     for _ in range(8):

@@ -284,6 +284,12 @@ class Chip:
     def busy(self):
         return self.current is not None or self.report_busy or self.waiting is not None
 
+    def taps_unread(self):
+        """No report depends on the taps that the set in progress or the waiting set reads."""
+        current_idle = self.current is None or self.current["number"] < self.current["length"]
+        waiting_idle = self.waiting is None or self.since_clear + 1 < self.registers[REF_LENGTH]
+        return current_idle and waiting_idle
+
     # Core events
 
     def schedule(self, time, kind, data=None, generation=None):
@@ -431,8 +437,10 @@ class Chip:
                 self.malformed = (self.malformed + 1) & 0xFFFF
                 self.packet = {"discard": True}
                 return
+            if value in (0x30, 0x31) and not self.taps_unread():
+                raise ModelError(f"reference load meets an active set at {time:.0f} ns")
             if value in (0x30, 0x31) and self.busy():
-                raise ModelError(f"reference load meets a set in progress at {time:.0f} ns")
+                self.log.append(("load_meets_idle_sets", time, value))
             self.packet = {"discard": False, "data": [value], "length": HEADER_LENGTH[value]}
         else:
             if self.packet is None or self.packet["discard"]:
@@ -546,11 +554,12 @@ def bench_timeline(words, corner):
     edges = []
     bytes_seen = []
     timed = []
+    port_ns = RX_NS
 
     def clock(cycles):
         nonlocal time
         for _ in range(cycles):
-            time += RX_NS
+            time += port_ns
             edges.append(time)
 
     for word in words:
@@ -585,6 +594,12 @@ def bench_timeline(words, corner):
             start = time
             clock(math.ceil(count / RX_NS) + (1 if late else 0))
             timed.append((start, "chip_reset", start + count))
+        elif kind == 0x7:
+            # capture mode from here on: the port takes a byte in every clk cycle
+            start = time
+            time += count + CLK_NS
+            timed.append((start, "chip_reset", start + count))
+            port_ns = CLK_NS
         elif kind == 0xF:
             timed.append((time, "end", None))
             break

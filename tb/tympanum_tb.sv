@@ -32,6 +32,7 @@ module tympanum_tb;
   logic rx_sop_drive = 1'b0;
   logic tx_ready_drive = 1'b1;
   logic sync_drive = 1'b0;
+  logic test_mode_drive = 1'b0;
 
   wire clk;
   wire rst_n;
@@ -53,7 +54,7 @@ module tympanum_tb;
   assign tx_ready = tx_ready_drive;
   assign sync = sync_drive;
   assign scan_en = 1'b0;
-  assign test_mode = 1'b0;
+  assign test_mode = test_mode_drive;
 
   wire tx_clk;
   wire [7:0] tx_data;
@@ -112,6 +113,12 @@ module tympanum_tb;
   realtime tx_clock_rose_at = 0.0;
   bit tx_ready_request = 1'b1;
   realtime watchdog_ns = 0.0;
+
+  // capture mode, where every clock is clk and each byte takes one clk cycle
+  bit capture_mode = 1'b0;
+  bit capture_aligned = 1'b0;
+  int capture_phase = 0;
+  logic [9:0] capture_port = '0;
 
   // register writes seen by the chip
   int rx_edges_since_release = 0;
@@ -188,7 +195,7 @@ module tympanum_tb;
     end else begin
       if (rx_edges_since_release < 3)
         rx_edges_since_release++;
-      if (rx_edges_since_release >= 3 && rx_valid === 1'b1) begin
+      if (rx_edges_since_release >= 3 && rx_valid === 1'b1 && !capture_mode) begin
         if (rx_sop === 1'b1) begin
           register_bytes = (rx_data == 8'h20) ? 1 : 0;
         end else if (register_bytes == 1) begin
@@ -321,7 +328,7 @@ module tympanum_tb;
     end
   endtask
 
-  always @(posedge tx_clk) begin
+  task automatic functional_host();
     bit ready_before;
     bit in_reset;
 
@@ -352,19 +359,61 @@ module tympanum_tb;
     end else if (report_index != 0 && ready_before) begin
       report_error($sformatf("gap after byte %0d of a report while tx_ready was 1", report_index));
     end
+  endtask
+
+  always @(posedge tx_clk) begin
+    if (!capture_mode)
+      functional_host();
+  end
+
+  // Capture-mode host. The output port still moves once in 8 clk cycles, at a rising
+  // edge, and the first valid byte after reset shows where. The host checks that the
+  // port holds still for the 8 cycles and takes each byte in the middle.
+  always @(negedge clk) begin
+    bit in_reset;
+
+    in_reset = !rst_n_drive || clk_edges_since_release < 3;
+    if (!capture_mode || in_reset) begin
+      capture_aligned = 1'b0;
+    end else if (!capture_aligned && tx_valid === 1'b1) begin
+      capture_aligned = 1'b1;
+      capture_phase = 0;
+    end else if (capture_aligned) begin
+      capture_phase = (capture_phase + 1) % 8;
+    end
+
+    if (capture_aligned && capture_phase == 0) begin
+      capture_port = {tx_valid, tx_sop, tx_data};
+    end else if (capture_aligned && {tx_valid, tx_sop, tx_data} !== capture_port) begin
+      report_error($sformatf("capture-mode output moved %0d clk cycles into a byte period", capture_phase));
+    end
+
+    if (capture_aligned && capture_phase == 4 && tx_valid === 1'b1) begin
+      last_byte_cycle = clk_count;
+      if ($isunknown(tx_data))
+        report_error("unknown tx_data with tx_valid");
+      receive_byte(tx_sop, tx_data);
+    end
   end
 
   // stimulus
+  task automatic port_edge();
+    if (capture_mode)
+      @(negedge clk_drive);
+    else
+      @(negedge rx_clk_drive);
+  endtask
+
   task automatic quiet_port();
     if (rx_valid_drive) begin
-      @(negedge rx_clk_drive);
+      port_edge();
       rx_valid_drive = 1'b0;
       rx_sop_drive = 1'b0;
     end
   endtask
 
   task automatic send_byte(input logic first, input logic [7:0] data);
-    @(negedge rx_clk_drive);
+    port_edge();
     rx_data_drive = data;
     rx_sop_drive = first;
     rx_valid_drive = 1'b1;
@@ -373,11 +422,24 @@ module tympanum_tb;
   // rx_sop and rx_data move while rx_valid is 0, since only valid bytes may count
   task automatic idle_cycles(input int count);
     for (int i = 0; i < count; i++) begin
-      @(negedge rx_clk_drive);
+      port_edge();
       rx_valid_drive = 1'b0;
       rx_sop_drive = i[0];
       rx_data_drive = 8'h40;
     end
+  endtask
+
+  // The reset synchronizers are bypassed in test mode, so rst_n is released away from
+  // any clk edge.
+  task automatic enter_capture_mode(input realtime duration);
+    quiet_port();
+    rst_n_drive = 1'b0;
+    resets_applied++;
+    test_mode_drive = 1'b1;
+    capture_mode = 1'b1;
+    #(duration);
+    @(negedge clk_drive);
+    rst_n_drive = 1'b1;
   endtask
 
   task automatic pulse_sync(input int high_cycles);
@@ -484,7 +546,7 @@ module tympanum_tb;
         4'h0: total += RX_PERIOD_NS;
         4'h1: total += stimulus[i][27:0] * RX_PERIOD_NS;
         4'h2: total += (sync_high_cycles(stimulus[i]) + 8) * period_ns + RX_PERIOD_NS;
-        4'h4, 4'h5: total += stimulus[i][27:0] + 2 * RX_PERIOD_NS;
+        4'h4, 4'h5, 4'h7: total += stimulus[i][27:0] + 2 * RX_PERIOD_NS;
         4'h6: total += QUIET_CYCLES * period_ns + RX_PERIOD_NS;
         default: ;
       endcase
@@ -569,6 +631,7 @@ module tympanum_tb;
         4'h4: stop_rx_clock(word[27:0]);
         4'h5: pulse_reset(word[27:0]);
         4'h6: wait_reports();
+        4'h7: enter_capture_mode(word[27:0]);
         4'hF: finish_case();
         default: abandon($sformatf("stimulus word %0d is %08h", i + 1, word));
       endcase
