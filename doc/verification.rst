@@ -218,8 +218,10 @@ sign-off mutation check, default draw, after         29 of 30 over all modules, 
                                                      4 captures with 40 strobes matching their
                                                      unload bits, 163 s
 the same with ``+strobe_ns=7.512``                   ``SCAN FAIL`` for each capture
+sign-off gate simulation on both netlists            24 of 24 runs pass
 ==================================================== ============================================
 
-The three survivors left are the ones in the table above. The capture-mode
-part of ``reset_chip`` has not yet run on the netlists in the sign-off gate
-simulation.
+The sign-off gate simulation passes all twelve cases on the synthesized and
+the final netlist from three random starts and from all ones, so the
+capture-mode part of ``reset_chip`` also holds on the netlist with its scan
+flops. The three survivors left are the ones in the table above.
