@@ -180,3 +180,11 @@ build = "openroad -no_init -no_splash -exit tests/faults/damage_signal_layer.tcl
 command = "make layer-check"
 says = "LAYER FAIL"
 needs = ["build/tympanum/6_final.odb"]
+
+# deliberate test bug: the scan bench's tester strobes one period after the capture edge
+[[fault]]
+name = "one_period_strobe"
+build = "bash tests/faults/one_period_strobe.sh"
+command = "make scan-sim"
+says = "SCAN FAIL outputs strobed 7.512 ns"
+needs = ["build/tympanum/4_2_placed.odb", "build/tympanum/reports/scan_chains.txt"]
