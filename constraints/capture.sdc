@@ -45,6 +45,7 @@ set_output_delay -clock clk -min 0.0 $tester_outputs
 # The tester strobes the outputs only after the last capture pulse, and the
 # next clk edge is a shift edge at least 20 ns later. The 30 mA pads take
 # about 4 ns into the board load, so the strobe waits for a second period.
+# The scan simulation's tester asserts both rules (make scan-sim).
 set_multicycle_path 2 -setup -to $tester_outputs
 # The hold check stays on the launching edge.
 set_multicycle_path 1 -hold -to $tester_outputs

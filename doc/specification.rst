@@ -649,7 +649,9 @@ Lock-up latches (``sg13g2_dllrq_1``)  60, between 57 clock trees
 ===================================== =====================================
 
 ``make scan-sim`` shifts a pattern through every chain of the placed netlist
-and checks each chain's length and every bit.
+and checks each chain's length and every bit. It also runs four capture
+pulses with the test program's timing and checks each strobed output against
+its register's bit in the following unload.
 
 Tester budgets
 ~~~~~~~~~~~~~~
@@ -684,6 +686,8 @@ outputs cannot be strobed in the cycle that launches them, since the 30 mA
 pad alone takes about 4 ns. The test program strobes the outputs only after
 the last capture pulse, and the next ``clk`` edge is a shift edge at least
 20 ns later, so the capture constraints give the output ports a two-period
-path with this reason. The design cannot prove this: it is a rule for the
-test program. ``tx_clk`` carries ``clk`` inverted in both test modes and is
+path with this reason. The design cannot prove this, because it is a rule
+for the test program. The scan simulation's tester follows it, and its
+assertions fail the run on a strobe less than two periods after a capture
+edge or a next edge less than 20 ns after one. ``tx_clk`` carries ``clk`` inverted in both test modes and is
 not strobed.

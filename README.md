@@ -130,7 +130,7 @@ entered under `[[fault]]`:
 | Target | Checks |
 |---|---|
 | `make reset-sim` | four-state reset in Icarus: no control output unknown after reset |
-| `make scan-sim` | a shift through all eight chains on the placed netlist |
+| `make scan-sim` | a shift through all eight chains on the placed netlist, and capture pulses with the test program's timing, whose assertions hold the capture constraints' two-period output path |
 | `make clock-check` | insertion delay and skew per clock; the trunk's rule and its routed widths (narrowing within 5 um of a pin counted as taper) |
 | `make em-check` | every core supply wire and via at 1.25 times the workload current against half its LEF DC limit, from sign-off's per-segment currents |
 | `make layer-check` | no signal or clock wire or via above Metal5; port pins above it only on bond pads |
