@@ -44,9 +44,11 @@ foreach master $sram_masters {
 # either corner alone. Hold repair stops on such endpoints (RSZ-0064) and leaves the
 # other misses, so it runs first without the skipped clocks' captures and then again
 # for them alone.
-proc repair_hold { margin skipped_clocks } {
+proc repair_hold { margin skipped_clocks skipped_pins } {
+  set_false_path -hold -to [get_pins $skipped_pins]
   set_false_path -hold -to [get_clocks $skipped_clocks]
   repair_timing -hold -hold_margin $margin
   unset_path_exceptions -hold -to [get_clocks $skipped_clocks]
   repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -to [get_pins $skipped_pins]
 }

@@ -27,18 +27,12 @@ clock_tree_synthesis \
 # tree (run R4, limit 0.5 ns). Each listed register, or the inverter in front of its
 # clock pin, is hung from the tree's root net at the mux.
 set block [ord::get_db_block]
-foreach {register_name root_pin_name} $clock_root_sinks {
-  set root_net [[sta::sta_to_db_pin [get_pins $root_pin_name]] getNet]
-  set sink [[$block findInst $register_name] findITerm CLK]
-  set driver [[$sink getNet] getFirstOutput]
-  if { [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]] } {
-    set sink [[$driver getInst] findITerm A]
-    set driver [[$sink getNet] getFirstOutput]
-  }
+proc move_clock_sink { sink net } {
   set old_net [$sink getNet]
+  set driver [$old_net getFirstOutput]
   $sink disconnect
-  $sink connect $root_net
-  utl::info FLW 51 "[[$sink getInst] getName]/[[$sink getMTerm] getName] moved from [$old_net getName] to [$root_net getName]"
+  $sink connect $net
+  utl::info FLW 51 "[[$sink getInst] getName]/[[$sink getMTerm] getName] moved from [$old_net getName] to [$net getName]"
   if { [llength [$old_net getITerms]] == 1 } {
     set buffer [$driver getInst]
     set input_net [[$buffer findITerm A] getNet]
@@ -46,6 +40,48 @@ foreach {register_name root_pin_name} $clock_root_sinks {
     odb::dbNet_destroy $old_net
     utl::info FLW 52 "[$input_net getName] loses its unloaded tree buffer"
   }
+}
+
+foreach {register_name root_pin_name} $clock_root_sinks {
+  set root_net [[sta::sta_to_db_pin [get_pins $root_pin_name]] getNet]
+  set sink [[$block findInst $register_name] findITerm CLK]
+  set driver [[$sink getNet] getFirstOutput]
+  if { [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]] } {
+    set sink [[$driver getInst] findITerm A]
+  }
+  move_clock_sink $sink $root_net
+}
+
+# bypass mux inputs on the register tree
+# The tree builder clusters the bypass mux's clk input with the SRAMs and clock gates,
+# whose leaves arrive later and further apart. Through it, tx_ready_q reached 0.54 ns
+# after the mean of the port registers in capture mode (run R9, limit 0.5 ns). The
+# input moves to the nearest leaf net of the register tree with room under the fanout
+# limit.
+foreach {pin_name leaf_pattern} $clock_mux_register_inputs {
+  set sink [sta::sta_to_db_pin [get_pins $pin_name]]
+  lassign [$sink getAvgXY] found x y
+  set nearest_net ""
+  set nearest_distance inf
+  foreach inst [$block getInsts] {
+    if { ![string match $leaf_pattern [$inst getName]] } {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if { [llength [$net getITerms]] > $clock_cluster_size } {
+      continue
+    }
+    lassign [$inst getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if { $distance < $nearest_distance } {
+      set nearest_net $net
+      set nearest_distance $distance
+    }
+  }
+  if { $nearest_net eq "" } {
+    utl::error FLW 54 "no leaf net of $leaf_pattern has room for $pin_name"
+  }
+  move_clock_sink $sink $nearest_net
 }
 detailed_placement
 global_connect
@@ -62,21 +98,10 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# scan inputs on a buffer of their own
-set isolation_index 0
-foreach pin_name $hold_isolated_pins {
-  set pin [get_pins $pin_name]
-  set net_name [get_full_name [get_nets -of_objects $pin]]
-  insert_buffer -buffer_cell $hold_isolation_buffer -load_pins $pin \
-    -buffer_name hold_isolation_$isolation_index
-  utl::info FLW 53 "$pin_name isolated from $net_name"
-  incr isolation_index
-}
-
 # timing repair at both corners
 repair_design
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
-repair_hold $clock_hold_margin $hold_repair_skipped_clocks
+repair_hold $clock_hold_margin $hold_repair_skipped_clocks $hold_repair_skipped_pins
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
 detailed_placement
 optimize_mirroring

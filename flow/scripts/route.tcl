@@ -34,7 +34,7 @@ report_worst_slack -min
 set repair_margin 15
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
-repair_hold $clock_hold_margin $hold_repair_skipped_clocks
+repair_hold $clock_hold_margin $hold_repair_skipped_clocks $hold_repair_skipped_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
@@ -54,7 +54,7 @@ global_connect
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
-repair_hold $clock_hold_margin $hold_repair_skipped_clocks
+repair_hold $clock_hold_margin $hold_repair_skipped_clocks $hold_repair_skipped_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_final.rpt

@@ -20,16 +20,22 @@ set clock_root_sinks {
   {u_core.u_tx_port.tx_ready_q$_DFF_NN0_} u_core.u_clock_reset.u_div8_mux.u_mux/X
 }
 
+# Bypass mux inputs hung from the register tree, with the pattern of its leaf buffers
+set clock_mux_register_inputs {
+  u_core.u_clock_reset.u_div8_mux.u_mux/A1 clkbuf_leaf_*_clk_in_regs
+}
+
 # repair after the tree
 set clock_setup_margin 0.10
 set clock_hold_margin 0.10
 
-# Scan inputs isolated before hold repair
-# tx_ready_q's scan input hangs on the reset synchronizer's output with the reset
-# tree. Hold repair put its delay cell on that shared net, which cost every reset
-# pin 1.5 ns of recovery slack (run R5F). A buffer of its own takes that delay.
-set hold_isolated_pins {u_core.u_tx_port.tx_ready_q$_DFF_NN0_/SCD}
-set hold_isolation_buffer sg13g2_buf_1
+# Pins left out of hold repair
+# The flow's two-corner session gives the divided clock the slow corner's latency at
+# the fast one, and read -1.8 ns of hold at tx_ready_q's scan input, a rising to
+# falling edge path. Sign-off, one corner at a time, reads about +0.3 ns there at the
+# fast corner without delay cells (run R9, from the delay chain of 1.6 ns that the
+# flow put in, which cost capture mode 1.43 ns of setup).
+set hold_repair_skipped_pins {u_core.u_tx_port.tx_ready_q$_DFF_NN0_/SCD}
 
 # The divided clock's captures are repaired apart (repair_hold). Their extra delay costs
 # nothing, since they have over 5 ns of setup slack.
