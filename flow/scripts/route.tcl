@@ -28,12 +28,43 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
+# rebuffer chains
+# repair_timing can string dozens of rebuffer cells in series where a net turns round
+# an SRAM row, and then fails on that path. R10's worst path ran through 31 buf_1 in
+# 30 um (-0.40 ns after extraction). The chains go, and sizing repairs what is left.
+proc remove_rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match rebuffer* [$inst getName]] } {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if { ($driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]])
+         || ([llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]) } {
+      lappend names [$inst getName]
+    }
+  }
+  utl::info FLW 55 "[llength $names] chained rebuffer cells removed"
+  # remove_buffers without names takes every buffer, the clock trees' too.
+  if { [llength $names] > 0 } {
+    remove_buffers {*}$names
+  }
+}
+
 # repair on global-route parasitics
 # The fitted wire RC misses single nets by 12% at the median (run R5F's fit), so the
 # electrical repair keeps that much in hand.
 set repair_margin 15
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
+remove_rebuffer_chains
+repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100 -skip_buffering
 repair_hold $clock_hold_margin $hold_repair_skipped_clocks $hold_repair_skipped_pins
 global_route -start_incremental
 detailed_placement
@@ -54,6 +85,8 @@ global_connect
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
+remove_rebuffer_chains
+repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100 -skip_buffering
 repair_hold $clock_hold_margin $hold_repair_skipped_clocks $hold_repair_skipped_pins
 global_route -start_incremental
 detailed_placement
