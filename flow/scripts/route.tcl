@@ -57,11 +57,21 @@ proc remove_rebuffer_chains {} {
   }
 }
 
+# electrical repair with the test pins free
+# The fitted wire RC misses single nets by 12% at the median (run R5F's fit), and
+# SRAM pins still came 0.05 ns over their 0.595 ns limit with 15% in hand (run R9).
+# Every mode holds scan_en and test_mode constant, so the resizer leaves their nets
+# alone, yet sign-off judges their slew. A 1.6 mm scan enable net on a buf_1 reached
+# 2.94 ns (run R9).
+proc repair_electrical {} {
+  set margin 25
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $margin -cap_margin $margin
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 # repair on global-route parasitics
-# The fitted wire RC misses single nets by 12% at the median (run R5F's fit), so the
-# electrical repair keeps that much in hand.
-set repair_margin 15
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_electrical
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
 remove_rebuffer_chains
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100 -skip_buffering
@@ -72,7 +82,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congest
 global_connect
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations 5
+# Diodes go in with 20% in hand. Two rounds after detailed routing left one Metal2
+# net at a ratio of 227 against 200 (run R9).
+set antenna_margin 20
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_antenna.rpt
@@ -83,7 +96,7 @@ global_connect
 # channel or the east passage, and drivers sized for the direct path then broke the
 # slew limit by up to 6 ns and setup by 4 ns after detailed routing (run R3).
 estimate_parasitics -global_routing
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_electrical
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
 remove_rebuffer_chains
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100 -skip_buffering
@@ -102,11 +115,11 @@ report_tns -min
 write_db $::env(RESULT_DIR)/5_1_grt.odb
 
 # detailed route
-# Each further antenna round reruns the router's first passes, so two rounds at most.
+# Each further antenna round reruns the router's first passes, so three rounds at most.
 set route_args [list -output_drc $::env(REPORT_DIR)/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORT_DIR)/antennas.rpt
