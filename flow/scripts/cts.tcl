@@ -53,35 +53,35 @@ foreach {register_name root_pin_name} $clock_root_sinks {
 }
 
 # bypass mux inputs on the register tree
-# The tree builder clusters the bypass mux's clk input with the SRAMs and clock gates,
-# whose leaves arrive later and further apart. Through it, tx_ready_q reached 0.54 ns
-# after the mean of the port registers in capture mode (run R9, limit 0.5 ns). The
-# input moves to the nearest leaf net of the register tree with room under the fanout
-# limit.
-foreach {pin_name leaf_pattern} $clock_mux_register_inputs {
+foreach {pin_name leaf_pattern levels} $clock_mux_register_inputs {
   set sink [sta::sta_to_db_pin [get_pins $pin_name]]
   lassign [$sink getAvgXY] found x y
-  set nearest_net ""
+  set nearest ""
   set nearest_distance inf
   foreach inst [$block getInsts] {
-    if { ![string match $leaf_pattern [$inst getName]] } {
-      continue
-    }
-    set net [[$inst findITerm X] getNet]
-    if { [llength [$net getITerms]] > $clock_cluster_size } {
-      continue
-    }
-    lassign [$inst getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if { $distance < $nearest_distance } {
-      set nearest_net $net
-      set nearest_distance $distance
+    if { [string match $leaf_pattern [$inst getName]] } {
+      lassign [$inst getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if { $distance < $nearest_distance } {
+        set nearest $inst
+        set nearest_distance $distance
+      }
     }
   }
-  if { $nearest_net eq "" } {
-    utl::error FLW 54 "no leaf net of $leaf_pattern has room for $pin_name"
+  if { $nearest eq "" } {
+    utl::error FLW 54 "no leaf buffer $leaf_pattern for $pin_name"
   }
-  move_clock_sink $sink $nearest_net
+
+  # Climb the tree, and further while the net has no room under the fanout limit.
+  set net [[$nearest findITerm A] getNet]
+  for {set level 1} {$level < $levels || [llength [$net getITerms]] > $clock_cluster_size} {incr level} {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE" } {
+      utl::error FLW 56 "the tree above [$nearest getName] ends after $level levels"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  move_clock_sink $sink $net
 }
 detailed_placement
 global_connect
@@ -97,6 +97,14 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+
+# fixed hold delay on the pins left out of hold repair
+set delay_index 0
+foreach pin_name $hold_repair_skipped_pins {
+  insert_buffer -buffer_cell $hold_skipped_delay_cell -load_pins [get_pins $pin_name] \
+    -buffer_name hold_fixed_$delay_index
+  incr delay_index
+}
 
 # timing repair at both corners
 repair_design
