@@ -590,10 +590,10 @@ TopVia2      10 mA per cut     4 mA per cut       13 cuts
 TopMetal2    16 mA/um          6.4 mA/um          7.8 um of strap width
 ============ ================= ================== ==============================
 
-On the routed layout of run R5F, sign-off's workload power is 35.8 mW at
-the typical corner, and its static drop is 2.23 mV (0.19%) on VDD and
-1.98 mV (0.17%) on VSS, against 19.2 mV. ``make em-check`` reads sign-off's
-per-segment currents: the worst supply wire carries 20.3% of its LEF limit at
+On the routed layout of run R12, sign-off's workload power is 36.0 mW at
+the typical corner, and its static drop is 2.22 mV (0.18%) on VDD and
+2.01 mV (0.17%) on VSS, against 19.2 mV. ``make em-check`` reads sign-off's
+per-segment currents: the worst supply wire carries 20.7% of its LEF limit at
 1.25 times the workload (a Metal1 followpin), and the worst of each layer
 above it lies between 0.1% (Metal4) and 4.4% (TopMetal2). The grid above is
 far from both limits; its straps were sized for 60 mW drawn in the southern
@@ -670,9 +670,9 @@ The inputs are ``rx_data``, ``rx_valid``, ``rx_sop`` and ``tx_ready``, and
 the outputs ``tx_data``, ``tx_valid`` and ``tx_sop``. ``tx_ready`` is timed
 from the falling edge of ``clk``, because its register takes that edge in
 test mode. The windows assume about 3 ns of ``clk`` insertion from the north
-pad to the south rows. On run R5F's tree the insertion is 1.04 to 3.16 ns at
+pad to the south rows. On run R12's tree the insertion is 1.04 to 3.16 ns at
 the slow corner over the 6,369 registers on ``clk`` (``make clock-check``), and
-sign-off's 28 capture-mode port registers sit at a mean of 2.56 ns.
+sign-off's 28 capture-mode port registers sit at a mean of 2.54 ns.
 
 In ``shift`` the tester changes an input 5 to 15 ns after the ``clk`` edge at
 the pin. The earliest change comes after the insertion delay, so the eight

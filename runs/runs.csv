@@ -23,3 +23,7 @@ R6,2026-12-22,204ef6c,detailed route (stopped),,,,-1.610,-69.440,,,,,0,0,post-ro
 R7,2026-12-23,0537cd1,GDS (dropped),,,,-4.410,-197.930,,,,-1.70,0,0,ECO stage that routes every net again: new detours; flow's extracted figures
 R5F,2026-12-23,17630a8,sign-off,42598,772325,55.1,-1.608,,4.877,-1.608,,0.040,0,1,full sign-off: FAIL on drc (TM1.b); slack (setup; recovery -0.528); electrical (57 slew and 17 load pins); top_layer open as a tool row; LVS clean; 35.8 mW; IR 0.19%; EM 20.3%
 R8,2026-12-23,17630a8 + trial,detailed route (crashed),,,,-1.610,-69.440,,,,,0,0,ECO in the route session with placement estimates: global_route -end_incremental crashed (signal 11) after marking 332 nets; not in the flow
+R9,2026-12-23,54c15a4,sign-off,43543,783120,55.5,-0.114,-0.184,1.783,-1.429,-16.620,0.019,0,0,wire RC fitted to R5F's extraction; full sign-off FAIL on slack (capture at tx_ready_q's scan input behind six delay cells); clocks (capture port skew 0.544); electrical (13 slew pins on constant test nets and SRAM pins); antenna (1 net); DRC and LVS clean; 36.0 mW
+R10,2026-12-23,5d590e2,sign-off timing groups,,,,-0.402,-0.550,,-0.958,-13.820,-0.030,0,,scan input left out of hold repair; bypass mux on a register leaf; port skew 0.654; func path through 31 chained rebuffer cells
+R11,2026-12-23,24e833a,global route (stopped),,,,,,,,,,,,route stage on R10's tree; stopped for R12
+R12,2026-12-23,bb45948,sign-off,43523,783004,55.5,-0.056,-0.056,1.835,-0.630,-6.347,0.060,0,0,full sign-off FAIL (26 groups passed): setup func -0.056 (a detector clock gate enable); capture -0.630 (half-period paths from tx_ready_q); 1 SRAM slew pin 5 ps over; DRC LVS antennas and clocks clean; 36.0 mW
