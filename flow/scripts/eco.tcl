@@ -142,6 +142,7 @@ dict for {name entries} $pins_after {
     $iterm disconnect
     $iterm connect $net
   }
+  utl::info FLW 87 "route again: $name"
   incr rerouted
 }
 utl::info FLW 81 "$changed_cells cells new or resized, $removed_cells removed, $rerouted nets to route"
@@ -194,7 +195,9 @@ foreach {layer_rule spacing} $trunk_spacing {
 }
 check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt
 if { ![design_is_routed] } {
-  utl::error FLW 82 "unrouted nets remain after the ECO"
+  design_is_routed -verbose
+  write_db $::env(RESULT_DIR)/5_3_eco_unrouted.odb
+  utl::error FLW 82 "unrouted nets remain after the ECO (listed above; database in 5_3_eco_unrouted.odb)"
 }
 write_db $::env(RESULT_DIR)/5_3_eco.odb
 
