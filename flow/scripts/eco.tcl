@@ -97,56 +97,64 @@ if { [llength $hold_repair_skipped_pins] > 0 } {
   unset_path_exceptions -hold -to [get_pins $hold_repair_skipped_pins]
 }
 
-global_route -start_incremental
-
-# legalisation of new and resized cells only
-set masters_after [inst_masters]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-       && [dict get $masters_before $name] eq [dict get $masters_after $name] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-check_placement -verbose
-
-# nets to route
+# legalisation of new and resized cells only, and an incremental global route of the
+# nets whose pins changed
 # A net is routed again when one of its pins changed cell, moved or is new. Every
-# other net keeps its wires.
-set pins_after [net_pins]
-set changed_cells 0
-dict for {name master} $masters_after {
-  if { ![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master } {
-    incr changed_cells
+# other net keeps its wires. The incremental route opens only after the change, since
+# with it open repair_timing stopped on a net without a global route at its pin
+# (GRT-0703, R14); each changed net is marked for it by taking one pin off and putting
+# it back. The antenna rounds after detailed routing take the same path: a diode that
+# repair_antennas adds outside this bracket left its net without guides, and the net
+# unrouted (R15).
+proc route_changed_nets { label pins_before masters_before } {
+  global_route -start_incremental
+  set masters_after [inst_masters]
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+         && [dict get $masters_before $name] eq [dict get $masters_after $name] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  check_placement -verbose
+
+  set pins_after [net_pins]
+  set changed_cells 0
+  dict for {name master} $masters_after {
+    if { ![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master } {
+      incr changed_cells
+    }
+  }
+  set removed_cells [expr {[dict size $masters_before] + $changed_cells - [dict size $masters_after]}]
+  set rerouted 0
+  dict for {name entries} $pins_after {
+    if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries } {
+      continue
+    }
+    set net [$::block findNet $name]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if { $iterm ne "" } {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    utl::info FLW 87 "route again: $name"
+    incr rerouted
+  }
+  utl::info FLW 81 "$label: $changed_cells cells new or resized, $removed_cells removed, $rerouted nets to route"
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
 }
-set removed_cells [expr {[dict size $masters_before] + $changed_cells - [dict size $masters_after]}]
-set rerouted 0
-dict for {name entries} $pins_after {
-  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries } {
-    continue
-  }
-  set net [$block findNet $name]
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if { $iterm ne "" } {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  utl::info FLW 87 "route again: $name"
-  incr rerouted
-}
-utl::info FLW 81 "$changed_cells cells new or resized, $removed_cells removed, $rerouted nets to route"
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
+
+route_changed_nets "repair" $pins_before $masters_before
 
 # detailed route of the changed nets
 # Read back from the database, the trunk nets' tapers at their pins count for the
@@ -187,7 +195,10 @@ proc eco_detailed_route { report } {
 set drc_report $::env(REPORT_DIR)/eco_route_drc.rpt
 eco_detailed_route $drc_report
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  set pins_before [net_pins]
+  set masters_before [inst_masters]
   repair_antennas sg13g2_antennanp -ratio_margin 20
+  route_changed_nets "antenna round $round" $pins_before $masters_before
   eco_detailed_route $drc_report
 }
 foreach {layer_rule spacing} $trunk_spacing {
