@@ -70,9 +70,6 @@ foreach corner {slow fast} {
 eco_report "before repair"
 
 # repair
-# With the incremental global route open, repair_timing stopped on a net without a
-# global route at its pin (GRT-0703, R14), so the route opens after the repair and
-# each changed net is marked for it by taking one pin off and putting it back.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -97,17 +94,17 @@ if { [llength $hold_repair_skipped_pins] > 0 } {
   unset_path_exceptions -hold -to [get_pins $hold_repair_skipped_pins]
 }
 
-# legalisation of new and resized cells only, and an incremental global route of the
-# nets whose pins changed
-# A net is routed again when one of its pins changed cell, moved or is new. Every
-# other net keeps its wires. The incremental route opens only after the change, since
-# with it open repair_timing stopped on a net without a global route at its pin
-# (GRT-0703, R14); each changed net is marked for it by taking one pin off and putting
-# it back. The antenna rounds after detailed routing take the same path: a diode that
-# repair_antennas adds outside this bracket left its net without guides, and the net
-# unrouted (R15).
+# legalisation of new and resized cells only, and a global route for the nets whose
+# pins changed
+# A net is routed again when one of its pins changed cell, moved or is new; its wires
+# are destroyed, and every other net keeps its wires. The global route that gives the
+# router its guides is a whole one after the change. The incremental global route
+# serves no session that starts from a database: opened before the repair,
+# repair_timing stopped on a net without a global route at its pin (GRT-0703, R14);
+# opened after it, it rerouted 0 nets, so a net that the repair made had no guides
+# and stayed unrouted (net16632 on R15's database). The antenna rounds after
+# detailed routing take the same path.
 proc route_changed_nets { label pins_before masters_before } {
-  global_route -start_incremental
   set masters_after [inst_masters]
   set locked {}
   foreach inst [$::block getInsts] {
@@ -134,6 +131,7 @@ proc route_changed_nets { label pins_before masters_before } {
   }
   set removed_cells [expr {[dict size $masters_before] + $changed_cells - [dict size $masters_after]}]
   set rerouted 0
+  set changed_nets {}
   dict for {name entries} $pins_after {
     if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries } {
       continue
@@ -142,16 +140,17 @@ proc route_changed_nets { label pins_before masters_before } {
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    if { $iterm ne "" } {
-      $iterm disconnect
-      $iterm connect $net
-    }
     utl::info FLW 87 "route again: $name"
+    lappend changed_nets $net
     incr rerouted
   }
   utl::info FLW 81 "$label: $changed_cells cells new or resized, $removed_cells removed, $rerouted nets to route"
-  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
+  global_route -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
+  foreach net $changed_nets {
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 } {
+      utl::error FLW 88 "[$net getName] has no route guides after the global route"
+    }
+  }
 }
 
 route_changed_nets "repair" $pins_before $masters_before
