@@ -41,9 +41,13 @@ foreach master $sram_masters {
 # hold repair
 # With both corners loaded, a divided clock takes the slow corner's latency up to its
 # divider at the fast corner too, and its captures read about 2 ns shorter than at
-# either corner alone. Hold repair stops on such endpoints (RSZ-0064) and leaves the
-# other misses, so it runs first without the skipped clocks' captures and then again
-# for them alone.
+# either corner alone. Hold repair stops on such endpoints (RSZ-0064), and where it
+# went on it over-repaired: R16's flow put ten delay cells (2.47 ns at the fast corner)
+# between the lock-up latch and tx_valid's scan input, which left capture setup 4.6 ns
+# short at the slow corner, while the fast corner alone, on sign-off's extraction, reads
+# that path at +0.20 ns of hold without them. The skipped clocks' captures are
+# therefore left out of the flow's hold repair and are judged by sign-off, one corner
+# at a time.
 proc repair_hold { margin skipped_clocks skipped_pins } {
   # Hold repair stops on a driver whose loads are all dont-touch cells (RSZ-3009), such
   # as the buffers in front of shared SRAM pins, so they are free while it runs.
@@ -57,7 +61,6 @@ proc repair_hold { margin skipped_clocks skipped_pins } {
   set_false_path -hold -to [get_clocks $skipped_clocks]
   repair_timing -hold -hold_margin $margin
   unset_path_exceptions -hold -to [get_clocks $skipped_clocks]
-  repair_timing -hold -hold_margin $margin
   if { [llength $skipped_pins] > 0 } {
     unset_path_exceptions -hold -to [get_pins $skipped_pins]
   }

@@ -28,13 +28,19 @@ clock_tree_synthesis \
 # tree (run R4, limit 0.5 ns). Each listed pin is hung from the tree's root net at
 # the mux.
 set block [ord::get_db_block]
-proc move_clock_sink { sink net } {
+proc move_clock_sink { sink net {keep_buffer 0} } {
   set old_net [$sink getNet]
   set driver [$old_net getFirstOutput]
   $sink disconnect
   $sink connect $net
   utl::info FLW 51 "[[$sink getInst] getName]/[[$sink getMTerm] getName] moved from [$old_net getName] to [$net getName]"
-  if { [llength [$old_net getITerms]] == 1 } {
+  if { !$keep_buffer } {
+    remove_unloaded_buffer $old_net $driver
+  }
+}
+
+proc remove_unloaded_buffer { old_net driver } {
+  if { [llength [$old_net getITerms]] == 1 && [[[$driver getInst] getMaster] getType] eq "CORE" } {
     set buffer [$driver getInst]
     set input_net [[$buffer findITerm A] getNet]
     odb::dbInst_destroy $buffer
@@ -151,9 +157,155 @@ proc pin_name { iterm } {
   return [string map {[ \[ ] \]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
 }
 
-set register_arrivals [lsort -real [lmap pin [all_registers -rise_clock clk -clock_pins] {rising_arrival $pin}]]
-set median_arrival [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
-utl::info FLW 58 [format "median clk arrival %.3f ns over %d registers" $median_arrival [llength $register_arrivals]]
+proc median_clk_arrival {} {
+  set arrivals [lsort -real [lmap pin [all_registers -rise_clock clk -clock_pins] {rising_arrival $pin}]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  utl::info FLW 58 [format "median clk arrival %.3f ns over %d registers" $median [llength $arrivals]]
+  return $median
+}
+
+proc nearest_inst { iterm pattern } {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set nearest_distance inf
+  foreach inst [$::block getInsts] {
+    if { [string match $pattern [$inst getName]] } {
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if { $distance < $nearest_distance } {
+        set nearest $inst
+        set nearest_distance $distance
+      }
+    }
+  }
+  return $nearest
+}
+
+# The nets from a leaf buffer's input up to the tree's root
+proc nets_up_from { leaf } {
+  set nets {}
+  set net [[$leaf findITerm A] getNet]
+  while { $net ne "NULL" } {
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE" } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
+}
+
+# clock gates' taps
+# The builder hangs the clock gates on the tree of SRAMs and gates, level with one
+# another, so the registers behind a gate arrive after the gate's own subtree, which
+# grows with the gate's fanout: behind the eight gates of 193 to 361 registers of the
+# set buffer, the detector groups and one correlator lane they came 0.3 to 0.7 ns after
+# the median of clk's registers, and behind gates of 25 to 93 up to 0.45 ns before it
+# (R16 at the clock stage). Each gate of clk's registers in func hangs at the level,
+# from the nearest register leaf up to the root, that brings its registers' mean
+# arrival closest to the median, where its enable keeps $clock_gate_enable_margin of
+# setup slack; a gate whose registers lie within $clock_gate_tap_tolerance of the
+# median stays. Moving a gate up takes the same time off its enable's setup slack.
+# On R16's placed database it took clk's skew at this stage from 1.209 to 0.972 ns and
+# left four tree buffers without loads (run C17); the block setting clock_gate_taps
+# turns it on, and it is off until a run carries it to sign-off.
+if { $clock_gate_taps } {
+  set median_arrival [median_clk_arrival]
+  set clk_register_pins [dict create]
+  foreach pin [all_registers -rise_clock clk -clock_pins] {
+    dict set clk_register_pins [sta::sta_to_db_pin $pin] 1
+  }
+  # The bypass muxes' select reads no case value through the test_mode pad, so the
+  # receiver's registers count as clk's too; a register that another clock reaches
+  # keeps its gate where it is.
+  set other_register_pins [dict create]
+  foreach clock [all_clocks] {
+    if { [get_name $clock] ne "clk" } {
+      foreach pin [all_registers -rise_clock $clock -clock_pins] {
+        dict set other_register_pins [sta::sta_to_db_pin $pin] 1
+      }
+    }
+  }
+  set moved_gates 0
+  set unloaded_buffers {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni $clock_gate_cells } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set registers [clocked_sinks [[$inst findITerm GCLK] getNet]]
+    set on_clk 0
+    foreach register $registers {
+      if { [dict exists $other_register_pins $register] } {
+        set on_clk 0
+        break
+      }
+      if { [dict exists $clk_register_pins $register] } {
+        set on_clk 1
+      }
+    }
+    if { !$on_clk } {
+      continue
+    }
+    set gate_name [pin_name $clock_pin]
+    set enable_pin [get_pins [pin_name [$inst findITerm GATE]]]
+    set start_net [$clock_pin getNet]
+    set start_driver [$start_net getFirstOutput]
+    set start_arrival [mean_arrival $registers]
+    if { abs($start_arrival - $median_arrival) <= $clock_gate_tap_tolerance } {
+      continue
+    }
+    set best $start_net
+    set best_error [expr {abs($start_arrival - $median_arrival)}]
+    set leaf [nearest_inst $clock_pin $clock_sram_leaf_pattern]
+    if { $leaf eq "" } {
+      utl::error FLW 62 "no register leaf buffer near $gate_name"
+    }
+    # Each level's arrival at its driver, offset by the gate's own delay and subtree as
+    # they stand, predicts where the registers would arrive; the two levels predicted
+    # nearest the median are timed with the gate moved there.
+    set start_net_arrival [rising_arrival [get_pins [pin_name $start_driver]]]
+    set predicted {}
+    set level 0
+    foreach net [nets_up_from $leaf] {
+      incr level
+      if { $net eq $start_net || [llength [$net getITerms]] > $clock_cluster_size } {
+        continue
+      }
+      set driver_arrival [rising_arrival [get_pins [pin_name [$net getFirstOutput]]]]
+      set prediction [expr {$start_arrival - $start_net_arrival + $driver_arrival}]
+      lappend predicted [list [expr {abs($prediction - $median_arrival)}] $level $net]
+    }
+    foreach candidate [lrange [lsort -real -index 0 $predicted] 0 1] {
+      lassign $candidate predicted_error level net
+      move_clock_sink $clock_pin $net 1
+      estimate_parasitics -placement
+      set arrival [mean_arrival $registers]
+      set enable_slack [get_property $enable_pin slack_max]
+      utl::info FLW 63 [format "%s on %s, level %d: %d registers at %.3f ns, enable slack %.3f ns" \
+        $gate_name [$net getName] $level [llength $registers] $arrival $enable_slack]
+      set error [expr {abs($arrival - $median_arrival)}]
+      if { $enable_slack >= $clock_gate_enable_margin && $error < $best_error } {
+        set best $net
+        set best_error $error
+      }
+    }
+    move_clock_sink $clock_pin $best 1
+    if { $best ne $start_net } {
+      if { [llength [$start_net getITerms]] == 1 } {
+        lappend unloaded_buffers [$start_driver getInst]
+      }
+      incr moved_gates
+    }
+    estimate_parasitics -placement
+    utl::info FLW 64 [format "%s: %d registers from %.3f to %.3f ns, median %.3f ns" \
+      $gate_name [llength $registers] $start_arrival [mean_arrival $registers] $median_arrival]
+  }
+  utl::info FLW 65 "$moved_gates clock gates moved, [llength $unloaded_buffers] tree buffers left without loads"
+}
+
+set median_arrival [median_clk_arrival]
 
 # The search times test mode, where clk alone clocks every register.
 set generated {}

@@ -154,6 +154,9 @@ foreach iterm $shared_pins {
 }
 # The setup repair takes out buffers that gain it nothing.
 if { $buffer_count > 0 } {
+  # global_connect leaves dont-touch cells out, so the buffers get their supplies
+  # first (R16: 136 supply pins of these buffers on no net).
+  global_connect
   set_dont_touch [get_cells sram_input_*]
 }
 utl::info FLW 46 "$buffer_count buffers in front of SRAM pins shared between SRAMs"

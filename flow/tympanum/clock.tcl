@@ -37,10 +37,9 @@ set clock_sram_leaf_pattern clkbuf_leaf_*_clk_in_regs
 set clock_setup_margin 0.10
 set clock_hold_margin 0.10
 
-# Hold repair leaves out the divided clocks' captures and repairs them apart
-# (repair_hold), since with both corners loaded they take the slow corner's latency up
-# to their divider at the fast one too. Their extra delay costs nothing, since they
-# have over 5 ns of setup slack.
+# Hold repair leaves out the divided clocks' captures (repair_hold), since with both
+# corners loaded they take the slow corner's latency up to their divider at the fast
+# one too; sign-off judges their hold one corner at a time.
 set hold_repair_skipped_pins {}
 set hold_repair_skipped_clocks {clk_div8 clk_div8_ready}
 
@@ -50,3 +49,12 @@ set clock_trunk_rule clock_trunk
 set clock_trunk_width *2
 set clock_trunk_spacing *2
 set clock_gate_cells {sg13g2_slgcp_1}
+
+# Clock gates hang at the tree level that brings their registers nearest the median
+# arrival of clk's registers (cts.tcl). A gate within the tolerance stays, a quarter of
+# the 0.40 ns skew target. A gate moves up only while its enable keeps the margin of
+# setup slack at this stage's placement estimate, for the wires and repairs of the
+# route stage that follow.
+set clock_gate_taps 0
+set clock_gate_tap_tolerance 0.10
+set clock_gate_enable_margin 1.0
