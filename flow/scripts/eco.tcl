@@ -70,10 +70,30 @@ foreach corner {slow fast} {
 eco_report "before repair"
 
 # repair
+# Slew and load are repaired only where a pin breaks its limit. Fanout was settled at
+# the route stage: the resizer counts antenna diodes as loads, which sign-off counts as
+# capacitance only, and R16's two fanout misses in this session were such diodes.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+with_output_to_variable electrical_violations {
+  report_check_types -max_slew -max_capacitance -violators
+}
+# The output pads' board side is left out: its 10 pF lies beyond the pads' Liberty
+# limits by design, and sign-off judges those pins by their delay tables' range.
+set core_violations 0
+foreach line [split $electrical_violations "\n"] {
+  if { [regexp {VIOLATED} $line] && ![regexp {^\S+/pad\s} $line] } {
+    incr core_violations
+  }
+}
+if { $core_violations > 0 } {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+} else {
+  utl::info FLW 89 "no slew or load pin over its limit inside the pad ring"
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_false_path -setup -to [get_clocks $eco_skipped_clocks]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
+unset_path_exceptions -setup -to [get_clocks $eco_skipped_clocks]
 
 # Hold on the skipped clocks and pins was settled at the route stage. With both corners
 # loaded their fast-corner figures are not sign-off's (corners.tcl), so they stay out.
@@ -153,6 +173,14 @@ proc route_changed_nets { label pins_before masters_before } {
   }
 }
 
+# With nothing changed, the routed database goes on as it is, and the router is not
+# run: on R16's database it left 72 trunk nets open while routing five changed nets.
+if { [net_pins] eq $pins_before && [inst_masters] eq $masters_before } {
+  utl::info FLW 90 "the repair changed nothing; the routed database goes on without routing"
+  write_db $::env(RESULT_DIR)/5_3_eco.odb
+  eco_report "unchanged"
+  exit
+}
 route_changed_nets "repair" $pins_before $masters_before
 
 # detailed route of the changed nets

@@ -1,7 +1,16 @@
 # Tympanum-CDA post-route ECO settings
 
-# repair margins on sign-off's extraction
-set eco_setup_margin 0.05
-set eco_hold_margin 0.05
-set eco_slew_margin 10
-set eco_cap_margin 10
+# Repair margins on sign-off's extraction: none, so that the stage changes only what
+# sign-off would fail. With 5% and 10% margins it changed four nets on R16's routed
+# database, whose route-stage database sign-off had found clean of slew, load, setup
+# and hold misses in func, and the router then left 72 trunk nets open (R16).
+set eco_setup_margin 0.0
+set eco_hold_margin 0.0
+set eco_slew_margin 0
+set eco_cap_margin 0
+
+# Clocks whose captures the ECO's setup repair leaves to sign-off: the divided clocks
+# and the forwarded clock. With both corners loaded their latency mixes the corners:
+# R15's session read tx_clk's outputs at -0.31 ns and the divided clocks' recovery at
+# -0.81 ns, which sign-off, one corner at a time, found met (R16).
+set eco_skipped_clocks {clk_div8 clk_div8_ready tx_clk}

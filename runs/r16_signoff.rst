@@ -1,0 +1,114 @@
+R15 to R17: the ECO stage on a full database, and the sign-off of R16
+=====================================================================
+
+R16 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone
+with an empty build folder and an empty HOME. It started at 1bbacd0. While its
+route stage ran, the clone was fast-forwarded to a0ba524, whose only change to
+the flow is ``flow/scripts/eco.tcl``; every stage before the ECO kept its
+content stamp, so they are the stages that a0ba524 builds.
+
+The ECO stage on R15's routed database
+--------------------------------------
+
+R15's routed database (7f9e273) is the same as a later clean run's up to the
+route stage. Three forms of the ECO stage were run on it, each after reading
+the one before:
+
+==========================  =================================================
+form                        what happened
+==========================  =================================================
+incremental global route,   5 nets to route, 0 router markers, then one net
+pins taken off and back     unrouted (``ODB-0232 Net net16632 is not
+                            routed``). A test on that database showed why:
+                            ``global_route -end_incremental`` in a session
+                            that starts from a database reported
+                            ``GRT-0009 rerouting 0 nets``, so a net that the
+                            repair made got no guides.
+the same, with the antenna  the same net unrouted; the antenna diode had gone
+rounds in the bracket       onto another net
+a whole global route after  5 nets routed, one antenna diode, 0 router
+each change (a0ba524)       markers, every net routed. The flow's own
+                            extracted view after it: worst setup -0.16 ns
+                            (``tx_clk`` outputs), worst hold -0.95 ns
+                            (divided clocks' reset pins)
+==========================  =================================================
+
+R16's sign-off (a0ba524)
+------------------------
+
+SIGNOFF FAIL. The figures are in ``build/signoff_full/report.json`` of that
+run; the ones that decided the next run:
+
+=======================================  =====================================
+item                                     R16
+=======================================  =====================================
+setup, func, slow / typ / fast           +0.178 / +1.789 / +2.436 ns
+setup, shift, slow                       +2.881 ns
+setup, capture, slow / typ / fast        -4.618 / -1.569 / +0.162 ns, 2
+                                         endpoints, led by ``scan_lockup_6_4``
+                                         to ``tx_valid``'s scan input
+hold, worst of all modes and corners     +0.045 ns (shift, fast)
+slew and load                            met (the pending slew row "nothing
+                                         fails under it")
+die, utilization                         3,245 x 1,797 um (5.831 mm2), 55.3%
+power at the workload                    35.5 mW
+grid                                     136 supply pins of the 68 SRAM input
+                                         buffers on no net
+routing, LVS, parasitics                 72 signal nets open, all trunk clock
+                                         nets (``clk_in``, ``clknet_*``), with
+                                         204 Metal2 and 55 Metal3 spacing and
+                                         105 minimum-area markers around them
+DRC                                      M2.b 155, M2.d 43, M2.e 18, M3.b 52,
+                                         M3.d 53, M3.e 27, M4 26, M5 2
+clock slew, typical                      9 pins at up to 0.501 ns against
+                                         0.150 ns, behind the set buffer's
+                                         gates, whose nets are among the open
+=======================================  =====================================
+
+The causes, each read from the run:
+
+- **Capture setup.** The path runs through ten ``dlygate4sd3`` cells (6.8 ns at
+  the slow corner) that the route stage's hold repair put in for the divided
+  clocks. With both corners loaded, the lock-up latch on ``clk_div8_ready``
+  into ``tx_valid`` on ``clk_div8`` read as a hold miss of several ns. A
+  session with the fast corner alone, on sign-off's extraction of R16's final
+  database, reads that path at +2.676 ns of hold with the ten cells
+  (2.471 ns), +0.205 ns without them.
+- **Routing.** Sign-off's routing check on R16's route-stage database gives
+  only the ``top_layer`` tool row; on its ECO database the 72 opens and the
+  markers above. The ECO's router, run on the whole routed database to route
+  five changed nets, broke the trunk nets although it reported 0 markers.
+- **Grid.** ``global_connect`` leaves dont-touch cells out; the SRAM input
+  buffers were made dont-touch before it ran.
+- **What the ECO was for.** Sign-off's ``electrical`` and ``slack`` groups on
+  R16's route-stage database: slew, load and func setup met (both pending rows
+  "nothing fails under it"), only the capture path above missing. The ECO's
+  four changes answered two fanout misses that were antenna diodes counted as
+  loads, two loads within its 10% margin, and setup misses of the divided and
+  forwarded clocks that sign-off does not find.
+
+C17: clock gates at the tree level nearest the median
+-----------------------------------------------------
+
+The clock stage on R16's placed database with ``clock_gate_taps`` set to 1
+(cts.tcl): 22 clock gates moved, four tree buffers left without loads, and
+``make clock-check`` read ``clk``'s skew at 0.972 ns (1.767 to 2.738 ns),
+against 1.209 ns (1.757 to 2.966 ns) in R16. The late end moved from the set
+buffer's and the detector groups' gated registers to a lock-up latch; the early
+end stayed at the detectors' ungated ``best_time`` registers. The flow's worst
+hold after the stage's repair read -1.66 ns against -1.18 ns in R16. A first
+form of the search moved the receiver FIFO's gates onto ``clk``'s tree, since
+the bypass muxes' select reads no case value through the ``test_mode`` pad;
+the search now leaves any gate whose registers another clock reaches. A second
+form stopped with a segmentation fault in ``repair_design`` after it had
+destroyed unloaded tree buffers with the timing graph built. The setting stays
+off: it was not carried to routing or sign-off.
+
+R17
+---
+
+R17 is ``make signoff`` from a clean clone at c9b1e68: the divided clocks'
+captures are left out of the flow's hold repair, and the SRAM input buffers
+get their supplies before they are made dont-touch. Its make was held after
+the route stage while the ECO stage's next form was tried on R16's routed
+database, and the clone was fast-forwarded to it before the ECO stage ran.
