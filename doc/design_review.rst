@@ -143,7 +143,8 @@ now runs directly, and it held.
        edge of ``clk_div8`` in ``func`` and the rising edge of ``clk`` in
        test mode. The cases worked for this change follow the table. They
        show no fault in ``func``, ``shift``, ``capture`` or the mode
-       changes, and four minor points stay open (R11a to R11d).
+       changes, and raise four minor points (R11a to R11d), of which R11a,
+       R11b and R11d are closed since.
      - ``reset_chip``, port budgets of ``tx_ready`` in ``func`` and
        ``capture``, setup in ``capture`` at the slow corner,
        ``make scan-sim``
@@ -275,7 +276,10 @@ measured before a clock tree, costs a margin.
        the port skew at ``tx_ready_q`` in ``capture``, the clock-domain
        crossing check and the gate simulation have not run on it.
      - minor
-     - open
+     - closed: the clock stage hangs the ready clock's inverter from the
+       divided clock's root (254be02); R17's sign-off passes port skew in
+       ``capture`` (0.499 ns against 0.5 ns over 29 port registers), the
+       crossings and the gate simulation
    * - R11b
      - In ``func`` the latch behind ``tx_ready_q`` opens on the falling
        edge of ``clk_div8_ready``, which comes from the rising edge of
@@ -287,7 +291,11 @@ measured before a clock tree, costs a margin.
        bring ``clk_div8`` to ``tx_valid`` later than ``clk_div8_ready`` to
        the latch by more than that, or the path needs a hold delay.
      - minor
-     - open, to be read on the first tree
+     - closed on run R17: sign-off finds no hold miss at ``tx_valid``'s
+       scan input in any mode or corner, with no delay cell on the path.
+       R16's ten delay cells there came from the flow's hold repair with
+       both corners loaded; at the fast corner alone that path read
+       +0.205 ns of hold without them
    * - R11c
      - The bench's capture-mode check of ``tx_ready`` follows the
        specification's rule (Ports) and fails on the earlier RTL. With the
@@ -311,7 +319,8 @@ measured before a clock tree, costs a margin.
        ``func``. The board ties ``test_mode`` low, so functional use is not
        at risk, but the test program needs the rule.
      - minor
-     - open
+     - closed: the rule is written in the specification and the
+       integration notes (da27510)
 
 The runs behind these figures are listed below. No clock tree, routing,
 full sign-off, gate simulation or scan simulation was run for R11.

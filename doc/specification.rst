@@ -142,7 +142,7 @@ so a set takes ``4(L + 8) = 4L + 32`` cycles, 2,080 at ``L`` = 512. Lane
 ``l`` only ever reads history ``l`` and history ``l + 4``, which is what
 lets it sit between the two in the floorplan.
 
-We chose ``LANES`` = 4 for these reasons (Tympanum-CDA design review, R4).
+``LANES`` = 4 is chosen for these reasons (Tympanum-CDA design review, R4).
 
 * Three lanes need ceil(8/3) = 3 rounds per reference, six rounds in all,
   6 x (512 + 8) = 3,120 cycles. That leaves 208 of the 3,328 cycles, less
@@ -266,7 +266,7 @@ Mode        ``test_mode`` ``scan_en`` ``clk``      ``rx_clk`` and ``clk_div8*`` 
 ``capture`` 1             0           133.12 MHz   replaced by ``clk``          functional enable     bypassed
 =========== ============= =========== ============ ============================ ===================== ===================
 
-We follow the clock-control practice of Design practices to ensure proper
+The design follows the clock-control practice of Design practices to ensure proper
 testability, section Clock Control.
 
 * ``rx_clk`` and the divided clock each pass a ``tympanum_clock_mux``
@@ -338,7 +338,7 @@ estimates until the first clock tree.
 
 The input pad ``sg13g2_IOPadIn`` takes 0.13 to 0.16 ns for a rising edge
 and 0.68 to 0.86 ns for a falling one, for pad slews up to 0.5 ns and one or
-two loads. We budget 0.8 ns. The output pad ``sg13g2_IOPadOut30mA`` drives
+two loads. The budget is 0.8 ns. The output pad ``sg13g2_IOPadOut30mA`` drives
 10 pF in 4.11 ns rising and 3.91 ns falling (table values at 6 and 14 pF
 interpolated at a 0.1 ns input slew). ``irq`` uses the same pad, since the
 4 mA pad's load limit of 0.66 pF lies 15 times under the board load and it
@@ -405,7 +405,7 @@ edge in test mode.
 The 30 mA pad's Liberty gives ``max_capacitance`` 2.63 pF at the slow
 corner, 4.53 pF at the typical and 9.69 pF at the fast one, all below the
 specification's 10 pF. No output pad in the kit allows more, and the delay
-tables are characterized up to 30 pF, so we read the delays from the tables.
+tables are characterized up to 30 pF, so the delays are read from the tables.
 The capacitance check will therefore flag every output pad. No design
 change can remove that, and it stays listed with this cause.
 
@@ -582,7 +582,7 @@ R12. The tree's delays at the fast corner are 0.41 times those at the slow
 corner (sign-off's port registers in R12 sit at 1.056 against 2.541 ns on
 ``clk`` and at 0.646 against 1.558 ns on ``rx_clk``). A spread of
 0.17 / 0.41 = 0.41 ns at the slow corner is therefore the most that needs no
-hold delay on any path, and we take 0.40 ns. Setup allows more, since the
+hold delay on any path, and the target is 0.40 ns. Setup allows more, since the
 tightest ``clk`` path, the SRAM read, keeps 7.512 - 0.25 - 0.15 - 0.27 - 5.5
 = 1.34 ns, and ``rx_clk`` and ``clk_div8`` have periods of 38.461 and
 60.096 ns.
@@ -662,9 +662,9 @@ linearly to the workload itself.
 The first estimate of the workload power is 60 mW, to be replaced by the
 first power run on the routed database. Each core rail then carries
 60 mW / 1.2 V = 50 mA (62.5 mA at 1.25 times), about 8.3 mA per pad. For a
-first sizing we assume the whole 50 mA is drawn in the lane band and the
-south band and that each feed path (TopMetal1 from the north, TopMetal2
-from the east and west) may have to carry it alone.
+first sizing the whole 50 mA is assumed to be drawn in the lane band and the
+south band, and each feed path (TopMetal1 from the north, TopMetal2 from the
+east and west) may have to carry it alone.
 
 ============ ================= ================== ==============================
 Layer        LEF DC limit      40% (1.0 times)    Needed for 50 mA per rail
@@ -688,8 +688,8 @@ far from both limits; its straps were sized for 60 mW drawn in the southern
 bands alone.
 
 The limits are read from the technology LEF (``DCCURRENTDENSITY AVERAGE``).
-Routing layers are given in mA per um of width. We read the cut layers'
-values in mA per cut of minimum size, and the first electromigration run
+Routing layers are given in mA per um of width. The cut layers' values are
+read in mA per cut of minimum size, and the first electromigration run
 must confirm that reading against the kit's process specification.
 
 The figures in the last column are totals across every strap or cut that

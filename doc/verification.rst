@@ -115,7 +115,7 @@ sets 0, 1 and 2 after the reset on channels 0, 3 and 6, with their down-chirps
 taps all come from B onwards. The model puts them at ``T`` = 63, 64 and 65,
 and the generator checks the odd count, the waiting set taken first, those
 three reports and a seed saturated at its negative end on channel 2 (design
-review R12). We checked that the case sees a pair write out of step: a
+review R12). The case was run against a pair write out of step: a
 sequencer whose pair parity runs on across the reset fails it with 24
 mismatches, where the earlier stimulus of the case gave 8.
 
@@ -189,7 +189,7 @@ The sign-off mutation check draws single-bit changes of the RTL as Yosys reads
 it, builds one flattened netlist that holds them all, and runs the bench with
 ``+signoff_mutant=N`` to switch one on. Its own proof, a search from zeros
 bounded at eight time frames, leaves the three below undecided. To reproduce
-them we apply the same change to a copy of the RTL in the build folder and run
+them the same change is applied to a copy of the RTL in the build folder and run
 all twelve cases on it. Each copy passes all twelve, as the mutant does in sign-off.
 
 ========================== ==================================== ========================== ======================================

@@ -77,7 +77,15 @@ The causes, each read from the run:
 - **Routing.** Sign-off's routing check on R16's route-stage database gives
   only the ``top_layer`` tool row; on its ECO database the 72 opens and the
   markers above. The ECO's router, run on the whole routed database to route
-  five changed nets, broke the trunk nets although it reported 0 markers.
+  five changed nets, broke the trunk nets although it reported 0 markers. The
+  same ECO on R16's routed database with the trunk rule taken off the 855 trunk
+  nets while it routed (in place of the rule's spacing at the LEF's) left 73
+  trunk nets open, with 102 minimum-area markers on them, in sign-off's routing
+  check. The opens lie where a trunk net meets a pin (``clkbuf_leaf_5_...``
+  ``/A on Metal1 ... does not reach clkload415/A``), where the route stage
+  narrows the trunk's wire to the pin. The installed router, run on a routed
+  database, thus cannot leave these nets as they were, and the stage must not
+  route unless it has to.
 - **Grid.** ``global_connect`` leaves dont-touch cells out; the SRAM input
   buffers were made dont-touch before it ran.
 - **What the ECO was for.** Sign-off's ``electrical`` and ``slack`` groups on
@@ -107,8 +115,47 @@ off: it was not carried to routing or sign-off.
 R17
 ---
 
-R17 is ``make signoff`` from a clean clone at c9b1e68: the divided clocks'
-captures are left out of the flow's hold repair, and the SRAM input buffers
-get their supplies before they are made dont-touch. Its make was held after
-the route stage while the ECO stage's next form was tried on R16's routed
-database, and the clone was fast-forwarded to it before the ECO stage ran.
+R17 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone
+with an empty build folder and an empty HOME, started at c9b1e68: the divided
+clocks' captures are left out of the flow's hold repair, and the SRAM input
+buffers get their supplies before they are made dont-touch. Its make was held
+after the route stage while the ECO stage's next form was tried on R16's
+routed database, and the clone was fast-forwarded to 5c4105f before the ECO
+stage ran. The ECO stage then found no slew or load pin over its limit inside
+the pad ring, no setup and no hold miss, and passed the routed database on
+unchanged (``FLW-0090``). Stage times on 8 threads: route 2,634 s, the rest
+from synthesis to GDS 735 s.
+
+=======================================  =====================================
+item                                     R17 (sign-off)
+=======================================  =====================================
+setup, func, slow / typ / fast           +0.001 / +1.685 / +2.376 ns
+setup, shift, slow / typ / fast          +2.949 / +4.673 / +5.682 ns
+setup, capture, slow / typ / fast        +0.001 / +1.399 / +1.536 ns
+hold, func, slow / typ / fast            -1.055 / -0.630 / -0.404 ns, 10
+                                         endpoints: ``next_data_q`` on clk
+                                         to the output port's registers on
+                                         ``clk_div8``
+hold, shift and capture                  +0.149 / +0.085 / +0.038 ns
+slew, load, fanout                       met
+clock slew, typical                      7 pins at up to 0.221 ns against
+                                         0.150 ns (``staging_q[1]``, 170 um
+                                         from its leaf's other registers)
+port skew, capture, slow                 0.499 ns against 0.5 ns
+DRC, LVS, antennas, grid, parasitics     clean
+routing                                  only the ``top_layer`` tool row
+IR drop                                  VDD 2.24 mV, VSS 2.02 mV
+power at the workload                    35.6 mW at the typical corner
+placed cells, cell area, utilization     43,813, 786,715 um2, 55.2%
+clock-check on the routed database       ``clk`` 0.956 ns (1.324 to 2.280
+                                         ns), ``rx_clk`` 0.529 ns,
+                                         ``clk_div8`` 0.068 ns; trunk width
+                                         and spacing met on 9,697 segments
+=======================================  =====================================
+
+The hold misses are the cost of the change that fixed capture: R16's hold
+repair of the divided clocks put delay on these D paths too (R16 read them at
++1.43 ns of hold at the fast corner alone), and on the lock-up latch's scan
+path, where it broke capture. A repair that holds the divided clocks' D paths
+at one corner and leaves their scan inputs alone is the next change; it is
+not in the flow.

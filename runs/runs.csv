@@ -30,3 +30,8 @@ R12,2026-12-23,bb45948,sign-off,43523,783004,55.5,-0.056,-0.056,1.835,-0.630,-6.
 R13,2026-12-23,ab195e0 + placement changes,placement (stopped),39844,706941,52.1,,,,-0.130,-1.474,,,,core 1077.3 um gave a 3245 x 1801 um die (5.844 mm2) over the outline's 5.84 mm2; stopped for R14
 R14,2026-12-23,4d112f3,detailed route,39823,706589,52.3,,,,,,,0,0,clk skew 1.209 ns at the clock stage (1.757 to 2.966 ns from the pad's core side); extracted before the ECO: clk group +0.20 ns; the ECO stage stopped three times (getLayerRules; GRT-0703 inside repair_timing; unrouted nets after 5 nets routed with 0 markers); runs/r14_closure.rst
 R15,2026-12-23,7f9e273,ECO (stopped),,,,,,,,,,,,make signoff from a clean clone with an empty build folder; the ECO stage stopped on getLayerRules's arguments; runs/r14_closure.rst
+E15,2026-12-23,a0ba524,ECO on R15's routed database,,,,,,,,,,,,three forms of the ECO stage; the incremental global route rerouted 0 nets (GRT-0009) and left net16632 unrouted; a whole global route after each change routed all 5 changed nets with 0 router markers; runs/r16_signoff.rst
+R16,2026-12-23,1bbacd0 then a0ba524,sign-off,43903,788348,55.3,0.178,0.000,2.881,-4.618,-5.305,0.045,0,376,full sign-off FAIL from a clean clone: func setup met and slew met; capture -4.618 (ten hold delay cells from the divided clocks' hold repair); the ECO's router left 72 trunk nets open (LVS and routing); 136 SRAM input buffer supply pins on no net; runs/r16_signoff.rst
+E16,2026-12-23,5c4105f,ECO on R16's routed database,,,,,,,,,,,,sign-off's electrical and slack groups on R16's route-stage database: slew load and func setup met; the trunk rule taken off during the ECO's route also left 73 trunk nets open; the ECO at margin 0 with the divided and forwarded clocks out changed nothing
+C17,2026-12-23,c9b1e68 (clock_gate_taps 1),clock tree,,,,,,,,,-1.66,,,clock gates hung at the tree level nearest the median on R16's placed database: clk skew 0.972 ns (1.767 to 2.738) against R16's 1.209 ns; not carried further; runs/r16_signoff.rst
+R17,2026-12-23,c9b1e68 then 5c4105f,sign-off (release 1.0),43813,786715,55.2,0.001,0.000,2.949,0.001,0.000,-1.055,0,0,release run from a clean clone: DRC LVS antennas IR clean; capture and func setup met; func hold -1.055 on 10 output-port registers (divided clocks left out of the flow's hold repair); clock slew 7 pins at 0.221 ns (typical); ECO changed nothing; runs/r16_signoff.rst
