@@ -8,96 +8,94 @@ hyperbolic-FM reference of up to 512 taps, sixteen peak detectors find the
 arrivals, a parabolic fit gives their fractional position, and the chip sends
 arrival times with a time-scale seed back to the host on a second byte-wide
 port. It is one flat block in IHP SG13G2 with a 49-pad ring, ten SRAMs and
-about 42,000 standard cells as routed, clocked at 133.12 MHz.
+about 44,000 standard cells as routed, clocked at 133.12 MHz.
 
-![Routed layout, run R12](doc/routed.png)
+![Routed layout, run R17](doc/routed.png)
 
 The picture is the output of `make picture-routed` for the final database of
-run R12: core 2,524.8 x 1,066 um in a 3,245 x 1,789 um die, the history SRAMs
-in two rows with the 640 um lane band between them, the coefficient and
-report memories in the south band. The nets between the lane band and the
-south band cross SRAM row B through the middle channel and the 19.68 um
-passage at its east end. The placed view of run P9 is `doc/placed.png`.
+run R17: core 2,524.8 x 1,073.5 um in a 3,245 x 1,797 um die, the history
+SRAMs in two rows with the 640 um lane band between them, the coefficient and
+report memories in the south band. The placed view of run P9 is
+`doc/placed.png`.
 
-**The design is not signed off.** Run R12 is routed, filled and sealed, and
-`make signoff` ran the whole sign-off on it: SIGNOFF FAIL, with the misses
-below. DRC and LVS are clean. Every miss stands in `signoff/pending` with its
-figure. The changes made for those misses since (the ready register's clock,
-the `irq` pad, the freeze outline, SRAM input buffers, the clock stage and the
-post-route ECO stage) are routed in R14 but not yet signed off.
+## Release 1.0
+
+Release 1.0 is run R17: `make signoff THREADS=8 SIGNOFF_ARGS=--record` from
+a clean clone with an empty build folder and an empty HOME. It started at
+c9b1e68; its make was held after the route stage, and the clone was
+fast-forwarded to 5c4105f, which changes only the ECO stage's files and the
+records, before the ECO stage ran. Every stage is therefore the one that
+5c4105f builds, and later commits change only documents and records. `signoff run signoff/tympanum.toml --release` on the same database
+gave @RELEASE@.
+
+**The design is not signed off.** Sign-off on R17 gives SIGNOFF FAIL (25 groups passed; slack, clocks and electrical failed, routing open on the tool row). The electrical failure and two of the slack items were the pending file of 5c4105f naming R12 misses that R17 no longer has; `signoff/pending` now lists R17's misses. DRC, LVS,
+IR drop, electromigration through the project's check, antennas, setup in
+every mode and corner, and hold in shift and capture are met. What stays
+open, each a row of `signoff/pending` with its figure and cause:
+
+| Item | R17 | Cause |
+|---|---|---|
+| Hold, func, every corner | -1.055 ns slow, -0.630 ns typical, -0.404 ns fast, 10 endpoints | The output port's data and valid registers on `clk_div8`, from `next_data_q` on `clk`. The flow's hold repair leaves the divided clocks' captures out since c9b1e68, because its repair of them with both corners loaded had put ten delay cells on a lock-up latch's scan path in R16 and broken capture setup by 4.6 ns. These D paths need their own repair at one corner. |
+| Clock slew, typical corner, every mode | 7 register clock pins at up to 0.221 ns against 0.150 ns | One leaf of the set buffer's staging clock reaches `staging_q[1]` 170 um south of its six other registers. |
+| `clock.skew/clk` (`make clock-check`) | 0.956 ns against 0.40 ns (1.324 to 2.280 ns) | Gated registers of the set buffer and detector groups at the late end, the detectors' ungated registers at the early end. |
+| `clock.skew/rx_clk` | 0.529 ns against 0.40 ns | The receiver's tree was built without a skew target. |
+| `top_layer`, a `tool:` row | 29 nets above Metal5 | Sign-off counts the 29 chip ports, whose pins are the kit's bond pads on TopMetal2, as routing; `make layer-check` finds no signal or clock wire or via above Metal5 and stands in for it. |
 
 ## Targets and results
 
-Figures are sign-off's on run R12 (commit bb45948, the final database of the
-flow as committed there) unless the row names another run.
+Figures are sign-off's on run R17 (commit 5c4105f) unless the row names
+another run or one of the project's checks.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput, `correlator_cycles` at L = 512 | at most 3,328 | 2,080 | sign-off bench, R12 |
-| Setup, func, slow corner | no negative slack | -0.056 ns, 1 endpoint (a detector clock gate's enable) | R12 |
-| Setup, func, typical and fast | no negative slack | +1.685 ns typical, +2.388 ns fast | R12 |
-| Recovery and removal | no negative slack | met | R12 |
-| Setup, capture, slow corner | no negative slack | -0.630 ns, 20 endpoints (half-period paths from `tx_ready_q`) | R12 |
-| Setup, capture, typical and fast | no negative slack | +1.029 ns typical, +1.372 ns fast | R12 |
-| Setup, shift, every corner | no negative slack | +1.835 ns slow, +4.029 ns typical, +4.860 ns fast | R12 |
-| Hold, every mode and corner | no negative slack | met: +0.280 / +0.155 / +0.060 ns (slow / typical / fast) in every mode | R12 |
-| Slew and load, slow corner | within Liberty's limits | 1 slew pin, an SRAM's `A_MEN` at 0.600 ns against 0.595 ns; no load pin over | R12 |
-| Port skew, capture | at most 0.5 ns | 0.325 ns (0.654 ns in R10, before the bypass mux's clk input moved up the register tree) | R12 |
-| `tx_ready` port budget, func, slow corner | met | met: the one func endpoint that misses setup at the slow corner is elsewhere, and hold is met everywhere | R12 |
-| Antennas | no violation | none (three diode rounds after detailed routing) | R12 |
-| DRC (kit's decks) | clean | clean; 708 markers where bond pads meet their I/O cells lie inside the kit's black boxes and are not counted | R12 |
-| LVS | clean | clean, 27 of 27 items (SRAM and pad cells as black boxes) | R12 |
-| Power at the workload | first estimate 60 mW | 36.0 mW at the typical corner (clock 12.8 mW, pads 2.7 mW, SRAMs 1.2 mW) | R12 |
-| Static IR drop per rail at the workload | at most 1.6% (2% at 1.25 times) | VDD 2.22 mV (0.18%), VSS 2.01 mV (0.17%) | R12 |
-| Supply wires and vias at 1.25 x workload current | at most half the LEF DC limit | worst 20.7% of the LEF limit at 1.25 times (a Metal1 followpin); `make em-check` passes | R12, `make em-check` |
-| Clock root and trunk nets | twice minimum width and spacing | 851 root and trunk nets carry the rule; every trunk segment at least 0.420 um from other nets (2x the LEF minimum) away from pins | R12, `make clock-check` |
-| Clock skew at the slow corner | at most 0.40 ns a clock | `clk` 1.538 ns, `rx_clk` 0.529 ns, `clk_div8` 0.297 ns (R12); `clk` 1.209 ns, `rx_clk` 0.551 ns, `clk_div8` 0.022 ns at R14's clock stage; missed on `clk` and `rx_clk` | R12, R14 (4d112f3), `make clock-check` |
-| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (`make layer-check`); sign-off's item counts the bond pads' TopMetal2 | R12 |
-| Outline at RTL freeze | 52%, die 5.77 to 5.84 mm2 | core 2,524.8 x 1,073.5 um in a 3,245 x 1,797 um die (5.831 mm2), 51.9% placed without tie cells; R12 had 2,524.8 x 1,066 um | R14 (4d112f3), `make check-floorplan` |
-| Cells | about 31,000 planned, 62,000 ceiling | 43,523 placed (34,212 logic cells synthesized); cell area 783,004 um2 | R12 |
-| Scan chains | 8, balanced, lock-up latches between trees | 8 chains of 812 shift cycles, 60 lock-up latches; `make scan-sim` passes (6,752 bits through 8 chains, 40 strobed outputs in 4 captures) | R12 |
-| Bench, gate level | the same reports from random and all-ones starts | 12 tests from three seeds and all-ones, on the synthesized and the final netlist | R12 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control | R12 |
-| Line and branch coverage | 90% | 99.7% of lines, 99.3% of branches | R12 |
+| Throughput, `correlator_cycles` at L = 512 | at most 3,328 | 2,080 | sign-off bench, R17 |
+| Setup, func | no negative slack | +0.001 / +1.685 / +2.376 ns (slow / typical / fast) | R17 |
+| Setup, shift | no negative slack | +2.949 / +4.673 / +5.682 ns (slow / typical / fast) | R17 |
+| Setup, capture | no negative slack | +0.001 / +1.399 / +1.536 ns (slow / typical / fast); R12 had -0.630 ns | R17 |
+| Hold, func | no negative slack | -1.055 / -0.630 / -0.404 ns (slow / typical / fast), 10 endpoints at the output port (open) | R17 |
+| Hold, shift and capture | no negative slack | met: +0.149 / +0.085 / +0.038 ns (slow / typical / fast) in both | R17 |
+| Recovery and removal | no negative slack | met | R17 |
+| Slew, load and fanout | within Liberty's limits | met | R17 |
+| Clock slew | at most 0.150 ns at the typical corner | 7 pins at up to 0.221 ns (open) | R17 |
+| Port skew, capture | at most 0.5 ns | 0.499 ns at the slow corner | R17 |
+| Antennas | no violation | none | R17 |
+| DRC (kit's decks) | clean | clean: 0 markers from 591 rules and density; the GDS matches the database | R17 |
+| LVS | clean | clean, 26 of 26 items (142,303 instances, 44,233 nets, SRAM and pad cells as black boxes) | R17 |
+| Power at the workload | first estimate 60 mW | 35.6 mW (clock 12.6 mW, pads 2.7 mW, SRAMs 1.2 mW) at the typical corner | R17 |
+| Static IR drop per rail at the workload | at most 1.6% (2% at 1.25 times) | VDD 2.24 mV (0.19%), VSS 2.02 mV (0.17%); 0.23% and 0.21% at 1.25 times | R17 |
+| Supply wires and vias at 1.25 x workload current | at most half the LEF DC limit | worst 19.0% of the LEF limit (a VDD Metal1 followpin at the west end of row B); `make em-check` passes | R17, `make em-check` |
+| Clock root and trunk nets | twice minimum width and spacing | 855 trunk nets carry the rule; 0 of 9,697 trunk segments narrower or closer than twice the LEF minimum away from pins | R17, `make clock-check` |
+| Clock skew at the slow corner | at most 0.40 ns a clock | `clk` 0.956 ns, `rx_clk` 0.529 ns (open); `clk_div8` 0.068 ns, `clk_div8_ready` 0.020 ns | R17, `make clock-check` |
+| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (`make layer-check`); sign-off's item counts the bond pads' TopMetal2 | R17 |
+| Outline at RTL freeze | 52%, die 5.77 to 5.84 mm2 | core 2,524.8 x 1,073.5 um, die 3,245 x 1,797 um (5.831 mm2), 51.9% placed without tie cells | R17, `make check-floorplan` |
+| Cells | about 31,000 planned, 62,000 ceiling | 43,813 placed (34,219 logic cells synthesized); cell area 786,715 um2, 55.2% of the core with the SRAMs | R17 |
+| Scan chains | 8, balanced, lock-up latches between trees | 8 chains, `make scan-sim` passes: 6,767 bits through 8 chains, 40 strobed outputs in 4 captures | R17 |
+| Bench, gate level | the same reports from random and all-ones starts | 12 tests from three seeds and all-ones, on the synthesized and the final netlist | R17 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control | R17 |
+| Line and branch coverage | 90% | 99.7% of lines, 99.65% of branches | R17 |
 
-The route stage estimates wires with resistance and capacitance fitted to a
-sign-off extraction (`make wire-rc`, flow/tympanum/wire_rc.tcl), since the
-platform's values read Metal5 at half its extracted capacitance. Runs R9 to
-R12 are recorded in runs/r9_wire_rc.rst.
+R12, the first run that sign-off judged, missed setup in func by 0.056 ns and
+in capture by 0.630 ns, and one SRAM pin's slew by 5 ps; R17 meets all three.
+The runs between are in runs/runs.csv, with records in runs/r14_closure.rst
+and runs/r16_signoff.rst.
 
 ## Open items
 
-Sign-off's misses on R12, the last run that sign-off judged, each a row in
-`signoff/pending`:
+Beyond the rows above:
 
-- Setup in func at the slow corner, -0.056 ns on one detector clock gate's
-  enable. R14's routed database, extracted as sign-off extracts it, reads
-  +0.20 ns on the same kind of gate, with the SRAM clocks moved onto register
-  leaves and no hold delay cells on that enable's path. Not yet signed off.
-- Setup in capture at the slow corner, -0.630 ns on 20 half-period paths from
-  `tx_ready_q`. The ready register now has its own clock, `clk_div8_ready`,
-  which is `clk` in test mode and `clk_div8` inverted in func (design review
-  R11). The placed database gives those paths the whole period (+4.34 ns).
-  Not yet signed off.
-- Slew on one SRAM `A_MEN` pin, 0.600 ns against 0.595 ns. Placement now puts
-  a buffer in front of each SRAM pin whose net reaches two SRAMs. Not yet
-  signed off.
-- `clock.skew/clk` and `clock.skew/rx_clk` against the specification's
-  0.40 ns. R14's tree reads 1.209 ns on `clk`, set by the registers behind
-  clock gates (1.79 to 2.97 ns), and 0.551 ns on `rx_clk`
-  (runs/r14_closure.rst).
-- `top_layer`: a tool row. Sign-off counts the 29 chip ports, whose pins are
-  the kit's bond pads on TopMetal2, as nets above Metal5; `make layer-check`
-  finds no signal or clock wire or via above Metal5.
-
-Also open, and not a sign-off item:
-
-- The post-route ECO stage (`make eco`, flow/scripts/eco.tcl with the
-  block's settings in flow/tympanum/eco.tcl) has not yet run to its end on a
-  full database. R14's and R15's runs stopped inside it on two script faults,
-  and its last form on R14 routed its 5 changed nets with 0 router markers
-  and then stopped on unrouted nets (runs/r14_closure.rst). `make signoff`
-  runs through it and stops there.
+- The post-route ECO stage (`make eco`, flow/scripts/eco.tcl, the block's
+  settings in flow/tympanum/eco.tcl) repairs on sign-off's extraction only
+  what sign-off would fail, and on R17 it found nothing and passed the routed
+  database on unchanged. Where it does change cells, it routes them, and the
+  installed router then breaks trunk clock nets: on R16's routed database it
+  routed its five changed nets with 0 router markers and left 72 trunk nets
+  open (73 with the trunk rule taken off while it routed), which sign-off's
+  LVS and routing checks found (runs/r16_signoff.rst). The hold misses above
+  therefore wait for a change upstream, not for the ECO.
+- Clock gates hung at the tree level nearest the median (cts.tcl,
+  `clock_gate_taps`, off) brought `clk`'s skew at the clock stage from 1.209
+  to 0.972 ns on R16's placed database (run C17); it was not carried to
+  routing or sign-off.
 - The capture-mode output budget is a two-period path that rests on the test
   program strobing outputs only after the last capture pulse. The scan
   simulation's tester asserts it (`make scan-sim`, with the one-period strobe
@@ -109,6 +107,9 @@ Also open, and not a sign-off item:
 - The hand-off views' Liberty models have no arcs for the output port and
   `tx_ready`, which are timed against the divided clock made inside the chip
   (doc/integration.rst).
+- The detailed tables of doc/power_integrity.rst, doc/integration.rst and
+  doc/pad_order.rst are R12's and were not made again from R17; the headline
+  figures in this file are R17's.
 - The SRAM Liberty's `A_DOUT` max_capacitance unit is worked round in a build
   copy (flow/scripts/corners.tcl), and the SRAMs have no -40 C view: their
   -55 C view stands in at the fast corner.
@@ -124,8 +125,8 @@ It runs the reference model's checks, `signoff run signoff/tympanum.toml
 with its checks for unconstrained endpoints, constraints that match nothing,
 illegal macros and unconnected supplies in every mode, `signoff run --early`
 on the placed database, and `flow/scripts/check_floorplan.tcl`, which holds
-the placed design to the floorplan and scan targets. It took 7 minutes on
-four threads from a clean clone.
+the placed design to the floorplan and scan targets. It took 12 minutes on
+three threads from a clean clone at 5c4105f.
 
 Other targets: `make synth`, `make floorplan`, `make power`, `make place`
 (placed database and per-mode slack reports in `build/tympanum/reports/`),
@@ -133,10 +134,10 @@ Other targets: `make synth`, `make floorplan`, `make power`, `make place`
 `make picture-routed`, `make eco` (the post-route ECO on sign-off's
 extraction), `make handoff` (GDS, abstract, netlists, Liberty per corner,
 SPEF and SDC with a manifest, doc/integration.rst), `make picture-ir` and
-`make power-corners` (doc/power_integrity.rst). `THREADS` pins the thread count (default 8); the runs
-recorded here used 8. A stage runs again only when the content of its inputs
-changes. From synthesis to GDS the flow takes about 55 minutes on 8 threads,
-most of it in the route stage (43 minutes in R9 and R12).
+`make power-corners` (doc/power_integrity.rst). `THREADS` pins the thread
+count (default 8); the runs recorded here used 8. A stage runs again only when
+the content of its inputs changes. From synthesis to GDS the flow took 56
+minutes on 8 threads in R17, 44 of them in the route stage.
 
 `make signoff` builds to GDS, runs `signoff run signoff/tympanum.toml` in
 every mode, corner and group (about an hour, most of it DRC), and then the
