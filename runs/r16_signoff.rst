@@ -159,3 +159,16 @@ repair of the divided clocks put delay on these D paths too (R16 read them at
 path, where it broke capture. A repair that holds the divided clocks' D paths
 at one corner and leaves their scan inputs alone is the next change; it is
 not in the flow.
+
+Release checks on R17's database: ``signoff run signoff/tympanum.toml
+--release -j 6``, run beside R17's own sign-off from the same clone before
+R17's figures were recorded, gave SIGNOFF FAIL. DRC (0 markers), LVS (26 of
+26), faults (11 of 11) and 22 other groups passed; slack failed on func hold
+and on two pending rows that R17 no longer needs, clocks on the typical
+corner's clock slew, electrical on the pending slew row, routing on the
+``top_layer`` tool row, and record on three figures compared with the run
+recorded before R17. R17's own sign-off then wrote its figures to
+runs/signoff.csv. The project's scripts after it: reset-sim, scan-sim (6,767
+bits through 8 chains, 4 captures), em-check (worst 19.0% of the LEF limit
+at 1.25 times the workload), layer-check, check-floorplan and pad-check pass;
+clock-check fails on the skew of ``clk`` and ``rx_clk``.

@@ -25,11 +25,18 @@ a clean clone with an empty build folder and an empty HOME. It started at
 c9b1e68; its make was held after the route stage, and the clone was
 fast-forwarded to 5c4105f, which changes only the ECO stage's files and the
 records, before the ECO stage ran. Every stage is therefore the one that
-5c4105f builds, and later commits change only documents and records. `signoff run signoff/tympanum.toml --release` on the same database
-gave @RELEASE@.
+5c4105f builds, and later commits change only documents and records.
+`signoff run signoff/tympanum.toml --release -j 6` on the same database, run
+beside it before R17's figures were recorded, gave SIGNOFF FAIL: DRC, LVS and
+faults passed; slack (func hold), clocks (slew) and routing (the `top_layer`
+tool row) failed, with the stale pending rows and the record item, which
+compared R17 with the figures recorded before it.
 
-**The design is not signed off.** Sign-off on R17 gives SIGNOFF FAIL (25 groups passed; slack, clocks and electrical failed, routing open on the tool row). The electrical failure and two of the slack items were the pending file of 5c4105f naming R12 misses that R17 no longer has; `signoff/pending` now lists R17's misses. DRC, LVS,
-IR drop, electromigration through the project's check, antennas, setup in
+**The design is not signed off.** Sign-off on R17 gives SIGNOFF FAIL (25
+groups passed; slack, clocks and electrical failed, routing open on the tool
+row). The electrical failure and two of the slack items were rows of the
+pending file of 5c4105f naming R12 misses that R17 no longer has;
+`signoff/pending` now lists R17's misses. DRC, LVS, IR drop, electromigration through the project's check, antennas, setup in
 every mode and corner, and hold in shift and capture are met. What stays
 open, each a row of `signoff/pending` with its figure and cause:
 
