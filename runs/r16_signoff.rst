@@ -172,3 +172,8 @@ runs/signoff.csv. The project's scripts after it: reset-sim, scan-sim (6,767
 bits through 8 chains, 4 captures), em-check (worst 19.0% of the LEF limit
 at 1.25 times the workload), layer-check, check-floorplan and pad-check pass;
 clock-check fails on the skew of ``clk`` and ``rx_clk``.
+
+After R17's figures and pending file were committed (e544a3b), ``signoff run
+signoff/tympanum.toml --release -j 14`` on the same database gave SIGNOFF
+FAIL: 27 groups passed, DRC, LVS, faults and record among them; slack (func
+hold), clocks (clock slew) and routing (the ``top_layer`` tool row) failed.

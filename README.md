@@ -26,11 +26,11 @@ c9b1e68; its make was held after the route stage, and the clone was
 fast-forwarded to 5c4105f, which changes only the ECO stage's files and the
 records, before the ECO stage ran. Every stage is therefore the one that
 5c4105f builds, and later commits change only documents and records.
-`signoff run signoff/tympanum.toml --release -j 6` on the same database, run
-beside it before R17's figures were recorded, gave SIGNOFF FAIL: DRC, LVS and
-faults passed; slack (func hold), clocks (slew) and routing (the `top_layer`
-tool row) failed, with the stale pending rows and the record item, which
-compared R17 with the figures recorded before it.
+`signoff run signoff/tympanum.toml --release` on the same database, at commit
+e544a3b with R17's figures recorded and R17's pending file, gives SIGNOFF FAIL:
+27 groups pass, DRC (0 markers), LVS, faults (11 of 11) and record among them;
+slack (func hold), clocks (clock slew) and routing (the `top_layer` tool row,
+which the release bars do not excuse) fail.
 
 **The design is not signed off.** Sign-off on R17 gives SIGNOFF FAIL (25
 groups passed; slack, clocks and electrical failed, routing open on the tool
