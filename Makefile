@@ -135,16 +135,18 @@ $(REPORT_DIR)/routed.png: $(RESULT_DIR)/6_final.odb flow/scripts/picture.tcl
 	$(call run,picture_routed,env QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DB=6_final ROUTES=1 $(OPENROAD) -no_init -no_splash -gui -exit flow/scripts/picture.tcl)
 
 # clock trees and their repair at both corners, then the clock-pin slew at the typical
-# corner and the divided clocks' hold at the slow and the fast corner, one a session
+# corner, the clock delays again at the slow corner and the divided clocks' hold at the
+# slow and the fast corner, one a session
 CTS_CORNER := env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/cts_corner.tcl
 
 $(STAMP_DIR)/cts.hash: $(RESULT_DIR)/4_2_placed.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/cts.tcl flow/scripts/cts_corner.tcl flow/scripts/corner_views.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(WIRE_RC) $(BLOCK_SETUP))
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/cts.tcl flow/scripts/cts_corner.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_arrival.tcl flow/scripts/corner_views.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(WIRE_RC) $(BLOCK_SETUP))
 
 $(RESULT_DIR)/5_1_cts.odb: $(STAMP_DIR)/cts.hash
 	$(call run,5_1_cts,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/cts.tcl)
 	$(call run,5_1_cts_slew_typ,env CORNER=typ_1p20V_25C CORNER_TASK=slew CORNER_INPUT=5_1_tree.odb CORNER_OUTPUT=5_1_slew.odb $(CTS_CORNER))
-	$(call run,5_1_cts_hold_slow,env CORNER=slow_1p08V_125C CORNER_TASK=hold CORNER_INPUT=5_1_slew.odb CORNER_OUTPUT=5_1_hold_slow.odb $(CTS_CORNER))
+	$(call run,5_1_cts_skew_slow,env CORNER=slow_1p08V_125C CORNER_TASK=skew CORNER_INPUT=5_1_slew.odb CORNER_OUTPUT=5_1_skew.odb $(CTS_CORNER))
+	$(call run,5_1_cts_hold_slow,env CORNER=slow_1p08V_125C CORNER_TASK=hold CORNER_INPUT=5_1_skew.odb CORNER_OUTPUT=5_1_hold_slow.odb $(CTS_CORNER))
 	$(call run,5_1_cts_hold_fast,env CORNER=fast_1p32V_m40C CORNER_TASK=hold CORNER_INPUT=5_1_hold_slow.odb CORNER_OUTPUT=5_1_cts.odb $(CTS_CORNER))
 
 # global route, repair, antennas and detailed route

@@ -51,6 +51,9 @@ puts "database $database"
 read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+source flow/scripts/extract.tcl
+source flow/scripts/clock_arrival.tcl
+set via_resistance [lef_via_resistance]
 
 # constraints
 source flow/scripts/wire_rc.tcl
@@ -505,81 +508,37 @@ set timed [expr {[wanted insertion] || [wanted skew]}]
 if { $timed } {
   set_propagated_clock [all_clocks]
   if { $routed } {
+    # Extracted as sign-off extracts at the slow corner (extract.tcl) and read back
+    # through SPEF: extract_parasitics alone leaves the timer without the wires, so
+    # every clock net counted only its pins' load and R22's clk read 0.958 ns of skew
+    # where its SPEF gives 1.469 ns.
+    dict for {layer ohms} $via_resistance {
+      [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    adjust_rc -gndc_factor 1.12 -cc_factor 1.12
+    file mkdir $::env(RESULT_DIR)
+    write_spef $::env(RESULT_DIR)/clock_check_slow.spef
+    read_spef $::env(RESULT_DIR)/clock_check_slow.spef
   } else {
     estimate_parasitics -placement
   }
-}
-
-# insertion delay
-# A register counts for the clocks that reach it under the mode's case analysis, and
-# the SRAMs count as registers. Its delay is that of the transition at its clock pin
-# that comes from its own edge of the clock, so a generated clock's delay runs from its
-# master's pad. The delay is counted from the pad's core-side output for that edge:
-# the clk pad passes a falling edge 0.58 ns later than a rising one at the slow corner
-# (R12), which would otherwise stand as skew between the lock-up latches and the flops.
-proc pad_arrival { port transition } {
-  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
-  if { $bterm eq "NULL" } {
-    return {}
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if { [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
-      set output [get_pins [[$iterm getInst] getName]/p2c]
-      get_property $output arrival_max_rise
-      set path [sta::vertex_worst_arrival_path_rf [lindex [$output vertices] 0] $transition max]
-      if { $path ne "NULL" } {
-        return [sta::time_sta_ui [$path arrival]]
-      }
-    }
-  }
-  return {}
-}
-
-proc clock_arrival { pin clock falls } {
-  lassign [lmap time [$clock waveform] {sta::time_sta_ui $time}] rise_time fall_time
-  set sources [get_full_name [get_property $clock sources]]
-  get_property $pin arrival_max_rise
-  set delay {}
-  foreach transition {rise fall} {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $transition max]
-    if { $path eq "NULL" } {
-      continue
-    }
-    set start [$path start_path]
-    if { [get_full_name [$start pin]] in $sources && [$start edge] eq ($falls ? "v" : "^") } {
-      set origin [pad_arrival [$start pin] [expr {$falls ? "fall" : "rise"}]]
-      if { $origin eq {} } {
-        set origin [expr {$falls ? $fall_time : $rise_time}]
-      }
-      set delay [expr {[sta::time_sta_ui [$path arrival]] - $origin}]
-    }
-  }
-  return $delay
 }
 
 # The skew target at the slow corner comes from the hold margin of the shortest
 # register-to-register path, which every clock's flops share.
 set skew_target 0.40
 
+# insertion delay
 set delays [dict create]
 set unmatched 0
 if { $timed } {
   foreach clock [all_clocks] {
-    set falling [dict create]
-    foreach pin [all_registers -fall_clock [get_name $clock] -clock_pins] {
-      dict set falling $pin 1
-    }
-    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
-      if { [lsearch -exact [get_property $pin clocks] $clock] < 0 } {
-        continue
-      }
-      set delay [clock_arrival $pin $clock [dict exists $falling $pin]]
-      if { $delay eq {} } {
-        incr unmatched
-      } else {
-        dict lappend delays [get_name $clock] [list $pin $delay]
-      }
+    lassign [clock_delays $clock] entries missing
+    incr unmatched $missing
+    if { [llength $entries] } {
+      dict set delays [get_name $clock] $entries
     }
   }
 }

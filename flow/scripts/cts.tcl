@@ -351,6 +351,13 @@ if { $clock_gate_taps } {
   utl::info FLW 65 "$moved_gates clock gates moved, [llength $unloaded_buffers] tree buffers left without loads"
 }
 
+# clock delays balanced
+# Before the bypass muxes' taps, which follow clk's median.
+source flow/scripts/clock_balance.tcl
+foreach clock_name $clock_balanced_clocks {
+  balance_clock $clock_name $clock_balance_passes
+}
+
 set median_arrival [median_clk_arrival]
 
 # The search times test mode, where clk alone clocks every register.

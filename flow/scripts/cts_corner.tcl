@@ -9,6 +9,8 @@
 #   CORNER_TASK=slew  clock-pin slew at the typical corner, where sign-off's limit is
 #                     (clock_slew_limit): registers far from their leaf driver move to
 #                     a nearer leaf, and leaf drivers over the limit are sized up
+#   CORNER_TASK=skew  clock delays balanced again at the slow corner, where the skew
+#                     target is, after the slew session's moves and buffers
 #   CORNER_TASK=hold  hold at the divided clocks' captures, at this corner alone
 # The session reads CORNER_INPUT and writes CORNER_OUTPUT in the result folder.
 source $::env(BLOCK_SETUP)
@@ -324,6 +326,13 @@ switch $task {
     buffer_cut_sinks
     rule_former_leaves
     repair_clock_slew
+  }
+  skew {
+    source flow/scripts/clock_balance.tcl
+    foreach clock_name $clock_balanced_clocks {
+      balance_clock $clock_name $clock_balance_passes
+    }
+    rule_former_leaves
   }
   hold {
     repair_divided_hold

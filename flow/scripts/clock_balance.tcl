@@ -1,0 +1,182 @@
+# Clock delay balancing by buffers ahead of early subtrees
+#
+# The builder balances each clock gate's subtree apart from the rest of the tree, so
+# on run R22's routed database clk's registers spread from 1.74 to 3.21 ns: the plain
+# register leaves and the small gated groups early, the set buffer's gated groups
+# late. Balancing only adds delay. The latest sink sets the top of a window of
+# $clock_balance_window below it, and from the root down each load pin of a tree net
+# whose subtree lies below the window gets a chain of clock buffers ahead of it, as
+# many as bring its earliest sink into the window without taking its latest sink past
+# the top. A subtree that spans more than the window gets what its latest sink allows,
+# and its own branches get the rest further down. A chain is planned at
+# $clock_balance_stage a buffer, more than a buffer's delay at the slow corner, so a
+# pass never overshoots; later passes time the tree again and add what is still
+# missing. The delays are those of make clock-check (clock_arrival.tcl).
+source flow/scripts/clock_arrival.tcl
+
+# the tree below a net, through the clk pad, tree buffers and clock gates
+proc balance_children { iterm } {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if { [string match sg13g2_IOPad* $master] } {
+    set output [$inst findITerm p2c]
+  } elseif { $master in [concat $::clock_buffers $::clock_root_buffer $::clock_balance_buffer] } {
+    set output [$inst findITerm X]
+  } elseif { $master in $::clock_gate_cells } {
+    set output [$inst findITerm GCLK]
+  } else {
+    return NULL
+  }
+  if { [$iterm getMTerm] eq [$output getMTerm] } {
+    return NULL
+  }
+  return [$output getNet]
+}
+
+# earliest and latest sink delay below a load pin, or {} where it reaches no sink
+proc balance_range { iterm } {
+  if { [dict exists $::balance_sinks $iterm] } {
+    set delay [dict get $::balance_sinks $iterm]
+    return [list $delay $delay]
+  }
+  set net [balance_children $iterm]
+  if { $net eq "NULL" } {
+    return {}
+  }
+  if { [dict exists $::balance_ranges $net] } {
+    return [dict get $::balance_ranges $net]
+  }
+  set low {}
+  set high {}
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    set range [balance_range $load]
+    if { $range eq {} } {
+      continue
+    }
+    lassign $range load_low load_high
+    if { $low eq {} || $load_low < $low } {
+      set low $load_low
+    }
+    if { $high eq {} || $load_high > $high } {
+      set high $load_high
+    }
+  }
+  set range [expr {$low eq {} ? {} : [list $low $high]}]
+  dict set ::balance_ranges $net $range
+  return $range
+}
+
+# chains planned for a net's loads, with the delay already planned above the net
+proc balance_plan { net added } {
+  set groups [dict create]
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    set range [balance_range $load]
+    if { $range eq {} } {
+      continue
+    }
+    lassign $range low high
+    set need [expr {$::balance_bottom - $low - $added}]
+    set room [expr {$::balance_top - $high - $added}]
+    set count 0
+    if { $need > 0.0 } {
+      set count [expr {min(int(ceil($need / $::clock_balance_stage)), int(floor($room / $::clock_balance_stage)))}]
+      set count [expr {max($count, 0)}]
+    }
+    if { $count > 0 } {
+      dict lappend groups $count $load
+    }
+    set child [balance_children $load]
+    if { $child ne "NULL" } {
+      balance_plan $child [expr {$added + $count * $::clock_balance_stage}]
+    }
+  }
+  dict for {count loads} $groups {
+    lappend ::balance_chains [list $net $loads $count]
+  }
+}
+
+proc balance_pin_name { iterm } {
+  return [string map {[ \[ ] \]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# One pass: times the tree, plans the chains and inserts them. Returns the number of
+# buffers inserted.
+proc balance_pass { clock_name } {
+  estimate_parasitics -placement
+  set clock [get_clocks $clock_name]
+  lassign [clock_delays $clock] entries unmatched
+  set ::balance_sinks [dict create]
+  foreach entry $entries {
+    lassign $entry pin delay
+    dict set ::balance_sinks [sta::sta_to_db_pin $pin] $delay
+  }
+  set values [lsort -real [lmap entry $entries {lindex $entry 1}]]
+  set ::balance_top [lindex $values end]
+  set ::balance_bottom [expr {$::balance_top - $::clock_balance_window}]
+  set early 0
+  foreach value $values {
+    if { $value < $::balance_bottom } {
+      incr early
+    }
+  }
+  utl::info FLW 90 [format "%s: %d sinks from %.3f to %.3f ns, %d before %.3f ns" \
+    $clock_name [llength $values] [lindex $values 0] $::balance_top $early $::balance_bottom]
+
+  set ::balance_ranges [dict create]
+  set ::balance_chains {}
+  set root [[[ord::get_db_block] findBTerm [get_full_name [get_property $clock sources]]] getNet]
+  balance_plan $root 0.0
+
+  set inserted 0
+  foreach chain $::balance_chains {
+    lassign $chain net loads count
+    set driver [$net getFirstOutput]
+    if { $driver ne "NULL" && [[[$driver getInst] getMaster] getType] eq "CORE" } {
+      lassign [[$driver getInst] getLocation] x y
+    } else {
+      lassign [[lindex $loads 0] getAvgXY] found x y
+    }
+    set pins [lmap load $loads {get_pins [balance_pin_name $load]}]
+    for {set i 0} {$i < $count} {incr i} {
+      incr ::balance_count
+      # The resizer appends a number to the names and takes no -net with one load pin
+      # (RSZ-0069), so the chain continues from the buffer that it returns.
+      set net_args {}
+      if { [llength $pins] > 1 } {
+        set net_args [list -net [get_nets [string map {[ \[ ] \]} [$net getName]]]]
+      }
+      set buffer [insert_buffer -buffer_cell $::clock_balance_buffer {*}$net_args -load_pins $pins \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clkbuf_skew_$::balance_count -net_name clknet_skew_$::balance_count]
+      if { [catch {$buffer getMaster}] } {
+        set buffer [sta::sta_to_db_inst $buffer]
+      }
+      set net [[$buffer findITerm X] getNet]
+      incr inserted
+    }
+  }
+  utl::info FLW 91 "$clock_name: $inserted buffers in [llength $::balance_chains] chains"
+  return $inserted
+}
+
+proc balance_clock { clock_name passes } {
+  if { ![info exists ::balance_count] } {
+    set ::balance_count [llength [get_cells -quiet clkbuf_skew_*]]
+  }
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    if { [balance_pass $clock_name] == 0 } {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  lassign [clock_delays [get_clocks $clock_name]] entries unmatched
+  set values [lsort -real [lmap entry $entries {lindex $entry 1}]]
+  utl::info FLW 92 [format "%s balanced: %.3f to %.3f ns, skew %.3f ns" \
+    $clock_name [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+}
