@@ -151,7 +151,7 @@ $(RESULT_DIR)/5_1_cts.odb: $(STAMP_DIR)/cts.hash
 
 # global route, repair, antennas and detailed route
 $(STAMP_DIR)/route.hash: $(RESULT_DIR)/5_1_cts.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/route.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(WIRE_RC) $(BLOCK_SETUP))
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/route.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_arrival.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(WIRE_RC) $(BLOCK_SETUP))
 
 $(RESULT_DIR)/5_2_route.odb: $(STAMP_DIR)/route.hash
 	$(call run,5_2_route,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/route.tcl)

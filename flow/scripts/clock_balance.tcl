@@ -12,7 +12,27 @@
 # $clock_balance_stage a buffer, more than a buffer's delay at the slow corner, so a
 # pass never overshoots; later passes time the tree again and add what is still
 # missing. The delays are those of make clock-check (clock_arrival.tcl).
+#
+# A clock gate's enable is timed at the gate's clock pin, which its own subtree puts
+# ahead of its registers, so an enable from another unit loses that subtree's delay.
+# A gate whose enable keeps less than $clock_balance_enable_margin of setup slack takes
+# as many buffers ahead of it as the window's top allows: on run R23's routed database
+# the interpolator's held-peak gates, their registers 0.45 ns under the top, missed by
+# up to 0.10 ns on enables that cross the lane band twice.
+#
+# At the clock stage the tree is timed on the placement estimate. The route stage
+# balances again on the global routes (balance_parasitics -global_routing), which take
+# leaf wires round the SRAMs: R23's staging registers south of SRAM row A and 77 plain
+# registers came up to 0.20 ns later after routing than the clock stage's estimate.
+# There the incremental global routes can take a single leaf wire far round an SRAM:
+# eight staging registers south of SRAM row A read 3.88 ns after the first repair, 0.5
+# ns after every other sink, and 3.37 ns once routed again, and R23's routed database
+# had them at 3.29 ns. Up to $clock_balance_outlier_share of the sinks that stand more
+# than $clock_balance_outlier_gap after the rest are therefore left above the window.
 source flow/scripts/clock_arrival.tcl
+if { ![info exists balance_parasitics] } {
+  set balance_parasitics -placement
+}
 
 # the tree below a net, through the clk pad, tree buffers and clock gates
 proc balance_children { iterm } {
@@ -69,6 +89,67 @@ proc balance_range { iterm } {
   return $range
 }
 
+# clock sinks: register and SRAM clock pins and the clock gates' clock pins
+proc clock_sink_pins {} {
+  set pins [all_registers -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] in $::clock_gate_cells } {
+      lappend pins [get_pins [string map {[ \[ ] \]} [$inst getName]]/CLK]
+    }
+  }
+  return $pins
+}
+
+# trunk rule on former leaves
+# A tree net counts as a leaf while it reaches a clock pin of a register, a clock gate
+# or an SRAM (cts.tcl). A net whose last such pin moved or went behind a new buffer is
+# trunk now and takes the trunk rule; on run R20, 14 such nets were routed without it.
+proc rule_former_leaves {} {
+  set rule [[ord::get_db_block] findNonDefaultRule $::clock_trunk_rule]
+  # The clock stage's own session makes the rule once its tree is final.
+  if { $rule eq "NULL" } {
+    return
+  }
+  set sinks [dict create]
+  foreach pin [clock_sink_pins] {
+    dict set sinks [sta::sta_to_db_pin $pin] 1
+  }
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [$net getNonDefaultRule] ne "NULL" } {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if { [dict exists $sinks $iterm] } {
+        set leaf 1
+        break
+      }
+    }
+    if { !$leaf } {
+      $net setNonDefaultRule $rule
+      incr count
+      utl::info FLW 85 "[$net getName] reaches no clock sink now and takes the trunk rule"
+    }
+  }
+  utl::info FLW 86 "$count former leaf nets take the trunk rule"
+}
+
+# a clock gate's clock pin whose enable is short of the margin
+proc late_enable { iterm } {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] getName] ni $::clock_gate_cells || [[$iterm getMTerm] getName] ne "CLK" } {
+    return 0
+  }
+  set slack [get_property [get_pins [balance_pin_name [$inst findITerm GATE]]] slack_max]
+  if { $slack < $::clock_balance_enable_margin } {
+    utl::info FLW 94 [format "%s: enable slack %.3f ns" [$inst getName] $slack]
+    return 1
+  }
+  return 0
+}
+
 # chains planned for a net's loads, with the delay already planned above the net
 proc balance_plan { net added } {
   set groups [dict create]
@@ -86,8 +167,11 @@ proc balance_plan { net added } {
     set count 0
     if { $need > 0.0 } {
       set count [expr {min(int(ceil($need / $::clock_balance_stage)), int(floor($room / $::clock_balance_stage)))}]
-      set count [expr {max($count, 0)}]
     }
+    if { [late_enable $load] } {
+      set count [expr {max($count, int(floor($room / $::clock_balance_stage)))}]
+    }
+    set count [expr {max($count, 0)}]
     if { $count > 0 } {
       dict lappend groups $count $load
     }
@@ -108,7 +192,7 @@ proc balance_pin_name { iterm } {
 # One pass: times the tree, plans the chains and inserts them. Returns the number of
 # buffers inserted.
 proc balance_pass { clock_name } {
-  estimate_parasitics -placement
+  estimate_parasitics $::balance_parasitics
   set clock [get_clocks $clock_name]
   lassign [clock_delays $clock] entries unmatched
   set ::balance_sinks [dict create]
@@ -117,7 +201,18 @@ proc balance_pass { clock_name } {
     dict set ::balance_sinks [sta::sta_to_db_pin $pin] $delay
   }
   set values [lsort -real [lmap entry $entries {lindex $entry 1}]]
-  set ::balance_top [lindex $values end]
+  # A few sinks that stand more than the outlier gap after all others are left above
+  # the window, rather than delaying every other sink to them.
+  set count [llength $values]
+  set top_index [expr {$count - 1}]
+  set first [expr {max(1, $count - int($count * $::clock_balance_outlier_share))}]
+  for {set index $first} {$index < $count} {incr index} {
+    if { [lindex $values $index] - [lindex $values [expr {$index - 1}]] > $::clock_balance_outlier_gap } {
+      set top_index [expr {$index - 1}]
+      break
+    }
+  }
+  set ::balance_top [lindex $values $top_index]
   set ::balance_bottom [expr {$::balance_top - $::clock_balance_window}]
   set early 0
   foreach value $values {
@@ -125,8 +220,13 @@ proc balance_pass { clock_name } {
       incr early
     }
   }
-  utl::info FLW 90 [format "%s: %d sinks from %.3f to %.3f ns, %d before %.3f ns" \
-    $clock_name [llength $values] [lindex $values 0] $::balance_top $early $::balance_bottom]
+  set latest [lindex [lsort -real -index 1 $entries] end]
+  utl::info FLW 90 [format "%s: %d sinks from %.3f to %.3f ns (%s), window %.3f to %.3f ns, %d before it" \
+    $clock_name [llength $values] [lindex $values 0] [lindex $values end] [get_full_name [lindex $latest 0]] \
+    $::balance_bottom $::balance_top $early]
+  if { $top_index < $count - 1 } {
+    utl::info FLW 95 [format "%s: %d sinks above the window's top left as they are" $clock_name [expr {$count - 1 - $top_index}]]
+  }
 
   set ::balance_ranges [dict create]
   set ::balance_chains {}
@@ -162,6 +262,14 @@ proc balance_pass { clock_name } {
     }
   }
   utl::info FLW 91 "$clock_name: $inserted buffers in [llength $::balance_chains] chains"
+  if { $inserted > 0 } {
+    rule_former_leaves
+    if { $::balance_parasitics eq "-global_routing" } {
+      global_route -start_incremental
+      detailed_placement
+      global_route -end_incremental
+    }
+  }
   return $inserted
 }
 
@@ -174,7 +282,7 @@ proc balance_clock { clock_name passes } {
       break
     }
   }
-  estimate_parasitics -placement
+  estimate_parasitics $::balance_parasitics
   lassign [clock_delays [get_clocks $clock_name]] entries unmatched
   set values [lsort -real [lmap entry $entries {lindex $entry 1}]]
   utl::info FLW 92 [format "%s balanced: %.3f to %.3f ns, skew %.3f ns" \

@@ -34,17 +34,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
-
-# clock sinks: register and SRAM clock pins and the clock gates' clock pins
-proc clock_sink_pins {} {
-  set pins [all_registers -clock_pins]
-  foreach inst [$::block getInsts] {
-    if { [[$inst getMaster] getName] in $::clock_gate_cells } {
-      lappend pins [get_pins [string map {[ \[ ] \]} [$inst getName]]/CLK]
-    }
-  }
-  return $pins
-}
+source flow/scripts/clock_balance.tcl
 
 # The drivers of the clock sinks whose slew exceeds the limit, with the worst slew on
 # each
@@ -231,38 +221,6 @@ proc pin_name { iterm } {
   return [string map {[ \[ ] \]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
 }
 
-# trunk rule on former leaves
-# A tree net counts as a leaf while it reaches a clock pin of a register, a clock gate
-# or an SRAM (cts.tcl). A net whose last such pin moved or went behind a new buffer is
-# trunk now and takes the trunk rule; on run R20, 14 such nets were routed without it.
-proc rule_former_leaves {} {
-  set rule [$::block findNonDefaultRule $::clock_trunk_rule]
-  set sinks [dict create]
-  foreach pin [clock_sink_pins] {
-    dict set sinks [sta::sta_to_db_pin $pin] 1
-  }
-  set count 0
-  foreach net [$::block getNets] {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [$net getNonDefaultRule] ne "NULL" } {
-      continue
-    }
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if { [dict exists $sinks $iterm] } {
-        set leaf 1
-        break
-      }
-    }
-    if { !$leaf } {
-      $net setNonDefaultRule $rule
-      incr count
-      utl::info FLW 85 "[$net getName] reaches no clock sink now and takes the trunk rule"
-    }
-  }
-  utl::info FLW 86 "$count former leaf nets take the trunk rule"
-}
-
 proc repair_clock_slew {} {
   set limit [expr {$::clock_slew_limit - $::clock_slew_margin}]
   set sizes $::clock_buffers
@@ -328,7 +286,6 @@ switch $task {
     repair_clock_slew
   }
   skew {
-    source flow/scripts/clock_balance.tcl
     foreach clock_name $clock_balanced_clocks {
       balance_clock $clock_name $clock_balance_passes
     }

@@ -92,7 +92,10 @@ if { $core_violations > 0 } {
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_false_path -setup -to [get_clocks $eco_skipped_clocks]
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
+# Pin swaps and gate clones reconnect pins, which in a session read from a database
+# stopped the resizer with a segmentation fault in the global router's net update
+# (R23, three clock gate enables at -0.10 ns): the repair only sizes.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_pin_swap -skip_gate_cloning
 unset_path_exceptions -setup -to [get_clocks $eco_skipped_clocks]
 
 # Hold on the skipped clocks and pins is repaired at the clock stage, one corner a

@@ -81,6 +81,17 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
 global_connect
 
+# clock delays on the global routes
+# After the first repair, so that the enables' slack is that of repaired paths, and
+# after a detailed placement in this session, without which insert_buffer stopped on a
+# floating-point exception in the placer's legal position check. The repairs after
+# rerouting take up the new skew.
+set balance_parasitics -global_routing
+source flow/scripts/clock_balance.tcl
+foreach clock_name $clock_balanced_clocks {
+  balance_clock $clock_name $clock_balance_passes
+}
+
 # antennas
 # Diodes go in with 20% in hand. Two rounds after detailed routing left one Metal2
 # net at a ratio of 227 against 200 (run R9).

@@ -35,14 +35,19 @@ set clock_balanced_roots {u_core.u_clock_reset.u_rx_clock_mux.u_mux/X}
 set clock_balance_buffer sg13g2_buf_8
 set clock_balance_tolerance 0.10
 
-# clk's delays balanced by buffers ahead of early subtrees (clock_balance.tcl), once
-# the gates hang where they stay and again after the typical-corner session. The
-# window is the 0.40 ns skew target less 0.10 ns for the routed wires, and the
-# planning delay of a buffer lies above a buffer's 0.11 to 0.12 ns at the slow corner.
+# clk's delays balanced by buffers ahead of early subtrees (clock_balance.tcl): once
+# the gates hang where they stay, again after the typical-corner session and again on
+# the global routes. The window is the 0.40 ns skew target less 0.10 ns for the routed
+# wires, and the planning delay of a buffer lies above a buffer's 0.11 to 0.12 ns at
+# the slow corner. Gates whose enable keeps less than the enable margin of setup slack
+# hang as late as the window allows.
 set clock_balanced_clocks {clk}
 set clock_balance_window 0.30
 set clock_balance_stage 0.13
 set clock_balance_passes 4
+set clock_balance_enable_margin 0.30
+set clock_balance_outlier_share 0.005
+set clock_balance_outlier_gap 0.10
 
 # SRAM clock pins moved from the tree of SRAMs and clock gates onto register leaves
 set clock_sram_pins {A_CLK B_CLK}
