@@ -233,6 +233,12 @@ proc balance_pass { clock_name } {
   set root [[[ord::get_db_block] findBTerm [get_full_name [get_property $clock sources]]] getNet]
   balance_plan $root 0.0
 
+  # On the global routes the new buffers' nets are routed incrementally, opened ahead of
+  # the change.
+  set rerouting [expr {$::balance_parasitics eq "-global_routing" && [llength $::balance_chains] > 0}]
+  if { $rerouting } {
+    global_route -start_incremental
+  }
   set inserted 0
   foreach chain $::balance_chains {
     lassign $chain net loads count
@@ -264,11 +270,10 @@ proc balance_pass { clock_name } {
   utl::info FLW 91 "$clock_name: $inserted buffers in [llength $::balance_chains] chains"
   if { $inserted > 0 } {
     rule_former_leaves
-    if { $::balance_parasitics eq "-global_routing" } {
-      global_route -start_incremental
-      detailed_placement
-      global_route -end_incremental
-    }
+  }
+  if { $rerouting } {
+    detailed_placement
+    global_route -end_incremental
   }
   return $inserted
 }

@@ -106,6 +106,10 @@ global_connect
 # The incremental routes take nets that cross SRAM row B round through the middle
 # channel or the east passage, and drivers sized for the direct path then broke the
 # slew limit by up to 6 ns and setup by 4 ns after detailed routing (run R3).
+# After the clock balance's buffers and the antenna diodes, repair_design refused to
+# start on the global routes' estimate alone (EST-0104, inconsistent parasitics state),
+# and a placement estimate ahead of it clears that state.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_electrical
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
