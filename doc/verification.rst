@@ -200,9 +200,8 @@ Module                     Change                               At the pins     
 ``tympanum_interpolator``  ``NOMINAL`` loaded at every          equivalent, proved         proofs ``sequencer_contract`` and
                            ``report_start``, not only in                                   ``interpolator_nominal``
                            ``IDLE``
-``tympanum_sequencer``     write position ``set_position_q``    equivalent by the          module test ``tympanum_sequencer_tb``
-                           without its ``rst_n`` reset          argument below, not
-                                                                proved by a tool
+``tympanum_sequencer``     write position ``set_position_q``    same lane samples for any  proof ``sequencer_position``, module
+                           without its ``rst_n`` reset          start, proved              test ``tympanum_sequencer_tb``
 ========================== ==================================== ========================== ======================================
 
 **Interpolator.** The changed copy loads ``NOMINAL`` whenever ``report_start``
@@ -239,30 +238,53 @@ detector. That is a module-level test, not a pin-level one.
 
 **Sequencer.** With ``set_position_q`` starting at ``P`` after ``rst_n``, the
 set taken ``n``-th gets position ``p = P + n - 1`` (mod 512) until the next
-acquisition reset, which sets 0 in both designs. At every take the pair
-register takes the set, and at an odd ``p`` the take writes word ``p/2`` with
-the new set and the one taken before it. An active set ``n`` reads its taps at
-positions ``p - L + 1`` to ``p``, word ``q/2`` and half ``q mod 2`` for
-position ``q``, and takes the newest sample from the pair register when ``p``
-is even. For every tap position ``q = p_m`` the word holds set ``m``: an odd
-``q`` was written at take ``m`` and an even one at take ``m + 1`` (or set ``m``
-is the newest and sits in the pair register), and the word is written again
-only 512 takes later, while ``L`` is at most 512. Every tap of an active set
-comes from a set taken since the last clear, and ``rst_n`` is a clear, so no
-tap reaches a word written before it. The lanes therefore see the same samples
-in the same order for any ``P``. Idle sets reach no detector, the status report
-carries no position, and a set takes ``4L + 32`` cycles whatever ``P`` is, so
-no report and no report time changes. The interface specification lists the
-history write position among what the acquisition reset clears, and ``rst_n``
-returns everything to its reset value, but no pin shows the position.
+acquisition reset, which sets 0 in both designs. A take at an odd ``p`` writes
+word ``p/2`` with the new set and the pair register, which holds the set taken
+before it. An active set reads tap position ``q`` from word ``q/2`` and half
+``q mod 2``, and takes its newest sample from the pair register when ``p`` is
+even. The taps of an active set were all taken since the last clear, and
+``rst_n`` is a clear, so the lanes should see the same samples in the same
+order for any ``P``. The position feeds only the history addresses and read
+enables, the pair write, the half select and the pair select. Set timing, the
+detector updates and the status report do not depend on it.
+
+``sequencer_position`` proves this on the sequencer with a model of the history
+memory that holds set numbers in place of samples. Sets are numbered by take,
+and a pair write stores the number of the set taken and of the one in the pair
+register. Only one word, at a free constant index, is kept, and a read of any
+other word returns a value that is not checked. Because the index is free,
+the proof covers every word. The harness also models the read register, the
+macro's write-through on a read during a write, and the lane's choice between
+channel groups, halves and the pair register, with the lane clock gate reduced
+to its enable as with ``scan_en`` at 0. It asserts that a sample picked for tap
+``m`` of an active set ``n`` is set ``n - L + 1 + m`` in each round, and that a
+sample from the kept word was written since the last ``rst_n`` or acquisition
+reset. It also asserts that ``set_active_q`` is set only for a set that the
+check covers. The invariants tie the kept word's set numbers and valid bit to
+the write position and to the count of takes since the last reset, and repeat
+the set schedule of ``sequencer_contract``. The proof is a k-induction at depth
+14 with Yices. It passes on the written RTL in 119 s and on the changed copy,
+whose position starts at any value and keeps it through ``rst_n``, in 155 s.
+The whole of ``run.sh`` took 419 s.
+
+Every other input is free, with two assumptions. ``L`` stays within 4 to 512,
+as the configuration registers clamp it and ``sequencer_contract`` proves. No
+set is taken while ``rst_n`` is asserted or in the first cycle after it, which
+holds because ``set_valid`` is a register of the set buffer reset by the same
+``rst_n``. The changed copy depends on the second assumption, because
+``history_address_q`` still holds its reset value of 0 in that cycle while the
+position can be odd, so a take there would write its pair into word 0. Without
+the assumption the changed copy fails in the base case at step 2. The proof
+does not cover the lanes' arithmetic or the sample values, because all eight
+memories take the same address and write enable and the harness keeps one set
+of numbers for all of them.
+
 ``tympanum_sequencer_tb`` checks at the sequencer's ports that every pair
 write, newest-sample select and history read follows a write position that
 ``rst_n`` and the acquisition reset restart at 0, after odd and even numbers of
 sets with a set waiting. It fails on the change at the second ``rst_n`` from
 any start, and already at the first take when the register starts odd. That
-is a module-level test too. No proof tool was run on this mutant, because the
-claim rests on the history memory's contents over 512 positions, which none of
-the harnesses models, so its equivalence rests on the argument alone.
+is a module-level test too.
 
 The proofs are in ``tb/formal`` and ``tb/formal/run.sh`` runs them with
 SymbiYosys, the slang front end of Yosys and Yices. ``changes.py`` makes each
@@ -270,6 +292,12 @@ changed copy from ``rtl/``. Every proof must pass on its change and must not
 pass on a fault: a sequencer that takes a set during a report step (the
 induction fails), ``NOMINAL`` loaded in every cycle, and ``m1`` of detector 11
 cleared to 0x4000 (both fail in the base case within four solver steps).
+``sequencer_position`` must also pass on the written RTL, and it has two
+faults. Pairs written at even positions fail in the base case at step 3. A
+history read one word past the tap leaves the induction failing at the lane
+check. A bounded search from reset on that second fault, run once with ABC's
+``bmc3`` to 200 steps and not part of ``run.sh``, reached a wrong sample at
+step 171 after 26 minutes.
 ``tb/unit/run_mutant_units.sh`` runs the two module tests, and
 ``RTL_DIR`` points them at another copy of the RTL.
 
@@ -389,9 +417,9 @@ on across the acquisition reset                      mismatches (8 with its stim
 ==================================================== ============================================
 
 The mutation check still counts the three survivors, because two are proved
-equivalent at the pins and the third is equivalent by the argument above, and
-the bench cannot catch an equivalent change. The one branch left uncovered is
-the formatter's abandon of an arrival report at an acquisition reset, which
-needs a reset during a report step, a stimulus whose outcome the model refuses
-as free. The gate simulation has not been run with the new
+equivalent at the pins and the third is proved to give the lanes the same
+samples, and the bench cannot catch an equivalent change. The one branch left
+uncovered is the formatter's abandon of an arrival report at an acquisition
+reset, which needs a reset during a report step, a stimulus whose outcome the
+model refuses as free. The gate simulation has not been run with the new
 ``reset_acquisition`` stimulus.

@@ -60,6 +60,18 @@ CHANGES = {
     "m2_cleared_high": lambda: detector("before_previous"),
     # fault: m1 cleared to 0x4000, which can make the first active set a candidate
     "m1_cleared_high": lambda: detector("previous"),
+    # survivor: write position without its rst_n reset
+    "position_without_reset": lambda: sequencer(
+        "  always_ff @(posedge clk or negedge reset_n) begin\n    if (!reset_n) begin\n"
+        "      set_position_q <= 9'd0;\n    end else begin\n      set_position_q <= set_position_d;\n"
+        "    end\n  end\n",
+        "  always_ff @(posedge clk) begin\n    set_position_q <= set_position_d;\n  end\n"),
+    # fault: pairs written at even positions
+    "pair_write_at_even_positions": lambda: sequencer(
+        "assign history_write = take & set_position_q[0];", "assign history_write = take & ~set_position_q[0];"),
+    # fault: history read one word past the tap
+    "read_word_off_by_one": lambda: sequencer(
+        "history_word_1_q <= tap_position_q[8:1];", "history_word_1_q <= tap_position_q[8:1] + 8'd1;"),
 }
 
 

@@ -9,7 +9,8 @@ cd "$build"
 rm -rf rtl && ln -s "$root/rtl" rtl
 cp "$root"/tb/formal/*.v "$root"/tb/formal/*.sv "$root"/tb/formal/*.sby .
 
-for change in take_during_report_step nominal_at_every_start nominal_in_every_cycle m2_cleared_high m1_cleared_high; do
+for change in take_during_report_step nominal_at_every_start nominal_in_every_cycle m2_cleared_high m1_cleared_high \
+    position_without_reset pair_write_at_even_positions read_word_off_by_one; do
   python3 "$root/tb/formal/changes.py" $change $change
 done
 
@@ -33,4 +34,8 @@ check interpolator_nominal survivor PASS
 check interpolator_nominal fault fault
 check detector_clear survivor PASS
 check detector_clear fault fault
+check sequencer_position written PASS
+check sequencer_position survivor PASS
+check sequencer_position fault_write fault
+check sequencer_position fault_read fault
 exit $status
