@@ -1,16 +1,16 @@
 name,figure,value
 tympanum,bench_correlator_cycles,2080
-tympanum,cell_area_um2,787718
+tympanum,cell_area_um2,815282
 tympanum,core_area_um2,2.71042e+06
 tympanum,die_area_um2,5.83126e+06
 tympanum,excepted_endpoints,13144
 tympanum,exceptions,16
-tympanum,hold_slack_ns,0.04456
+tympanum,hold_slack_ns,0.021903
 tympanum,max_delays_ns,22.536
 tympanum,multicycles,3
 tympanum,period_ns,7.512
-tympanum,power_mw,35.6531
-tympanum,setup_slack_ns,0.0135
+tympanum,power_mw,37.2206
+tympanum,setup_slack_ns,0.172464
 tympanum,synth_cells,36729
 tympanum,timed_endpoints,51007
-tympanum,wire_length_um,2.83966e+06
+tympanum,wire_length_um,2.88131e+06
