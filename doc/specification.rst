@@ -589,62 +589,85 @@ tightest ``clk`` path, the SRAM read, keeps 7.512 - 0.25 - 0.15 - 0.27 - 5.5
 
 Note that an SRAM's data inputs have a hold time of 0.37 ns at the fast
 corner, which a flop's output misses by 0.29 ns with ideal clocks (R12). The
-SRAM clocks of R12 arrive early (1.04 to 1.17 ns against a median of 2.05 ns
-on ``clk``), and sign-off's hold check passes. An SRAM clock brought into the
-window of the other sinks will need hold delay on the SRAM's data and address
-inputs. A lock-up latch opens on the falling edge, which the ``clk`` pad
+SRAM clocks of R12 arrived early (1.04 to 1.17 ns against a median of 2.05 ns
+on ``clk``). In run R25 they sit inside the window of the other sinks (2.940
+to 3.244 ns), and the route stage's hold repair covers the SRAMs' inputs with
+the rest. Sign-off's worst func hold at the slow corner, +0.232 ns, is at a
+history SRAM's ``A_DIN``. A lock-up latch opens on the falling edge, which the ``clk`` pad
 passes later than the rising one (0.58 ns in R12). The pad's difference is
 the clock's duty cycle at the core and not a property of the tree, so the
 delay of each edge is counted from the pad's output for that edge.
 
 The clock stage (``flow/scripts/cts.tcl``) builds each tree with at most
 eight sinks a leaf and then adjusts it. SRAM clock pins hang from the nearest
-register leaf with room, and each bypass mux's ``clk`` input hangs from the
+register leaf with room. On the receiver's clock, buffers ahead of the
+register subtree delay the byte capture and write pointer registers by about
+0.4 ns, so that they arrive with the FIFO entries behind their clock gates.
+Without them the capture-mode port registers spread over 0.5 ns around their
+mean, which is sign-off's limit.
+
+The builder balances each clock gate's subtree apart from the rest of the
+tree. From a gate's clock pin to its registers the set buffer's gates take
+1.40 to 1.55 ns and the interpolator's held-peak gates 0.53 ns, so on
+``clk`` the registers of run R22 spread from 1.737 to 3.206 ns. The clock
+stage therefore balances ``clk`` by adding delay
+(``flow/scripts/clock_balance.tcl``). The latest sink sets the top of a
+window 0.30 ns deep, the target less 0.10 ns for the routed wires. From the
+root down, each load pin of a tree net whose subtree lies below the window
+gets a chain of ``sg13g2_buf_8`` ahead of it: as many as bring its earliest
+sink into the window without taking its latest sink past the top. A subtree
+wider than the window gets what its latest sink allows, and its branches get
+the rest further down. A clock gate whose enable keeps less than 0.30 ns of
+setup slack takes as many buffers as the top allows, since its enable is
+timed at the gate's clock pin, above the gate's own subtree. A few sinks (at
+most half a percent) that stand more than 0.10 ns after all others are left
+above the window. Each bypass mux's ``clk`` input then hangs from the
 register tree at the level that brings its registers nearest the median of
-``clk``. On the receiver's clock, buffers ahead of the register subtree delay
-the byte capture and write pointer registers by about 0.4 ns, so that they
-arrive with the FIFO entries behind their clock gates. Without them the
-capture-mode port registers spread over 0.5 ns around their mean, which is
-sign-off's limit. Three sessions with one corner each follow
+``clk`` in test mode.
+
+Three sessions with one corner each follow
 (``flow/scripts/cts_corner.tcl``). At the typical corner, where sign-off's
 0.150 ns clock-pin slew limit applies, registers more than 100 um from their
 leaf buffer move to a nearer leaf of the same clock, and sinks that an SRAM
 cuts off from their leaf buffer get a buffer of their own. The router takes
 such a wire round the macro where the placement estimate draws it straight
-across, so the estimate alone misses these pins. At the slow corner and then
-at the fast corner, hold is repaired on the divided clocks' captures alone.
-With both corners in one session a divided clock takes the slow corner's
-latency up to its divider at the fast corner too, so those captures are left
-out of the stage's two-corner repair.
+across, so the estimate alone misses these pins. At the slow corner ``clk``
+is balanced again, and hold is repaired on the divided clocks' captures alone
+at the slow and then at the fast corner. With both corners in one session a
+divided clock takes the slow corner's latency up to its divider at the fast
+corner too, so those captures are left out of the stage's two-corner repair.
+The route stage balances ``clk`` a last time on the global routes, after its
+first repair: they take leaf wires round the SRAMs, and in run R23, balanced
+at the clock stage alone, the routed tree spread over 0.520 ns where the
+clock stage's estimate read 0.300 ns.
 
-``make clock-check`` holds both rules on the routed database. It measures
+``make clock-check`` holds both rules on the routed database. It times the
+tree on an extraction made as sign-off makes it, read back through SPEF,
+since the timer does not take the extractor's parasitics directly. Until
+f7d1f4b it did not, and counted only the pins' load on every clock net:
+R22's ``clk`` read 0.958 ns that way and 1.469 ns with its wires. It measures
 every trunk wire segment's width, and its distance to the nearest shape of
 another net on the same layer (wires, vias, supply wires, pins and
-obstructions), against twice the technology LEF's minimum, which is 0.42 um on
-Metal2 to Metal5. Shapes within 5 um of a pin of the trunk net are counted
-apart, because the router narrows the wire and gives up the rule's spacing
-where it reaches a pin. For ``clk`` the check also lists the sinks by group
-with their arrival range, so that the early and late ends of the spread can be
-found. Run R22's tree (release 1.0) meets the trunk rule and misses the skew
-target on ``clk`` alone:
+obstructions), against twice the technology LEF's minimum, which is 0.42 um
+on Metal2 to Metal5. Shapes within 5 um of a pin of the trunk net are
+counted apart, because the router narrows the wire and gives up the rule's
+spacing where it reaches a pin. For ``clk`` the check also lists the sinks by
+group with their arrival range. Run R25's tree:
 
-=================== ========== ================= =========== ===============
-Clock               Registers  Insertion (ns)    Skew (ns)   Against 0.40 ns
-=================== ========== ================= =========== ===============
-``clk``             6,370      1.323 to 2.280    0.958       missed
-``rx_clk``          186        0.991 to 1.137    0.146       met
-``clk_div8``        11         2.746 to 2.814    0.068       met
-``clk_div8_ready``  2          2.921 to 2.941    0.020       met
-=================== ========== ================= =========== ===============
+================================  ========  ========  ========  ========
+``clk`` sinks, R25                sinks     min (ns)  mean (ns) max (ns)
+================================  ========  ========  ========  ========
+SRAM clock pins                   10        2.940     3.081     3.244
+lock-up latches                   37        3.041     3.180     3.281
+registers behind clock gates      4,720     2.933     3.102     3.233
+plain register leaves             1,603     2.902     3.072     3.259
+all                               6,370     2.902     3.095     3.281
+================================  ========  ========  ========  ========
 
-On ``clk`` the 1,603 plain register leaves sit together at 1.369 to
-1.504 ns and the SRAM clock pins at 1.487 to 1.603 ns, while the 4,720
-registers behind clock gates spread from 1.323 to 2.245 ns and the 37
-lock-up latches reach 2.280 ns. The builder makes each gate's subtree apart
-from the others, and moving the gates up the tree brought the skew at the
-clock stage to 0.734 ns at best (run C19), still short of the target. Every
-trunk segment away from pins keeps at least the rule's 0.42 um, and 173
-Metal2 segments come closer only at pin access.
+``clk`` spreads over 0.379 ns there, ``rx_clk`` over 0.142 ns (1.159 to
+1.301 ns), ``clk_div8`` over 0.032 ns (4.798 to 4.830 ns) and
+``clk_div8_ready`` over 0.052 ns (4.856 to 4.908 ns). The bypass muxes'
+``clk`` inputs, which only test mode uses, sit at 1.630, 1.946 and 2.249 ns.
 
 Power
 -----
@@ -785,9 +808,10 @@ The inputs are ``rx_data``, ``rx_valid``, ``rx_sop`` and ``tx_ready``, and
 the outputs ``tx_data``, ``tx_valid`` and ``tx_sop``. Every input is timed
 from the rising edge of ``clk``, since every register takes that edge in test
 mode, ``tx_ready_q`` included (see Ports). The windows assume about 3 ns of ``clk`` insertion from the north
-pad to the south rows. On run R12's tree the insertion is 1.04 to 3.16 ns at
-the slow corner over the 6,369 registers on ``clk`` (``make clock-check``), and
-sign-off's 28 capture-mode port registers sit at a mean of 2.54 ns.
+pad to the south rows. On run R25's tree the insertion is 2.902 to 3.281 ns at
+the slow corner over the 6,370 registers, latches and SRAMs on ``clk`` (``make
+clock-check``), and sign-off's 29 capture-mode port registers sit at a mean of
+3.28 ns.
 
 In ``shift`` the tester changes an input 5 to 15 ns after the ``clk`` edge at
 the pin. The earliest change comes after the insertion delay, so the eight

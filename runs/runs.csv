@@ -40,4 +40,7 @@ R18,2026-12-23,c0fcb32,sign-off (stopped in DRC),,,,0.178,0.000,6.209,0.115,0.00
 C19,2026-12-23,af048ed (clock_gate_taps 1; clk register subtree delayed),clock tree,,,,-0.59,-5.60,,,,,,,clock stage only on the placed database: clk skew 0.734 ns after the tree and 0.911 ns after the one-corner sessions against 1.279 ns; setup estimate worse; not carried to routing; runs/r18_clock_stage.rst
 R20,2026-12-23,af048ed,sign-off,43894,788132,55.3,0.274,0.000,6.200,0.092,0.000,0.029,0,0,clean clone: setup and hold met in every mode and corner; clock slew 136 ps and port skew 0.461 ns met; DRC LVS IR clean; FAIL on the stale func hold and slew pending rows and on the trunk faults (14 former leaf nets routed without the trunk rule); runs/r18_clock_stage.rst
 R21,2026-12-24,cc949bd,sign-off,,,,,,,,,,0,0,clean clone: slack clocks faults and DRC passed; FAIL on one antenna net (register_address[0] ratio 205.37 on Metal4) after three antenna rounds; make clock-check trunk items pass; runs/r18_clock_stage.rst
-R22,2026-12-24,011976e,sign-off (release 1.0),43875,787718,55.3,0.014,0.000,6.201,0.014,0.000,0.045,0,0,release run from a clean clone: SIGNOFF OPEN with only the top_layer tool row; clock slew 119 ps; port skew 0.398 ns; --release FAIL on top_layer alone; make clock-check misses clk skew 0.958 ns; runs/r18_clock_stage.rst
+R22,2026-12-24,011976e,sign-off (release 1.0),43875,787718,55.3,0.014,0.000,6.201,0.014,0.000,0.045,0,0,release run from a clean clone: SIGNOFF OPEN with only the top_layer tool row; clock slew 119 ps; port skew 0.398 ns; --release FAIL on top_layer alone; make clock-check misses clk skew 0.958 ns (1.469 ns measured again with the wires at f7d1f4b; runs/r23_clock_balance.rst); runs/r18_clock_stage.rst
+R23,2026-12-24,f7d1f4b,route (stopped in the ECO stage),,,,-0.096,,,,,,0,,clean clone: clk balanced at the clock stage (0.300 ns estimate); routed clk skew 0.520 ns (2.768 to 3.288) by make clock-check on the routed database; three held-peak gate enables at -0.096 -0.044 -0.020 ns on sign-off's extraction; the ECO's pin swap stopped with a segmentation fault; runs/r23_clock_balance.rst
+R24,2026-12-24,e3fb15e,route (stopped),,,,,,,,,,,,clean clone: clk balanced again on the global routes (3.063 to 3.355 ns); the second repair stopped with EST-0104 after the antenna round; runs/r23_clock_balance.rst
+R25,2026-12-24,015c083,sign-off (release 1.1),45466,815282,56.3,0.172,0.000,6.203,0.172,0.000,0.022,0,0,release run from a clean clone: SIGNOFF OPEN with only the top_layer tool row; every project script passes; make clock-check clk skew 0.379 ns (2.902 to 3.281); clock slew 111 ps; port skew 0.355 ns; the ECO stage changed nothing; runs/r23_clock_balance.rst

@@ -8,95 +8,95 @@ hyperbolic-FM reference of up to 512 taps, sixteen peak detectors find the
 arrivals, a parabolic fit gives their fractional position, and the chip sends
 arrival times with a time-scale seed back to the host on a second byte-wide
 port. It is one flat block in IHP SG13G2 with a 49-pad ring, ten SRAMs and
-about 44,000 standard cells as routed, clocked at 133.12 MHz.
+about 45,000 standard cells as routed, clocked at 133.12 MHz.
 
-![Routed layout, run R22](doc/routed.png)
+![Routed layout, run R25](doc/routed.png)
 
 The picture is the output of `make picture-routed` for the final database of
-run R22: core 2,524.8 x 1,073.5 um in a 3,245 x 1,797 um die, the history
+run R25: core 2,524.8 x 1,073.5 um in a 3,245 x 1,797 um die, the history
 SRAMs in two rows with the 640 um lane band between them, the coefficient and
 report memories in the south band. The placed view of run P9 is
 `doc/placed.png`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is run R22: `make signoff THREADS=8 SIGNOFF_ARGS=--record` from
-a clean clone at 011976e with an empty build folder and an empty HOME. Run
-R17 was the first candidate; the clock stage has changed since (see below).
-Commits after 011976e change only documents and records.
+Release 1.1 is run R25: `make signoff THREADS=8 SIGNOFF_ARGS=--record` from
+a clean clone at 015c083 with an empty build folder and an empty HOME. It
+replaces release 1.0 (run R22, 011976e), whose clock tree missed the skew
+target. Commits after 015c083 change only documents, records and the formal
+proofs in tb/formal, which `make signoff` does not run.
 
-Sign-off on R22 gives **SIGNOFF OPEN**: 28 groups pass, DRC (0 markers), LVS
+Sign-off on R25 gives **SIGNOFF OPEN**: 28 groups pass, DRC (0 markers), LVS
 (26 of 26), antennas, slack, clocks, IR and faults (11 of 11) among them, and
 the one open item is sign-off's `top_layer`, a `tool:` row of
 `signoff/pending`. **The design is therefore not signed off**, since only
-SIGNOFF PASS is. `signoff run signoff/tympanum.toml --release` on the same
-database, run beside R22's own sign-off with R20's figures in
-runs/signoff.csv, gives SIGNOFF FAIL with 29 groups passed (record 17 of 17
-among them); routing fails on the same `top_layer` item, because the release
-bars allow no open row. Of the project's own sign-off scripts on R22, all pass
-except `make clock-check`, which misses the skew target on `clk`. The open
-rows:
+SIGNOFF PASS is. Every one of the project's own sign-off scripts passes on
+R25: `make reset-sim`, `scan-sim`, `clock-check`, `em-check`, `layer-check`,
+`check-floorplan` and `pad-check`. The ECO stage found nothing to repair on
+sign-off's extraction and passed the routed database on unchanged.
 
-| Item | R22 | Cause |
+| Item | R25 | Cause |
 |---|---|---|
-| `top_layer`, a `tool:` row | 29 nets above Metal5 | Sign-off counts the 29 chip ports, whose pins are the kit's bond pads on TopMetal2, as routing; `make layer-check` finds no signal or clock wire or via above Metal5 and stands in for it. |
-| `clock.skew/clk` (`make clock-check`) | 0.958 ns against 0.40 ns (1.323 to 2.280 ns) | The registers behind clock gates spread over most of the range and the lock-up latches come last, while the plain register leaves sit together early; the builder makes each gate's subtree apart from the others. Moving the gates up the tree gave 0.972 ns (C17) and, with the register subtree delayed as well, 0.734 ns (C19) at the clock stage; neither was carried to routing. |
+| `top_layer`, a `tool:` row | 29 nets above Metal5 | Sign-off counts the 29 chip ports, whose pins are the kit's bond pads on TopMetal2, as routing. It still does on signoff 1.6d. `make layer-check` finds no signal or clock wire or via above Metal5 and stands in for it. |
 
 ## Targets and results
 
-Figures are sign-off's on run R22 (commit 011976e) unless the row names one
+Figures are sign-off's on run R25 (commit 015c083) unless the row names one
 of the project's checks.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput, `correlator_cycles` at L = 512 | at most 3,328 | 2,080 | sign-off bench, R22 |
-| Setup, func | no negative slack | +0.014 / +1.779 / +2.437 ns (slow / typical / fast) | R22 |
-| Setup, shift | no negative slack | +6.201 / +6.687 / +6.996 ns (slow / typical / fast) | R22 |
-| Setup, capture | no negative slack | +0.014 / +1.522 / +1.660 ns (slow / typical / fast) | R22 |
-| Hold, every mode | no negative slack | +0.233 / +0.121 / +0.045 ns (slow / typical / fast) in func, shift and capture | R22 |
-| Recovery and removal | no negative slack | met | R22 |
-| Slew, load and fanout | within Liberty's limits | met | R22 |
-| Clock slew | at most 0.150 ns at the typical corner | 119 ps worst; R17 had 0.221 ns on 7 pins | R22 |
-| Port skew | at most 0.5 ns (capture, slow corner) | 0.398 ns (sign-off's port skew figure) | R22 |
-| Antennas | no violation | none | R22 |
-| DRC (kit's decks) | clean | clean: 0 markers from the kit's decks and density; the GDS matches the database | R22 |
-| LVS | clean | 26 of 26 items, SRAM and pad cells as black boxes | R22 |
-| Power at the workload | first estimate 60 mW | 35.7 mW (clock 12.6 mW, pads 2.7 mW, SRAMs 1.2 mW) at the typical corner | R22 |
-| Static IR drop per rail at the workload | at most 1.6% (2% at 1.25 times) | VDD 2.23 mV (0.19%), VSS 2.00 mV (0.17%); 0.23% and 0.21% at 1.25 times | R22 |
-| Supply wires and vias at 1.25 x workload current | at most half the LEF DC limit | worst 19.03% of the LEF limit (a VDD Metal1 followpin at the west end of row B); `make em-check` passes | R22, `make em-check` |
-| Clock root and trunk nets | twice minimum width and spacing | 873 trunk nets carry the rule; 0 of 10,088 trunk segments narrower or closer than twice the LEF minimum away from pins | R22, `make clock-check` |
-| Clock skew at the slow corner | at most 0.40 ns a clock | `clk` 0.958 ns (open); `rx_clk` 0.146 ns, `clk_div8` 0.068 ns, `clk_div8_ready` 0.020 ns | R22, `make clock-check` |
-| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (`make layer-check`); sign-off's item counts the bond pads' TopMetal2 | R22 |
-| Outline at RTL freeze | 52%, die 5.77 to 5.84 mm2 | core 2,524.8 x 1,073.5 um, die 3,245 x 1,797 um (5.831 mm2) | R22 |
-| Cells | about 31,000 planned, 62,000 ceiling | 43,875 placed (34,219 logic cells synthesized); cell area 787,718 um2, 55.3% of the core with the SRAMs | R22 |
-| Scan chains | 8, balanced, lock-up latches between trees | 8 chains, `make scan-sim` passes: 6,767 bits through 8 chains, 40 strobed outputs in 4 captures | R22 |
-| Bench, gate level | the same reports from random and all-ones starts | 12 tests from three seeds and all-ones, on the synthesized and the final netlist | R22 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control | R22 |
-| Line and branch coverage | 90% | 99.7% of lines, 99.65% of branches | R22 |
+| Throughput, `correlator_cycles` at L = 512 | at most 3,328 | 2,080 | sign-off bench, R25 |
+| Setup, func | no negative slack | +0.172 / +1.700 / +2.399 ns (slow / typical / fast) | R25 |
+| Setup, shift | no negative slack | +6.203 / +6.688 / +6.997 ns (slow / typical / fast) | R25 |
+| Setup, capture | no negative slack | +0.172 / +1.621 / +1.894 ns (slow / typical / fast) | R25 |
+| Hold, func | no negative slack | +0.232 / +0.115 / +0.030 ns (slow / typical / fast) | R25 |
+| Hold, shift and capture | no negative slack | +0.116 / +0.064 / +0.022 ns (slow / typical / fast) | R25 |
+| Recovery and removal | no negative slack | met | R25 |
+| Slew, load and fanout | within Liberty's limits | met | R25 |
+| Clock slew | at most 0.150 ns at the typical corner | 111 ps worst | R25 |
+| Port skew | at most 0.5 ns (capture, slow corner) | 0.355 ns (sign-off's port skew figure) | R25 |
+| Antennas | no violation | none | R25 |
+| DRC (kit's decks) | clean | clean: 0 markers from the kit's decks and density; the GDS matches the database | R25 |
+| LVS | clean | 26 of 26 items, SRAM and pad cells as black boxes | R25 |
+| Power at the workload | first estimate 60 mW | 37.2 mW (clock 14.2 mW, pads 2.7 mW, SRAMs 1.2 mW) at the typical corner | R25 |
+| Static IR drop per rail at the workload | at most 1.6% (2% at 1.25 times) | VDD 2.60 mV (0.22%), VSS 2.35 mV (0.20%); 0.27% and 0.25% at 1.25 times, scaled from the workload's | R25 |
+| Supply wires and vias at 1.25 x workload current | at most half the LEF DC limit | worst 19.63% of the LEF limit (a VSS Metal1 followpin); `make em-check` passes | R25, `make em-check` |
+| Clock root and trunk nets | twice minimum width and spacing | 1,031 trunk nets carry the rule; 0 of 10,646 trunk segments narrower or closer than twice the LEF minimum away from pins | R25, `make clock-check` |
+| Clock skew at the slow corner | at most 0.40 ns a clock | `clk` 0.379 ns (2.902 to 3.281 ns), `rx_clk` 0.142 ns, `clk_div8` 0.032 ns, `clk_div8_ready` 0.052 ns | R25, `make clock-check` |
+| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (`make layer-check`); sign-off's item counts the bond pads' TopMetal2 | R25 |
+| Outline at RTL freeze | 52%, die 5.77 to 5.84 mm2 | core 2,524.8 x 1,073.5 um, die 3,245 x 1,797 um (5.831 mm2) | R25 |
+| Cells | about 31,000 planned, 62,000 ceiling | 45,466 placed (34,219 logic cells synthesized); cell area 815,282 um2, 56.3% of the core with the SRAMs | R25 |
+| Scan chains | 8, balanced, lock-up latches between trees | 8 chains, `make scan-sim` passes: 6,767 bits through 8 chains, 40 strobed outputs in 4 captures | R25 |
+| Bench, gate level | the same reports from random and all-ones starts | 12 tests from three seeds and all-ones, on the synthesized and the final netlist | R25 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control | R25 |
+| Line and branch coverage | 90% | 99.7% of lines, 99.65% of branches | R25 |
 
-## What changed since R17
+## What changed since R22
 
-R17 missed func hold at the output port (-1.055 ns at the slow corner) and
-clock-pin slew on the set buffer's staging clock (0.221 ns), and the project's
-clock check missed skew on `clk` and `rx_clk`. Each was found at the clock
-stage, where the flow now does the following (runs/r18_clock_stage.rst):
+Release 1.0's clock check timed the routed tree without its wires. OpenSTA
+takes the extractor's parasitics only through SPEF, and the check extracted
+and timed in one session, so every clock net carried its pins' load alone.
+R22's `clk` read 0.958 ns that way and 1.469 ns (1.737 to 3.206 ns) once the
+check wrote and read back a SPEF extracted as sign-off extracts it. The
+builder balances each clock gate's subtree apart from the rest of the tree,
+and the set buffer's gates took 1.40 to 1.55 ns from their clock pin to their
+registers where the interpolator's held-peak gates took 0.53 ns.
 
-- Hold on the divided clocks' captures is repaired in sessions that load one
-  corner each, slow and then fast, as sign-off times them. With both corners
-  in one session a divided clock takes the slow corner's latency up to its
-  divider at the fast corner too, which over-repaired these paths in R16.
-- At the typical corner, registers far from their leaf buffer move to a
-  nearer leaf of the same clock, and sinks that an SRAM cuts off from their
-  leaf buffer get a buffer of their own. The router takes such a wire round
-  the macro, which the placement estimate does not see: R18 read 0.174 ns on
-  eight staging registers south of SRAM row A.
-- On the receiver's clock, buffers ahead of the register subtree bring the
-  byte capture registers level with the FIFO entries behind their gates. R18
-  missed capture-mode port skew by 4 ps without them, and `rx_clk`'s skew fell
-  from 0.529 ns (R17) to 0.146 ns (R22).
-- Tree nets left without a clock sink by those moves take the trunk rule, and
-  the route stage allows five antenna rounds where R21's three left one net at
-  a ratio of 205 against 200.
+The flow now balances `clk` by adding delay (runs/r23_clock_balance.rst).
+From the root down, each tree net's load pin whose subtree lies below a window
+of 0.30 ns under the latest sink gets a chain of clock buffers ahead of it.
+This runs at the clock stage on the placement estimate, and again in the
+route stage on the global routes, which take leaf wires round the SRAMs: R23,
+balanced at the clock stage alone, routed at 0.520 ns. Clock gates whose
+enable has little setup slack hang as late as the window allows, since the
+enable is timed at the gate's clock pin. R25's routed `clk` spreads over
+0.379 ns, and func setup at the slow corner rose from +0.014 ns (R22) to
++0.172 ns.
+
+The third surviving mutant, the sequencer's write position without its reset,
+now has a tool proof that the lanes read the same samples for any start
+(tb/formal, doc/verification.rst).
 
 ## Open items
 
@@ -104,8 +104,9 @@ Beyond the rows above:
 
 - The post-route ECO stage (`make eco`, flow/scripts/eco.tcl, the block's
   settings in flow/tympanum/eco.tcl) repairs on sign-off's extraction only
-  what sign-off would fail, and on R22 it found nothing and passed the routed
-  database on unchanged. Where it does change cells, it routes them, and the
+  what sign-off would fail, and on R22 and R25 it found nothing and passed the
+  routed database on unchanged. Its setup repair only resizes, since a pin
+  swap stopped it with a segmentation fault on R23's database. Where it does change cells, it routes them, and the
   installed router then breaks trunk clock nets: on R16's routed database it
   routed its five changed nets with 0 router markers and left 72 trunk nets
   open (73 with the trunk rule taken off while it routed), which sign-off's
@@ -115,9 +116,11 @@ Beyond the rows above:
   simulation's tester asserts it (`make scan-sim`, with the one-period strobe
   entered as a fault), which checks the bench's tester, not a production test
   program.
-- Three mutants survive. Two are proved to change no output (tb/formal/), and
-  the third, the history write position's reset, is argued equivalent without
-  a tool proof (doc/verification.rst).
+- Three mutants survive, and sign-off counts them. Each has a proof in
+  tb/formal that it changes nothing the pins show (doc/verification.rst). The
+  proof for the history write position's reset models the history memory in
+  the harness and assumes no set is taken in the first cycle after `rst_n`,
+  which the set buffer's own reset gives.
 - The hand-off views' Liberty models have no arcs for the output port and
   `tx_ready`, which are timed against the divided clock made inside the chip
   (doc/integration.rst).
@@ -147,9 +150,9 @@ extraction), `make handoff` (GDS, abstract, netlists, Liberty per corner,
 SPEF and SDC with a manifest, doc/integration.rst), `make picture-ir` and
 `make power-corners` (doc/power_integrity.rst). `THREADS` pins the thread
 count (default 8); the runs recorded here used 8. A stage runs again only when
-the content of its inputs changes. From synthesis to GDS the flow took 60
-minutes on 8 threads in R22, 48 of them in the route stage, with another run's
-sign-off sharing the machine.
+the content of its inputs changes. From synthesis to GDS the flow took 57
+minutes on 8 threads in R25, 42 of them in the route stage, with
+four threads of formal proofs sharing the machine for most of it.
 
 `make signoff` builds to GDS, runs `signoff run signoff/tympanum.toml` in
 every mode, corner and group (about an hour, most of it DRC), and then the
