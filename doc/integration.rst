@@ -9,8 +9,8 @@ The pins, packets, registers and resets are specified in the Tympanum-CDA
 interface, the pad list in Tympanum-CDA pad order, and the derivations behind
 the figures below in the Tympanum-CDA specification.
 
-Figures marked R22 come from run R22, the release 1.0 run, ``make signoff
-THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone at commit 011976e, and
+Figures marked R25 come from run R25, the release 1.1 run, ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone at commit 015c083, and
 from the project's checks and ``make handoff`` on its final database. The
 design is not signed off (see the README).
 
@@ -20,8 +20,8 @@ Supplies
 ========= ============= ========== =============== ==============================================
 Supply    Pads          Nominal    Corners         Load
 ========= ============= ========== =============== ==============================================
-``VDD``   6, north,     1.2 V      1.08 to 1.32 V  27.43 mA at the workload at the typical corner,
-          east, west                               30.50 mA at the fast corner (R22)
+``VDD``   6, north,     1.2 V      1.08 to 1.32 V  28.74 mA at the workload at the typical corner,
+          east, west                               31.98 mA at the fast corner (R25)
 ``VSS``   6, north,     0 V
           east, west
 ``IOVDD`` 4, south      3.3 V      3.0 to 3.6 V    at most about 6 mW while reports stream
@@ -49,7 +49,7 @@ Pins                                    Pad cell                Board load   At 
 ``tx_clk``, ``tx_valid``, ``tx_sop``,   ``sg13g2_IOPadOut30mA`` 10 pF        4.11 ns rising, 3.91 ns falling into
 ``tx_data[7:0]``, ``irq``                                                    10 pF
 every other signal pin                  ``sg13g2_IOPadIn``      0.24 pF at   0.13 to 0.16 ns rising, 0.68 to 0.86 ns
-                                                                the pin (R22 falling
+                                                                the pin (R25 falling
                                                                 models)
 ======================================= ======================= ============ =========================================
 
@@ -85,8 +85,8 @@ edge and stay until at least the edge itself. ``tx_ready`` may change up to
 the output port's data, since the chip leaves about 4.5 ns of the budget for
 skew between them.
 
-On R22, ``clk`` reaches its registers 1.323 to 2.280 ns after the pad at the
-slow corner and ``rx_clk`` 0.991 to 1.137 ns (``make clock-check``).
+On R25, ``clk`` reaches its registers 2.902 to 3.281 ns after the pad at the
+slow corner and ``rx_clk`` 1.159 to 1.301 ns (``make clock-check``).
 
 Reset sequence
 --------------
@@ -196,8 +196,9 @@ A few things about the views are not obvious.
 * Each Liberty model is written in a session that holds only its own
   corner's views. In one session with both corners loaded, R12's fast corner
   read -1.82 ns of hold on ``clk_div8``, where the fast corner alone read no
-  hold below +0.06 ns. That comparison was not run again on R22, whose fast
-  corner session alone reads no hold below +0.04 ns.
+  hold below +0.06 ns. That comparison was made on R12 only and was not run
+  again on R22 or R25. R25's fast corner session alone reads no hold below
+  +0.03 ns.
 * The models leave the board driver out of ``clk`` and ``rx_clk``, so that
   their clock arcs start at the pins, and keep it on every other input.
 * A model relates each arc to a clock pin of the chip. The output port and
@@ -214,24 +215,24 @@ A few things about the views are not obvious.
   and ``*C_UNIT 0.88 PF``), and a reader that ignores the unit gets
   nominal capacitance.
 
-On R22 the target took 17 s, with four OpenROAD sessions in parallel, and
-wrote 363 MB. The folder ``work/`` keeps each session's log and time.
+On R25 the target took 26 s, with four OpenROAD sessions in parallel, and
+wrote 365 MB. The folder ``work/`` keeps each session's log and time.
 
 =============================================== ========================
-File                                            Bytes, R22
+File                                            Bytes, R25
 =============================================== ========================
-``gds/tympanum.gds``                            212,376,382
+``gds/tympanum.gds``                            212,191,548
 ``lef/tympanum.lef``                            6,447
-``netlist/tympanum.physical.v``                 14,716,864
-``netlist/tympanum.v``                          7,629,151
-``liberty/tympanum_<corner>.lib``, each         11,516 to 11,520
-``spef/tympanum_<corner>.spef``, each           48,128,742 to 48,128,745
+``netlist/tympanum.physical.v``                 14,792,637
+``netlist/tympanum.v``                          7,765,337
+``liberty/tympanum_<corner>.lib``, each         11,515 to 11,520
+``spef/tympanum_<corner>.spef``, each           49,028,832 to 49,028,835
 ``sdc/``, five files                            7,694
 =============================================== ========================
 
-R22's models read, at the slow corner, a ``clk`` insertion of 1.85 to
-3.25 ns on a rising edge, an ``rx_data[0]`` setup of -0.62 ns and hold of
-0.80 ns against ``rx_clk`` on a rising input, and 7.37 ns from ``clk`` to a
+R25's models read, at the slow corner, a ``clk`` insertion of 2.95 to
+3.29 ns on a rising edge, an ``rx_data[0]`` setup of -0.62 ns and hold of
+0.79 ns against ``rx_clk`` on a rising input, and 8.65 ns from ``clk`` to a
 rising ``irq`` into 10 pF (interpolated between the table's 6 and 14 pF
 points).
 

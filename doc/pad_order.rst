@@ -44,12 +44,12 @@ Pads
 Positions count from 0, west to east on the north and south edges and south
 to north on the east and west edges. The centre is the bond pad's centre along
 its edge, in um from the die's south-west corner, on the final database of run
-R22 (3,245 x 1,797 um die), as ``make pad-check`` prints it. Signal pads are
+R25 (3,245 x 1,797 um die), as ``make pad-check`` prints it. Signal pads are
 the instances ``u_pad_<pin>`` (``u_pad_rx_data_0`` for ``rx_data[0]``) and
 supply pads ``u_pad_<edge>_<rail>_<position>``.
 
 ===== ==== ============== ======================= ======================================== ====================== ===========
-Edge  Pos. Pin            Cell                    Function                                 Supply                 Centre, R22
+Edge  Pos. Pin            Cell                    Function                                 Supply                 Centre, R25
 ===== ==== ============== ======================= ======================================== ====================== ===========
 south 0    ``IOVDD``      ``sg13g2_IOPadIOVdd``   I/O supply                               I/O ring, 3.3 V        362
 south 1    ``IOVSS``      ``sg13g2_IOPadIOVss``   I/O ground                               I/O ring               446
@@ -103,7 +103,7 @@ west  6    ``VDD``        ``sg13g2_IOPadVdd``     core supply                   
 ===== ==== ============== ======================= ======================================== ====================== ===========
 
 ``irq`` uses the 30 mA output pad, like the output port, since the 4 mA
-pad's load limit of 0.66 pF lies far under the 10 pF board load. On R22,
+pad's load limit of 0.66 pF lies far under the 10 pF board load. On R25,
 ``make pad-check`` lists the cells of the table above for all 49 pads.
 
 Checks
@@ -127,7 +127,7 @@ Two checks hold the layout to the pad order.
 strength of an output pad is left to LVS and to the port budgets of the
 sign-off timing.
 
-On run R22 it passes:
+On run R25 it passes:
 
 ::
 
@@ -143,7 +143,7 @@ On run R22 it passes:
 The sign-off configuration plants a fault for it (``tx_clk_pad_on_the_east``,
 ``tests/faults/damage_pads.tcl``): the ``tx_clk`` pad and the east edge's
 first ``VDD`` pad trade places with their bond pads. On sign-off's copy of
-R22's database the check then fails three items:
+R25's database the check then fails three items:
 
 ::
 
