@@ -668,6 +668,10 @@ all                               6,370     2.902     3.095     3.281
 1.301 ns), ``clk_div8`` over 0.032 ns (4.798 to 4.830 ns) and
 ``clk_div8_ready`` over 0.052 ns (4.856 to 4.908 ns). The bypass muxes'
 ``clk`` inputs, which only test mode uses, sit at 1.630, 1.946 and 2.249 ns.
+Sign-off's report also carries a ``clock_skew_ns`` figure, 1.116 ns on R25,
+which it holds to no limit. It is the timer's own skew report over
+launch-capture pairs, not the spread of arrivals above, and it was not broken
+down here. The 0.40 ns target is the spread, and ``make clock-check`` holds it.
 
 Power
 -----
