@@ -30,8 +30,14 @@ Sign-off on R25 gives **SIGNOFF OPEN**: 28 groups pass, DRC (0 markers), LVS
 (26 of 26), antennas, slack, clocks, IR and faults (11 of 11) among them, and
 the one open item is sign-off's `top_layer`, a `tool:` row of
 `signoff/pending`. **The design is therefore not signed off**, since only
-SIGNOFF PASS is. Every one of the project's own sign-off scripts passes on
-R25: `make reset-sim`, `scan-sim`, `clock-check`, `em-check`, `layer-check`,
+SIGNOFF PASS is. `signoff run signoff/tympanum.toml --release` on R25's
+database, with R25's figures in runs/signoff.csv, gives SIGNOFF FAIL with 29
+groups passed (record 17 of 17 among them); routing fails on the same
+`top_layer` item, because the release bars allow no open row. In the clean
+clone the lock group was not applicable, since no locked copy of the limits
+stood beside it; `signoff run --only lock` in the project's own checkout
+passed 2 of 2. Every one of the project's own sign-off scripts passes on R25:
+`make reset-sim`, `scan-sim`, `clock-check`, `em-check`, `layer-check`,
 `check-floorplan` and `pad-check`. The ECO stage found nothing to repair on
 sign-off's extraction and passed the routed database on unchanged.
 
