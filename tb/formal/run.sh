@@ -7,7 +7,7 @@ build=${BUILD_DIR:-$root/build/formal}
 mkdir -p "$build"
 cd "$build"
 rm -rf rtl && ln -s "$root/rtl" rtl
-cp "$root"/tb/formal/*.v "$root"/tb/formal/*.sv "$root"/tb/formal/*.sby .
+cp "$root"/tb/formal/*.v "$root"/tb/formal/*.sv "$root"/tb/formal/*.svh "$root"/tb/formal/*.sby .
 
 for change in take_during_report_step nominal_at_every_start nominal_in_every_cycle m2_cleared_high m1_cleared_high \
     position_without_reset pair_write_at_even_positions read_word_off_by_one; do
