@@ -334,3 +334,15 @@ power-corners:
 	done
 
 SIGNOFF_SCRIPTS += pad-check
+
+# placed cells by kind, from the flow's instance names and masters
+CELL_KINDS_DB ?= $(RESULT_DIR)/6_final.odb
+CELL_KINDS_REPORT ?= build/signoff_full/report.json
+
+.PHONY: cell-kinds
+
+cell-kinds:
+	@mkdir -p $(CHECK_DIR)
+	env CELL_KINDS_DB=$(CELL_KINDS_DB) CELL_KINDS_REPORT=$(CELL_KINDS_REPORT) $(OPENROAD) -no_init -no_splash -exit flow/scripts/cell_kinds.tcl \
+	  > $(CHECK_DIR)/cell_kinds.txt 2>&1; grep -v '^\[' $(CHECK_DIR)/cell_kinds.txt
+	@grep -q '^CELLS PASS' $(CHECK_DIR)/cell_kinds.txt

@@ -36,11 +36,11 @@ E16,2026-12-23,5c4105f,ECO on R16's routed database,,,,,,,,,,,,sign-off's electr
 C17,2026-12-23,c9b1e68 (clock_gate_taps 1),clock tree,,,,,,,,,-1.66,,,clock gates hung at the tree level nearest the median on R16's placed database: clk skew 0.972 ns (1.767 to 2.738) against R16's 1.209 ns; not carried further; runs/r16_signoff.rst
 R17,2026-12-23,c9b1e68 then 5c4105f,sign-off (first release candidate),43813,786715,55.2,0.001,0.000,2.949,0.001,0.000,-1.055,0,0,release run from a clean clone: DRC LVS antennas IR clean; capture and func setup met; func hold -1.055 on 10 output-port registers (divided clocks left out of the flow's hold repair); clock slew 7 pins at 0.221 ns (typical); ECO changed nothing; runs/r16_signoff.rst
 C18,2026-12-23,c0fcb32,clock tree,,,,,,,,,0.11,,,one-corner sessions after the tree on the placed database: divided clocks' hold -1.286 to +0.12 ns (slow; 24 delay cells) and +0.061 to +0.11 ns (fast; 4 cells); 100 of 880 far registers moved to a nearer leaf; runs/r18_clock_stage.rst
-R18,2026-12-23,c0fcb32,sign-off (stopped in DRC),,,,0.178,0.000,6.209,0.115,0.000,0.028,0,,clean clone; func hold met (+0.182/+0.092/+0.028); clock slew 0.174 ns on 8 staging registers cut off by SRAM row A; capture port skew 0.504 ns against 0.5; LVS 26 of 26; sign-off stopped during DRC when R20 started; runs/r18_clock_stage.rst
+R18,2026-12-23,c0fcb32,sign-off (stopped in DRC),,,,0.178,0.000,6.209,0.115,0.000,0.028,0,,clean clone; func hold met (+0.182/+0.092/+0.028); clock slew 0.174 ns on 8 staging registers cut off by SRAM row A; capture port skew 0.504 ns against 0.5; LVS 26 of 26; sign-off stopped during DRC when R20 started; shift WNS from sign-off's setup items alone (the sync input's 7.512 ns bound) which leave out the recovery checks at the RESET_B pins under rst_n's 7.512 ns bound (R25 reads +6.203 that way and +2.907 with them); runs/r18_clock_stage.rst
 C19,2026-12-23,af048ed (clock_gate_taps 1; clk register subtree delayed),clock tree,,,,-0.59,-5.60,,,,,,,clock stage only on the placed database: clk skew 0.734 ns after the tree and 0.911 ns after the one-corner sessions against 1.279 ns; setup estimate worse; not carried to routing; runs/r18_clock_stage.rst
-R20,2026-12-23,af048ed,sign-off,43894,788132,55.3,0.274,0.000,6.200,0.092,0.000,0.029,0,0,clean clone: setup and hold met in every mode and corner; clock slew 136 ps and port skew 0.461 ns met; DRC LVS IR clean; FAIL on the stale func hold and slew pending rows and on the trunk faults (14 former leaf nets routed without the trunk rule); runs/r18_clock_stage.rst
+R20,2026-12-23,af048ed,sign-off,43894,788132,55.3,0.274,0.000,6.200,0.092,0.000,0.029,0,0,clean clone: setup and hold met in every mode and corner; clock slew 136 ps and port skew 0.461 ns met; DRC LVS IR clean; FAIL on the stale func hold and slew pending rows and on the trunk faults (14 former leaf nets routed without the trunk rule); shift WNS from sign-off's setup items alone (the sync input's 7.512 ns bound) which leave out the recovery checks at the RESET_B pins under rst_n's 7.512 ns bound (R25 reads +6.203 that way and +2.907 with them); runs/r18_clock_stage.rst
 R21,2026-12-24,cc949bd,sign-off,,,,,,,,,,0,0,clean clone: slack clocks faults and DRC passed; FAIL on one antenna net (register_address[0] ratio 205.37 on Metal4) after three antenna rounds; make clock-check trunk items pass; runs/r18_clock_stage.rst
-R22,2026-12-24,011976e,sign-off (release 1.0),43875,787718,55.3,0.014,0.000,6.201,0.014,0.000,0.045,0,0,release run from a clean clone: SIGNOFF OPEN with only the top_layer tool row; clock slew 119 ps; port skew 0.398 ns; --release FAIL on top_layer alone; make clock-check misses clk skew 0.958 ns (1.469 ns measured again with the wires at f7d1f4b; runs/r23_clock_balance.rst); runs/r18_clock_stage.rst
+R22,2026-12-24,011976e,sign-off (release 1.0),43875,787718,55.3,0.014,0.000,6.201,0.014,0.000,0.045,0,0,release run from a clean clone: SIGNOFF OPEN with only the top_layer tool row; clock slew 119 ps; port skew 0.398 ns; --release FAIL on top_layer alone; make clock-check misses clk skew 0.958 ns (1.469 ns measured again with the wires at f7d1f4b; runs/r23_clock_balance.rst); shift WNS from sign-off's setup items alone (the sync input's 7.512 ns bound) which leave out the recovery checks at the RESET_B pins under rst_n's 7.512 ns bound (R25 reads +6.203 that way and +2.907 with them); runs/r18_clock_stage.rst
 R23,2026-12-24,f7d1f4b,route (stopped in the ECO stage),,,,-0.096,,,,,,0,,clean clone: clk balanced at the clock stage (0.300 ns estimate); routed clk skew 0.520 ns (2.768 to 3.288) by make clock-check on the routed database; three held-peak gate enables at -0.096 -0.044 -0.020 ns on sign-off's extraction; the ECO's pin swap stopped with a segmentation fault; runs/r23_clock_balance.rst
 R24,2026-12-24,e3fb15e,route (stopped),,,,,,,,,,,,clean clone: clk balanced again on the global routes (3.063 to 3.355 ns); the second repair stopped with EST-0104 after the antenna round; runs/r23_clock_balance.rst
-R25,2026-12-24,015c083,sign-off (release 1.1),45466,815282,56.3,0.172,0.000,6.203,0.172,0.000,0.022,0,0,release run from a clean clone: SIGNOFF OPEN with only the top_layer tool row; every project script passes; make clock-check clk skew 0.379 ns (2.902 to 3.281); clock slew 111 ps; port skew 0.355 ns; the ECO stage changed nothing; runs/r23_clock_balance.rst
+R25,2026-12-24,015c083,sign-off (release 1.1),45466,815282,56.3,0.172,0.000,2.907,0.172,0.000,0.022,0,0,release run from a clean clone: SIGNOFF OPEN with only the top_layer tool row; every project script passes; make clock-check clk skew 0.379 ns (2.902 to 3.281); clock slew 111 ps; port skew 0.355 ns; the ECO stage changed nothing; shift WNS is sign-off's setup_slack_shift: rst_n's 7.512 ns bound at a detector's RESET_B (recovery) through nine placement buffers; its setup items alone read +6.203 at the sync input; runs/r23_clock_balance.rst

@@ -54,7 +54,7 @@ of the project's checks.
 |---|---|---|---|
 | Throughput, `correlator_cycles` at L = 512 | at most 3,328 | 2,080 | sign-off bench, R25 |
 | Setup, func | no negative slack | +0.172 / +1.700 / +2.399 ns (slow / typical / fast) | R25 |
-| Setup, shift | no negative slack | +6.203 / +6.688 / +6.997 ns (slow / typical / fast) | R25 |
+| Setup, shift | no negative slack | +2.907 / +4.647 / +5.663 ns (slow / typical / fast). The worst path runs from the reset pin `rst_n` to a detector's `RESET_B` under the pin's 7.512 ns bound, arriving at 4.282 ns through nine placement buffers. | R25 |
 | Setup, capture | no negative slack | +0.172 / +1.621 / +1.894 ns (slow / typical / fast) | R25 |
 | Hold, func | no negative slack | +0.232 / +0.115 / +0.030 ns (slow / typical / fast) | R25 |
 | Hold, shift and capture | no negative slack | +0.116 / +0.064 / +0.022 ns (slow / typical / fast) | R25 |
@@ -72,11 +72,49 @@ of the project's checks.
 | Clock skew at the slow corner | at most 0.40 ns a clock | `clk` 0.379 ns (2.902 to 3.281 ns), `rx_clk` 0.142 ns, `clk_div8` 0.032 ns, `clk_div8_ready` 0.052 ns | R25, `make clock-check` |
 | Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (`make layer-check`); sign-off's item counts the bond pads' TopMetal2 | R25 |
 | Outline at RTL freeze | 52%, die 5.77 to 5.84 mm2 | core 2,524.8 x 1,073.5 um, die 3,245 x 1,797 um (5.831 mm2) | R25 |
-| Cells | about 31,000 planned, 62,000 ceiling | 45,466 placed (34,219 logic cells synthesized); cell area 815,282 um2, 56.3% of the core with the SRAMs | R25 |
+| Cells | 40,000 planned as placed (ABC's buffers and fill left out), 62,000 ceiling | 45,466 placed, 34,219 of them logic from synthesis and 11,247 added by the flow (by kind below); cell area 815,282 um2, 56.3% of the core with the SRAMs | R25, `make cell-kinds` |
 | Scan chains | 8, balanced, lock-up latches between trees | 8 chains, `make scan-sim` passes: 6,767 bits through 8 chains, 40 strobed outputs in 4 captures | R25 |
 | Bench, gate level | the same reports from random and all-ones starts | 12 tests from three seeds and all-ones, on the synthesized and the final netlist | R25 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control | R25 |
 | Line and branch coverage | 90% | 99.7% of lines, 99.65% of branches | R25 |
+
+### Cells by kind
+
+`make cell-kinds` (flow/scripts/cell_kinds.tcl) counts a database's cells by
+the instance names and masters that each flow step gives them. Every cell
+must fall in exactly one kind. On a final database the placed kinds must add
+up to sign-off's `placed_cells` and the logic to its `logic_cells`, from a
+report made on that same database. `CELL_KINDS_DB` names the database
+(default `build/tympanum/6_final.odb`) and `CELL_KINDS_REPORT` the sign-off
+report (default `build/signoff_full/report.json`, empty to leave the
+comparison out). On R25's placed and final databases, the placed one counted
+with `CELL_KINDS_REPORT` empty since sign-off ran on the final one alone:
+
+| Kind | Instance names | Placed database | Final database |
+|---|---|---:|---:|
+| Logic from synthesis, 6,497 scan flops among them | synthesis names (`_N_`, `u_*`) | 34,219 | 34,219 |
+| Scan enable tree | `scan_enable_*` | 938 | 938 |
+| Scan lock-up latches | `scan_lockup_*` | 62 | 62 |
+| Tie cells | `tie_tiehi_*`, `tie_tielo_*` | 1,262 | 1,262 |
+| SRAM input buffers | `sram_input_*` | 68 | 68 |
+| Repair buffers of timing-driven placement | `place*` | 3,199 | 3,199 |
+| Clock tree, builder's buffers | `clkbuf_*` other than the three below | 0 | 2,143 |
+| Clock tree, builder's dummy loads | `clkload*` | 0 | 592 |
+| Leaf buffers for sinks cut off by an SRAM | `clkbuf_cut_*` | 0 | 6 |
+| `rx_clk` register subtree balance | `clkbuf_balance_*` | 0 | 4 |
+| `clk` delay balance | `clkbuf_skew_*` | 0 | 171 |
+| Hold and delay cells | `hold*` | 0 | 2,411 |
+| Repair buffers of `repair_design` and `repair_timing` | `wire*`, `fanout*`, `max_cap*`, `load_slew*`, `rebuffer*` | 75 | 254 |
+| Antenna diodes | `ANTENNA_*` | 0 | 137 |
+| Placed cells | | 39,823 | 45,466 |
+| Fill, not counted | `sg13g2_fill_*` masters | 0 | 96,300 |
+
+Sign-off's `placed_cells` counts every row cell with a signal pin, so the
+antenna diodes are in it and fill, decap and taps are not. The flow places no
+decap and the kit needs no tap cells. Sign-off's `logic_cells` (34,219)
+counts the synthesized netlist without buffers and ties, and `synth_cells`
+(36,729) counts it with them. The floorplan removes ABC's buffers, and the
+placement replaces the synthesis ties with shared ones.
 
 ## What changed since R22
 
@@ -99,6 +137,15 @@ enable has little setup slack hang as late as the window allows, since the
 enable is timed at the gate's clock pin. R25's routed `clk` spreads over
 0.379 ns, and func setup at the slow corner rose from +0.014 ns (R22) to
 +0.172 ns.
+
+R25 places 1,591 cells more than R22 (45,466 against 43,875). The balance's
+own buffers are 171 of them. Every `clkbuf_skew_*` buffer comes from
+flow/scripts/clock_balance.tcl, which R22's flow did not have, and the logs'
+`FLW-0091` lines add up to the same count: 80 after the tree and 22 in the
+slow-corner session of the clock stage, and 69 on the global routes. The
+scripts and inputs up to the placed database are the same at 011976e and
+015c083, so the other 1,420 most likely came from the clock and route stages
+too. R22's database was not kept, so they can't be split by kind.
 
 The third surviving mutant, the sequencer's write position without its reset,
 now has a tool proof that the lanes read the same samples for any start
@@ -154,9 +201,10 @@ Other targets: `make synth`, `make floorplan`, `make power`, `make place`
 `make picture-routed`, `make eco` (the post-route ECO on sign-off's
 extraction), `make handoff` (GDS, abstract, netlists, Liberty per corner,
 SPEF and SDC with a manifest, doc/integration.rst), `make picture-ir` and
-`make power-corners` (doc/power_integrity.rst). `THREADS` pins the thread
-count (default 8); the runs recorded here used 8. A stage runs again only when
-the content of its inputs changes. From synthesis to GDS the flow took 57
+`make power-corners` (doc/power_integrity.rst), and `make cell-kinds` (cells
+by kind, above). `THREADS` pins the thread count (default 8); the runs
+recorded here used 8. A stage runs again only when the content of its inputs
+changes. From synthesis to GDS the flow took 57
 minutes on 8 threads in R25, 42 of them in the route stage, with
 four threads of formal proofs sharing the machine for most of it.
 
