@@ -99,8 +99,8 @@ Acquisition reset
 Packet errors
 ~~~~~~~~~~~~~
 
-The receiver keeps three 16-bit counters, which wrap and which only
-``rst_n`` clears.
+The receiver keeps three 16-bit counters, which only ``rst_n`` clears.
+What a counter does at 0xFFFF depends on the revision (see Status report).
 
 - A packet is *truncated* when a byte with ``rx_sop`` at 1 arrives before its
   last byte. The partial packet has no effect, except for taps of a reference
@@ -356,11 +356,31 @@ Bytes  Content
 ====== ================================================================
 
 ``correlator_cycles`` and the count of sets taken are cleared by ``rst_n``
-and by the acquisition reset. ``REPORTS_DROPPED`` is cleared by ``rst_n``
-only. The counters wrap, and ``correlator_cycles`` saturates at 65,535.
+and by the acquisition reset. The count of sets taken wraps, and
+``correlator_cycles`` saturates at 65,535.
 The report gives the values at the cycle it is written, so the flags and
 counters are predictable only when the host sends the request while no
 set is in progress or waiting.
+
+The four error counters are cleared by ``rst_n`` only, never by the
+acquisition reset.
+Revision A, the chip of release 1.1, lets them wrap from 0xFFFF to 0.
+Revision B holds each at 0xFFFF until ``rst_n``, because a host that reads
+the status rarely would take a wrapped count for a few errors, for example
+after a cable or host fault.
+
+=================== ============================================ ============ ===============
+Counter             Counts one for                               Revision A   Revision B
+=================== ============================================ ============ ===============
+``DROPPED``         a complete sample set that finds no room     wraps        holds at 0xFFFF
+``TRUNCATED``       a header before an open packet's last byte   wraps        holds at 0xFFFF
+``MALFORMED``       an unknown header or a refused load          wraps        holds at 0xFFFF
+``REPORTS_DROPPED`` a report that finds fewer than two free      wraps        holds at 0xFFFF
+                    words
+=================== ============================================ ============ ===============
+
+For example, 65,537 unknown headers after ``rst_n`` leave ``MALFORMED`` at
+0x0001 in revision A and at 0xFFFF in revision B.
 
 A status report and the arrival reports of a window close are written in
 either order, each whole.

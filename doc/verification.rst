@@ -423,3 +423,268 @@ uncovered is the formatter's abandon of an arrival report at an acquisition
 reset, which needs a reset during a report step, a stimulus whose outcome the
 model refuses as free. The gate simulation has not been run with the new
 ``reset_acquisition`` stimulus.
+
+Revision B: error counters that hold
+------------------------------------
+
+Revision B changes one behaviour at the pins. ``DROPPED``, ``TRUNCATED``,
+``MALFORMED`` and ``REPORTS_DROPPED`` hold at 0xFFFF where revision A wraps to
+0, and ``rst_n`` alone still clears them (interface specification, Status
+report). The change is made as an ECO on the routed database of release 1.1,
+so ``rtl/``, ``model/``, ``tb/`` and ``tests/`` stay as released and revision
+B's sources are patches in ``eco/revb/``:
+
+=============== ================================================================
+Patch           Contents
+=============== ================================================================
+``rtl.patch``   the saturation in the enable of each counter, in the set
+                buffer, the parser and the formatter
+``model.patch`` the model's four counters hold at 0xFFFF, with a pytest case
+                that takes each past its limit and clears it with ``rst_n``
+``cases.patch`` the new stimulus of ``reset_chip`` (below)
+``tb.patch``    the top-level bench takes its case folder from the define
+                ``TYMPANUM_CASES``, and the unit benches
+                ``tympanum_set_buffer_tb`` and ``tympanum_formatter_tb`` with
+                ``tb/unit/run_counters.sh``
+=============== ================================================================
+
+``eco/apply.sh revb build/revb/src`` copies the frozen sources and
+``design.json`` into ``build/revb/src``, applies every patch with no fuzz,
+regenerates the copy's twelve cases with the copy's generator and writes the
+copy's ``design.json``. That file names the copy's RTL, bench and cases and
+sets ``TYMPANUM_CASES`` to ``build/revb/src/tests/cases``, so sign-off's runs
+of ``signoff/tympanum_revb.toml`` play revision B's cases on revision B's RTL.
+The script stops with an error when a hunk does not apply. The copy's bench
+does not build without the define, and started anywhere but the project root
+it stops with ``BENCH FAIL`` because it finds no case file.
+
+Each counter keeps the form ``if (event && count != 16'hFFFF) count <= count +
+1``, so synthesis still infers an enabled flop under the released name, for
+example ``u_core.u_receiver.u_set_buffer.count_dropped[3]$_DFFE_PN0P_``. The
+physical ECO matches registers by name, and ``eco/registers.sh`` gives it the
+list in ``eco/revb/registers.txt``. The script proves each changed module
+equivalent to its released version by induction (Yosys ``equiv_induct``),
+except for the signals that the change reaches, and checks that both netlists
+hold the same register names. On the netlist of
+``make synth RESULT_DIR=build/revb_try ...`` with the copy's RTL, 64 of the
+6,497 registers differ, 16 for each counter, and the unit cell counts change
+in the formatter (370 to 414 cells) and the receiver (1,800 to 1,885) alone.
+The script fails when the RTL is unchanged, when a register is renamed in one
+netlist, and with a 65th register (``set_valid``) when the set buffer's
+waiting flag is changed as well.
+
+Tests
+~~~~~
+
+=================== ========================== ====================================================
+Counter             Test                       What it checks
+=================== ========================== ====================================================
+``MALFORMED``       ``reset_chip``, at the     0xFFFF after exactly 65,535 unknown headers since
+                    pins                       ``rst_n``, still 0xFFFF after two more while
+                                               ``TRUNCATED`` is low, after three more and after an
+                                               acquisition reset, and 0 after ``rst_n``
+``TRUNCATED``       ``reset_chip``, at the     the same with 65,535 register write headers that
+                    pins                       cut each other, and three more
+``DROPPED``         ``tympanum_set_buffer_tb`` ``count_dropped`` and ``set_valid`` against a cycle
+                                               model in every cycle: ordinary traffic, a set in the
+                                               first cycle after ``rst_n``, 0xFFFE, 0xFFFF, 300
+                                               more drops and 3,000 cycles of random traffic at
+                                               the limit, ``rst_n`` between clock edges and
+                                               counting from 0 after it
+``REPORTS_DROPPED`` ``tympanum_formatter_tb``  the count in bits 39 to 24 of the second word of 18
+                                               status reports: after arrival and status reports
+                                               dropped one by one and in eight random bursts, at
+                                               0xFFFE and 0xFFFF, after 300 arrivals and 3 status
+                                               reports more, after an acquisition reset, after
+                                               ``rst_n`` and three drops after it
+=================== ========================== ====================================================
+
+``DROPPED`` and ``REPORTS_DROPPED`` are tested at the units' ports, because
+the top-level bench cannot reach their limits in a useful time. A set is
+dropped only when it completes while another one waits, so 65,535 drops need
+as many 25-byte sample set packets. That is 1.64 million stimulus words, more
+than the bench's stimulus memory of 2^20 words, and 63 ms of ``rx_clk``
+traffic (12.3 ms even at a byte a ``clk`` cycle). A report is dropped only
+when it meets a full report memory. Status requests are the shortest way to
+make reports, but the model gives the same reports in all sixteen timing
+corners only when they stand at least 40 ``clk`` cycles apart. (A trial
+stimulus of 72 requests in capture mode with ``tx_ready`` low passed the
+generator's corners at 40 cycles and failed at 36.) 65,535 drops then take
+2.6 million cycles (19.7 ms), twenty times the stimulus below. The
+unit benches reach both limits in 72,800 and 66,000 ``clk`` cycles, in 0.06 s
+each. ``reports_dropped_q`` has no port of its own, so the formatter's bench
+reads it where the host would, in the status report that the formatter
+writes into the report memory.
+
+Both unit benches fail on revision A's RTL
+(``RTL_DIR=rtl sh build/revb/src/tb/unit/run_counters.sh``): the set buffer's
+with 3,304 cycle mismatches from the wrap on, the formatter's at the three
+reads after the limit (0x012B, 0x012E, 0x012E where 0xFFFF is expected).
+The model's new pytest case fails on revision A's model, and the generator's
+check of ``reset_chip`` stops on it with ``(2, 2)`` where ``(65535, 65535)``
+is expected.
+
+Case changes
+~~~~~~~~~~~~
+
+``tests/cases/README.rst`` belongs to revision A. In revision B only
+``reset_chip`` changes. After its last ``tx_ready`` toggle it stays in capture
+mode, where the port takes a byte in every ``clk`` cycle, and sends:
+
+1. 65,495 unknown headers (0xE1), which with the 40 of the earlier burst
+   bring ``MALFORMED`` to 0xFFFF, then a status request.
+2. Two more unknown headers, while ``TRUNCATED`` is still at 40.
+3. 65,495 register write headers (0x20) with no payload, each cut by the
+   next one, and a status request that cuts the last, which brings
+   ``TRUNCATED`` to 0xFFFF.
+4. Three unknown headers and three register writes cut short, a status
+   request, an acquisition reset and another status request.
+5. ``rst_n`` for 600 ns (the ``7NNNNNNN`` word) and a status request.
+
+The six status reports of the capture part then read ``(MALFORMED,
+TRUNCATED)`` = (40, 40), (0xFFFF, 40), (0xFFFF, 0xFFFF) three times and
+(0, 0), which the generator checks. Step 2 was added after a first run of the
+mutant script below, in which ``MALFORMED`` saturating on ``TRUNCATED``'s
+count survived, because both counters reached their limits in turn and then
+only moved together.
+
+Capture mode is used because it takes a byte in every ``clk`` cycle. The
+131,007 new bytes then last 0.98 ms, where ``rx_clk`` would need 5.04 ms.
+The counters run on ``clk`` in both modes, and ``packet_errors`` still counts
+truncated and malformed packets through ``rx_clk`` and the receiver FIFO
+below the limit.
+
+Run time
+~~~~~~~~
+
+The figures below were taken on a shared machine whose load changed from run
+to run, so each is given as a range or with the runs it compares.
+
+================================= =================== ===================
+Figure                            Revision A          Revision B
+================================= =================== ===================
+``reset_chip`` stimulus words     30,137              161,153
+``reset_chip`` stimulus time      1.509 ms            2.504 ms
+``reset_chip`` on RTL, 7 runs     0.70 to 1.41 s,     1.17 to 1.81 s,
+                                  median 0.99 s       median 1.51 s
+12 runs on RTL, sign-off          15.5 to 22.1 s      16.0 to 24.6 s
+                                  (3 runs)            (4 runs)
+``reset_chip`` on gates, 8 runs   22.0 s (measured)   35 to 42 s
+                                                      (estimate)
+96 runs on gates                  605 s (measured)    618 to 625 s
+                                                      (estimate)
+================================= =================== ===================
+
+The stimulus figures are the generator's, the RTL times are processor
+seconds of the sign-off bench's own program run alternately for both
+revisions, and the sign-off figure is ``rtl_simulation_s``, which is higher
+when coverage and mutants run beside the bench. The new stimulus
+adds 0.995 ms of simulated time to ``reset_chip``, about 0.5 s of processor
+time on the RTL. The sum over all twelve runs moves less than the machine's
+load does, and stays well under sign-off's 40 s. The gate-level figures for revision A come from
+``signoff run signoff/tympanum.toml --only gatesim -j 4 --out
+build/signoff_revb_gatesim_reva`` on release 1.1's two netlists, where
+``reset_chip`` ran at 0.40 to 0.64 ms of simulated time per second. At that
+speed the added 0.995 ms costs 1.6 to 2.5 s in each of the eight gate runs
+(three random starts and all ones, on the synthesized and the final
+netlist), 13 to 20 s in all, or 2 to 3% of the gate simulation. The estimate
+assumes that revision B's netlists simulate as fast as revision A's, whose
+synthesized netlist has 36,759 cells against revision B's 36,902. No
+gate-level run of revision B has been made, because its final netlist comes
+from the physical ECO.
+
+Mutants of the saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 eco/revb/mutants.py`` plants each change below in a copy of
+``build/revb/src/rtl`` under ``build/revb_try/mutants``, runs both unit
+benches (``tb/unit/run_counters.sh`` with ``RTL_DIR``) and builds the copy's
+top-level bench with the kit's Verilog models to play ``reset_chip``. A
+mutant is caught when either fails. The copy as it stands passes both, and
+the script fails on any survivor.
+
+==================================================== ================== =====================
+Change                                               Unit benches       ``reset_chip``
+==================================================== ================== =====================
+all four wrap (``rtl/`` as released)                 both fail          fails, 3 mismatches
+``DROPPED`` wraps                                    set buffer fails   passes
+``DROPPED`` holds at 0xFFFE                          set buffer fails   passes
+``DROPPED`` returns to 0 from 0xFFFF                 set buffer fails   passes
+``DROPPED`` compares its low byte                    set buffer fails   passes
+``TRUNCATED`` wraps                                  pass               fails, 2 mismatches
+``TRUNCATED`` holds at 0xFFFE                        pass               fails, 3 mismatches
+``TRUNCATED`` returns to 0 from 0xFFFF               pass               fails, 2 mismatches
+``TRUNCATED`` compares its low byte                  pass               fails, 3 mismatches
+``TRUNCATED`` holds at ``MALFORMED``'s limit         pass               fails, 3 mismatches
+``MALFORMED`` wraps                                  pass               fails, 3 mismatches
+``MALFORMED`` holds at 0xFFFE                        pass               fails, 4 mismatches
+``MALFORMED`` returns to 0 from 0xFFFF               pass               fails, 4 mismatches
+``MALFORMED`` compares its low byte                  pass               fails, 4 mismatches
+``MALFORMED`` holds at ``TRUNCATED``'s limit         pass               fails, 3 mismatches
+``REPORTS_DROPPED`` wraps                            formatter fails    passes
+``REPORTS_DROPPED`` holds at 0xFFFE                  formatter fails    passes
+``REPORTS_DROPPED`` returns to 0 from 0xFFFF         formatter fails    passes
+``REPORTS_DROPPED`` compares its low byte            formatter fails    passes
+``REPORTS_DROPPED`` cleared by the acquisition reset formatter fails    passes
+==================================================== ================== =====================
+
+All twenty are caught: nine by the unit benches alone, ten by
+``reset_chip`` alone and revision A's RTL by both. "Returns to 0" means that
+the counter holds at 0xFFFF for one cycle (one header in the parser) and then
+clears. "Compares its low byte" means that the limit test reads
+``count[7:0] != 8'hFF`` and the counter stops at 0x00FF. In the first run
+of the script, before step 2 of the case changes, ``MALFORMED`` holding at
+``TRUNCATED``'s limit survived.
+
+What was run for revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs below were made from the project root with these commands, on the
+patches as they stand:
+
+::
+
+   eco/apply.sh revb build/revb/src
+   (cd build/revb/src/model && python3 -m pytest -q test_model.py)
+   sh build/revb/src/tb/unit/run_counters.sh
+   RTL_DIR=rtl BUILD_DIR=build/revb_try/unit_reva sh build/revb/src/tb/unit/run_counters.sh
+   python3 eco/revb/mutants.py
+   signoff run signoff/tympanum_revb.toml --only design,bench,coverage,mutants -j 4 --out build/signoff_revb_function
+   signoff run signoff/tympanum.toml --only design,bench -j 4 --out build/signoff_reva_function
+   signoff run signoff/tympanum.toml --only gatesim -j 4 --out build/signoff_revb_gatesim_reva
+   make synth THREADS=4 RESULT_DIR=build/revb_try REPORT_DIR=build/revb_try/reports BUILD_DIR=build/revb_try \
+     RTL_FILES="$(jq -r '.files[]' build/revb/src/design.json | tr '\n' ' ')"
+   make synth THREADS=4 RESULT_DIR=build/revb_try_base REPORT_DIR=build/revb_try_base/reports BUILD_DIR=build/revb_try_base
+   eco/registers.sh build/revb/src/rtl build/tympanum/1_synth.v build/revb_try/1_synth.v > eco/revb/registers.txt
+
+============================== ======================================================
+Run                            Result
+============================== ======================================================
+``eco/apply.sh``               4 patches apply, 12 cases written, each the same in
+                               all sixteen corners, 22 to 28 s
+the same, one hunk changed     stops with ``rtl.patch does not apply to the frozen
+                               sources``
+model pytest in the copy       22 cases pass
+unit benches                   both pass, 72,800 and 66,000 cycles
+unit benches on ``rtl/``       both fail (3,304 mismatches, 3 wrong reads)
+mutant script                  20 of 20 mutants caught, 8 minutes
+sign-off, revision B           design 14 of 14, bench 12 of 12 runs, coverage 99.7%
+                               of lines (664 of 666) and 99.65% of branches (285 of
+                               286), mutants 29 of 30 over all modules and 18 of 20
+                               in control logic, with revision A's three survivors
+sign-off, revision A           design 14 of 14, bench 12 of 12 runs, on the frozen
+                               sources
+sign-off gatesim, revision A   24 of 24 items (12 runs, two netlists, four starts),
+                               605 s of simulation
+synthesis of the copy          31 s, 6,497 registers under the released names,
+                               36,902 cells against 36,759
+synthesis of ``rtl/``          byte for byte release 1.1's ``build/tympanum/1_synth.v``
+``eco/registers.sh``           64 registers, in ``eco/revb/registers.txt``
+============================== ======================================================
+
+The gate simulation, the equivalence of the netlists with the RTL and every
+later check of revision B run on the physical ECO's netlists and database,
+and none of them has been run here. The saturation of ``DROPPED`` and
+``REPORTS_DROPPED`` is not seen at the pins in any bench run, only at the
+units' ports, and ``MALFORMED`` and ``TRUNCATED`` reach their limits at the
+pins in capture mode only.
