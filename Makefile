@@ -200,9 +200,9 @@ FORCE:
 # continuous integration
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: ci model-check signoff-ci signoff-early check-floorplan
+.PHONY: ci model-check signoff-ci signoff-ci-revb signoff-early check-floorplan
 
-ci: model-check signoff-ci ci-place signoff-early check-floorplan
+ci: model-check signoff-ci signoff-ci-revb ci-place signoff-early check-floorplan
 
 model-check:
 	python3 -m pytest -q model/test_model.py
@@ -210,25 +210,35 @@ model-check:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
+# revision B's sources, bench and its unit tests of the two counters that the top
+# level can't fill
+signoff-ci-revb: $(REVB_SRC)/design.json
+	signoff run signoff/tympanum_revb.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_revb
+	sh $(REVB_SRC)/tb/unit/run_counters.sh
+
 signoff-early: $(RESULT_DIR)/4_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 FLOORPLAN_STAGE ?= 4_1_global
 
-check-floorplan: $(RESULT_DIR)/$(FLOORPLAN_STAGE).odb
-	env FLOORPLAN_DB=$< $(OPENROAD_RUN) flow/scripts/check_floorplan.tcl
+FLOORPLAN_DB ?= $(RESULT_DIR)/$(FLOORPLAN_STAGE).odb
+FLOORPLAN_SKIP ?=
+
+check-floorplan: $(FLOORPLAN_DB)
+	env FLOORPLAN_DB=$< FLOORPLAN_SKIP="$(FLOORPLAN_SKIP)" $(OPENROAD_RUN) flow/scripts/check_floorplan.tcl
 
 # project checks
 # The sign-off command measures everything else. These cover the four-state reset,
 # supply electromigration, the clock tree and the signal layers.
 CHECK_DIR := build/checks
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RESET_TB ?= tests/reset/tympanum_reset_tb.sv
 RESET_SIM_FILES := $(KIT_VIEWS)/sg13g2_io/verilog/sg13g2_io.v \
   $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach size,256x48 256x64 64x64,$(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
-  $(RTL_FILES) tests/reset/tympanum_reset_tb.sv
+  $(RTL_FILES) $(RESET_TB)
 EM_DB ?= $(RESULT_DIR)/6_final.odb
 EM_DIR ?= build/signoff_full/ir
 CLOCK_DB_DIR ?= $(RESULT_DIR)
@@ -270,25 +280,43 @@ SCAN_DB ?= $(RESULT_DIR)/4_2_placed.odb
 
 .PHONY: scan-sim
 
-scan-sim:
-	tests/scan/scan_sim.sh $(SCAN_DB) $(REPORT_DIR)/scan_chains.txt $(BUILD_DIR)/scan_sim
+SCAN_OUT ?= $(BUILD_DIR)/scan_sim
 
-# Full sign-off: the flow to GDS, then the sign-off command on the default build.
-# The project's own sign-off scripts are make targets listed in SIGNOFF_SCRIPTS, run
-# after the command.
-# The scripts run whatever the command's verdict, and the target fails if either failed.
+scan-sim:
+	tests/scan/scan_sim.sh $(SCAN_DB) $(REPORT_DIR)/scan_chains.txt $(SCAN_OUT)
+
+# Full sign-off: the flow to GDS and revision B's ECO, then the sign-off command and
+# the project's own sign-off scripts on each.
+# The scripts are make targets listed in SIGNOFF_SCRIPTS, run after the command. They
+# run whatever the command's verdict, and the target fails if either failed.
 # SIGNOFF_ARGS passes options to the command, such as --record after a change that
-# moves the recorded figures.
+# moves the recorded figures. The two revisions are signed off side by side.
 SIGNOFF_SCRIPTS := reset-sim scan-sim clock-check em-check layer-check check-floorplan
 
-.PHONY: signoff
+.PHONY: signoff signoff-base signoff-revb
 
 SIGNOFF_ARGS ?=
 
-signoff: $(RESULT_DIR)/6_final.gds
+signoff:
+	$(MAKE) -j 2 -k signoff-base signoff-revb
+
+signoff-base: $(RESULT_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff_full; echo $$? > build/signoff_full.status
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) FLOORPLAN_STAGE=4_2_placed
 	exit $$(cat build/signoff_full.status)
+
+# Revision B reads its own sources, database and sign-off run. Utilization is an
+# RTL-freeze figure and stays judged on the base's placed database.
+REVB_SCRIPT_ARGS = RTL_FILES="$(REVB_RTL)" RESET_TB=$(REVB_SRC)/tests/reset/tympanum_reset_tb.sv \
+  SCAN_DB=$(REVB_DIR)/6_final.odb SCAN_OUT=$(REVB_DIR)/scan_sim CLOCK_DB_DIR=$(REVB_DIR) \
+  EM_DB=$(REVB_DIR)/6_final.odb EM_DIR=build/signoff_revb/ir LAYER_DB=$(REVB_DIR)/6_final.odb \
+  PAD_DB=$(REVB_DIR)/6_final.odb FLOORPLAN_DB=$(REVB_DIR)/6_final.odb FLOORPLAN_SKIP=utilization \
+  CHECK_DIR=build/checks_revb
+
+signoff-revb: $(REVB_DIR)/6_final.gds
+	signoff run signoff/tympanum_revb.toml $(SIGNOFF_ARGS) --out build/signoff_revb; echo $$? > build/signoff_revb.status
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) revb-wire-check $(REVB_SCRIPT_ARGS)
+	exit $$(cat build/signoff_revb.status)
 
 # Hand-off views, pad ring and power figures of the final database
 # The targets read the final database and a sign-off run on it as they stand, so
@@ -335,6 +363,98 @@ power-corners:
 
 SIGNOFF_SCRIPTS += pad-check
 
+# Revision B: the error counters saturate
+# The change is an ECO on the final database. Its RTL, model and test changes are
+# patches in eco/revb, applied to a copy in build/revb/src, so that the frozen sources
+# and every stage above still build release 1.1. The ECO's stages have stamps of their
+# own in build/revb/stamps.
+REVB_DIR := build/revb
+REVB_SRC := $(REVB_DIR)/src
+REVB_REPORTS := $(REVB_DIR)/reports
+REVB_RTL := $(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(RTL_FILES))
+REVB_FROZEN := design.json $(sort $(shell find rtl model tb tests -type f -not -name '*.pyc'))
+ECO_PREFIX := eco_revb_
+
+.PHONY: revb revb-src revb-synth
+
+revb: $(REVB_DIR)/6_final.gds
+revb-src: $(REVB_SRC)/design.json
+revb-synth: $(REVB_DIR)/1_synth.v
+
+$(REVB_DIR)/%: STAMP_DIR = $(REVB_DIR)/stamps
+$(REVB_DIR)/%: LOG_DIR = $(REVB_DIR)/logs
+
+$(REVB_DIR)/stamps/src.hash: FORCE
+	$(call stamp,eco/apply.sh $(sort $(wildcard eco/revb/*.patch)) $(REVB_FROZEN))
+
+$(REVB_SRC)/design.json: $(REVB_DIR)/stamps/src.hash
+	$(call run,revb_src,bash eco/apply.sh revb $(REVB_SRC))
+
+# synthesis of the patched copy with the frozen script
+$(REVB_DIR)/stamps/synth.hash: $(REVB_SRC)/design.json FORCE
+	$(call stamp,$(REVB_RTL) flow/scripts/synth.tcl $(BLOCK_SETUP),$(RTL_TOP))
+
+$(REVB_DIR)/1_synth.v: $(REVB_DIR)/stamps/synth.hash
+	@mkdir -p $(REVB_REPORTS)
+	$(call run,revb_synth,env RTL_FILES="$(REVB_RTL)" RESULT_DIR=$(REVB_DIR) REPORT_DIR=$(REVB_REPORTS) $(YOSYS) -c flow/scripts/synth.tcl)
+
+# new cones in, dead old gates out
+$(REVB_DIR)/stamps/eco_netlist.hash: $(REVB_DIR)/1_synth.v $(RESULT_DIR)/6_final.odb FORCE
+	$(call stamp,$(REVB_DIR)/1_synth.v $(RESULT_DIR)/6_final.odb eco/revb/registers.txt flow/scripts/eco_netlist.py,$(ECO_PREFIX))
+
+$(REVB_DIR)/7_1_netlist.odb: $(REVB_DIR)/stamps/eco_netlist.hash
+	$(call run,revb_eco_netlist,env ECO_NETLIST=$(REVB_DIR)/1_synth.v ECO_START_DB=$(RESULT_DIR)/6_final.odb \
+	  ECO_REGISTERS=eco/revb/registers.txt ECO_OUTPUT_DB=$@ ECO_RECORD=$(REVB_REPORTS)/eco_netlist.json \
+	  ECO_PREFIX=$(ECO_PREFIX) $(OPENROAD) -python -exit flow/scripts/eco_netlist.py)
+
+# new cells placed around the locked ones
+$(REVB_DIR)/stamps/eco_place.hash: $(REVB_DIR)/7_1_netlist.odb FORCE
+	$(call stamp,$< flow/scripts/eco_place.py,$(ECO_PREFIX))
+
+$(REVB_DIR)/7_2_placed.odb: $(REVB_DIR)/stamps/eco_place.hash
+	$(call run,revb_eco_place,env ECO_INPUT_DB=$(REVB_DIR)/7_1_netlist.odb ECO_OUTPUT_DB=$@ ECO_PREFIX=$(ECO_PREFIX) \
+	  $(OPENROAD) -python -exit flow/scripts/eco_place.py)
+
+# new logic sized and buffered on the placement's wires, kept cells untouched, then
+# placed again
+$(REVB_DIR)/stamps/eco_repair.hash: $(REVB_DIR)/7_2_placed.odb FORCE
+	$(call stamp,$< $(REVB_REPORTS)/eco_nets.txt $(FLOW_SDC) $(SDC_SHARED) flow/scripts/eco_repair.tcl flow/scripts/eco_place.py \
+	  flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(WIRE_RC) $(BLOCK_SETUP),$(ECO_PREFIX))
+
+$(REVB_DIR)/7_4_legal.odb: $(REVB_DIR)/stamps/eco_repair.hash
+	$(call run,revb_eco_repair,env ECO_INPUT_DB=$(REVB_DIR)/7_2_placed.odb ECO_OUTPUT_DB=$(REVB_DIR)/7_3_repaired.odb \
+	  ECO_NETS=$(REVB_REPORTS)/eco_nets.txt ECO_NETS_OUT=$(REVB_REPORTS)/eco_repair_nets.txt \
+	  ECO_REPAIR_CELLS=$(REVB_REPORTS)/eco_repair_cells.txt ECO_PREFIX=$(ECO_PREFIX) SDC_FILE=$(FLOW_SDC) \
+	  RESULT_DIR=$(REVB_DIR) REPORT_DIR=$(REVB_REPORTS) $(OPENROAD_RUN) flow/scripts/eco_repair.tcl)
+	$(call run,revb_eco_legal,env ECO_INPUT_DB=$(REVB_DIR)/7_3_repaired.odb ECO_OUTPUT_DB=$@ ECO_PREFIX=$(ECO_PREFIX) \
+	  $(OPENROAD) -python -exit flow/scripts/eco_place.py)
+
+# changed nets routed, every other wire held
+$(REVB_DIR)/stamps/eco_route.hash: $(REVB_DIR)/7_4_legal.odb FORCE
+	$(call stamp,$< $(REVB_REPORTS)/eco_repair_nets.txt flow/scripts/eco_route.py)
+
+$(REVB_DIR)/7_5_routed.odb: $(REVB_DIR)/stamps/eco_route.hash
+	$(call run,revb_eco_route,env ECO_INPUT_DB=$(REVB_DIR)/7_4_legal.odb ECO_SCRATCH_DB=$(REVB_DIR)/7_5_scratch.odb \
+	  ECO_OUTPUT_DB=$@ ECO_NETS=$(REVB_REPORTS)/eco_repair_nets.txt ECO_REPORT_DIR=$(REVB_REPORTS) \
+	  OPENROAD=$(OPENROAD) $(OPENROAD) -python -exit flow/scripts/eco_route.py)
+
+# final database, netlist and extracted timing
+$(REVB_DIR)/stamps/eco_final.hash: $(REVB_DIR)/7_5_routed.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/eco_final.tcl flow/scripts/eco_record.py flow/scripts/extract.tcl flow/scripts/corners.tcl $(WIRE_RC) $(BLOCK_SETUP))
+
+$(REVB_DIR)/6_final.odb: $(REVB_DIR)/stamps/eco_final.hash
+	$(call run,revb_eco_final,env ECO_INPUT_DB=$(REVB_DIR)/7_5_routed.odb ECO_RESULT_DIR=$(REVB_DIR) \
+	  REPORT_DIR=$(REVB_REPORTS) SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/eco_final.tcl)
+	python3 flow/scripts/eco_record.py $(REVB_REPORTS) $(REVB_REPORTS)/eco_record.txt
+
+$(REVB_DIR)/stamps/gds.hash: $(REVB_DIR)/6_final.odb FORCE
+	$(call stamp,$< $(REVB_DIR)/6_final.def flow/scripts/gds.py)
+
+$(REVB_DIR)/6_final.gds: $(REVB_DIR)/stamps/gds.hash
+	$(call run,revb_gds,$(KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r flow/scripts/gds.py \
+	  -rd design=$(RTL_TOP) -rd def_file=$(REVB_DIR)/6_final.def -rd output=$@ -rd threads=$(THREADS))
+
+
 # placed cells by kind, from the flow's instance names and masters
 CELL_KINDS_DB ?= $(RESULT_DIR)/6_final.odb
 CELL_KINDS_REPORT ?= build/signoff_full/report.json
@@ -346,3 +466,21 @@ cell-kinds:
 	env CELL_KINDS_DB=$(CELL_KINDS_DB) CELL_KINDS_REPORT=$(CELL_KINDS_REPORT) $(OPENROAD) -no_init -no_splash -exit flow/scripts/cell_kinds.tcl \
 	  > $(CHECK_DIR)/cell_kinds.txt 2>&1; grep -v '^\[' $(CHECK_DIR)/cell_kinds.txt
 	@grep -q '^CELLS PASS' $(CHECK_DIR)/cell_kinds.txt
+
+# wires before and after revision B's ECO, every trunk net among them
+.PHONY: revb-wire-check
+
+revb-wire-check:
+	@mkdir -p build/checks_revb
+	env WIRE_START_DB=$(RESULT_DIR)/6_final.odb WIRE_FINAL_DB=$(REVB_DIR)/6_final.odb \
+	  WIRE_ROUTED_NETS=$(REVB_REPORTS)/eco_routed_nets.txt WIRE_RECORD=$(REVB_REPORTS)/eco_netlist.json \
+	  WIRE_REPORT=build/checks_revb/trunk_wires.txt \
+	  $(OPENROAD) -python -exit flow/scripts/eco_wire_check.py > build/checks_revb/wire_check.log 2>&1; \
+	  grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' build/checks_revb/wire_check.log
+	@grep -q '^WIRES PASS' build/checks_revb/wire_check.log
+
+# the [frozen] table of revision B's sign-off, from the ECO's netlist record
+.PHONY: revb-frozen
+
+revb-frozen: $(REVB_DIR)/7_1_netlist.odb
+	python3 flow/scripts/eco_frozen.py $(REVB_REPORTS)/eco_netlist.json $(RESULT_DIR)/6_final.odb signoff/tympanum_revb_frozen.toml

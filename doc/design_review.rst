@@ -257,6 +257,69 @@ with ``clk_div8_ready`` exists yet.
        ``tx_ready_q`` itself, and now it lies half a period from it.
      - safe with ``rst_n`` low
 
+Revision B cases
+----------------
+
+Revision B makes the four error counters hold at 0xFFFF. It is built as an
+ECO on release 1.1's routed database, and before the work started the ECO
+plan was worked through in the same way. Each case below would have broken
+either the frozen base or revision B's own sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - An ECO configuration that changes only ``files.synth`` still reads
+       revision A's RTL and bench. The rtl check then fails at
+       ``count_malformed`` = 0xFFFF with an unknown header, and no revision
+       B case runs.
+     - The RTL, model, bench and case changes are patches in eco/revb,
+       applied to a copy in build/revb/src with its own design.json, which
+       signoff/tympanum_revb.toml names as its ``design``.
+     - ``reset_chip`` on revision B (both counters reach and hold
+       0xFFFF); sign-off's rtl and equiv checks on revision B
+   * - E2
+     - Putting the ECO into the block's own post-route ECO file reruns the
+       base's post-route stage and breaks the base rebuild.
+     - The ECO is a set of new scripts (flow/scripts/eco_netlist.py,
+       eco_place.py, eco_route.py, eco_final.tcl) with stamps of their
+       own in build/revb/stamps. flow/scripts/eco.tcl and
+       flow/tympanum/eco.tcl are unchanged.
+     - the base rebuilt at 842942f, byte for byte R25's final database;
+       the base's sign-off verdict in the release run
+   * - E3
+     - check-floorplan's 51.5 to 53% utilization band is a placed-database
+       figure and fails on any final database (R25 reads 56.3%), and
+       reset-sim and scan-sim read revision A's inputs by default.
+     - ``make signoff-revb`` passes revision B's RTL, reset testbench and
+       final database to every script. ``FLOORPLAN_SKIP=utilization``
+       leaves utilization to the base's placed database, where it is an
+       RTL-freeze figure.
+     - the project scripts on revision B in the release run
+   * - E4
+     - The ``top_layer`` pending row keyed ``tympanum`` does not cover a
+       configuration of another name, and the record group fails without
+       that configuration's rows.
+     - The row's key is ``tympanum*``, with the same reason, and the
+       release run's ``--record`` writes revision B's rows to
+       runs/signoff.csv.
+     - both verdicts of the release run
+   * - E5
+     - A plain dead-gate sweep also removes the clock tree's dummy loads,
+       which have no load by design. That fails frozen placement and the
+       ``cells_removed`` goal and unloads leaf nets where ``clk`` has 21 ps
+       of skew margin.
+     - The netlist step walks back from the changed registers' D pins and
+       removes a gate only when its output has just lost its last load. It
+       never removes a cell with a clock pin.
+     - sign-off's frozen check (clock tree and placement) and the
+       ``cells_removed`` goal; ``make clock-check`` on revision B
+
 The points below are minor, since none loses data or, as far as can be
 measured before a clock tree, costs a margin.
 

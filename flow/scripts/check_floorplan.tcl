@@ -6,7 +6,15 @@ set block [ord::get_db_block]
 set failures 0
 set open_items 0
 
+# FLOORPLAN_SKIP names items that another database judges, such as utilization,
+# which holds at RTL freeze and is read on the placed database, not after an ECO.
+set skipped_items [expr {[info exists ::env(FLOORPLAN_SKIP)] ? $::env(FLOORPLAN_SKIP) : ""}]
+
 proc result { item passed detail } {
+  if { $item in $::skipped_items } {
+    puts "SKIP $item: $detail, not judged on this database"
+    return
+  }
   if { $passed } {
     puts "PASS $item: $detail"
   } else {
