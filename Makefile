@@ -25,6 +25,14 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 export RTL_TOP RTL_FILES
 
+# revision B, an ECO on the final database (below)
+REVB_DIR := build/revb
+REVB_SRC := $(REVB_DIR)/src
+REVB_REPORTS := $(REVB_DIR)/reports
+REVB_RTL := $(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(RTL_FILES))
+REVB_FROZEN := design.json $(sort $(shell find rtl model tb tests -type f -not -name '*.pyc'))
+ECO_PREFIX := eco_revb_
+
 # constraints by mode
 MODES := func shift capture
 SDC_func ?= constraints/func.sdc
@@ -368,12 +376,6 @@ SIGNOFF_SCRIPTS += pad-check
 # patches in eco/revb, applied to a copy in build/revb/src, so that the frozen sources
 # and every stage above still build release 1.1. The ECO's stages have stamps of their
 # own in build/revb/stamps.
-REVB_DIR := build/revb
-REVB_SRC := $(REVB_DIR)/src
-REVB_REPORTS := $(REVB_DIR)/reports
-REVB_RTL := $(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(RTL_FILES))
-REVB_FROZEN := design.json $(sort $(shell find rtl model tb tests -type f -not -name '*.pyc'))
-ECO_PREFIX := eco_revb_
 
 .PHONY: revb revb-src revb-synth
 
