@@ -11,15 +11,17 @@ gds = "build/revb/6_final.gds"
 
 # ECO size
 # Set before the release run from the patch, revision B's synthesis and the start
-# database, by the netlist step's first count (make revb, build/revb/reports/eco_record.txt):
-# the 64 changed registers' new cones have 421 gates, 221 gates of the start database
-# drove only their old D inputs, and 532 nets change their pins. The repair's buffers
-# on the new nets may add a tenth to the cells, and they and the kept nets whose wires
-# lie over a new pin an eighth to the nets, whose count also takes the removed gates'
-# 221 nets. No kept cell may move.
+# database, by the netlist step's count (make revb, build/revb/reports/eco_record.txt):
+# the 64 changed registers' new cones have 421 gates fed by 102 kept nets, each through
+# an isolation buffer, 221 gates of the start database drove only the old D inputs,
+# and 634 nets change their pins. The repair's buffers on the new nets may add a tenth
+# to the 523 new cells, and they and the kept nets whose wires lie over a new pin an
+# eighth to the 855 nets, which count the removed gates' nets too. No kept cell may
+# move. The trials' first goals (463 cells and 850 nets) came before the isolation
+# buffers, and the release run is the first to be judged on these.
 [[goal]]
 figure = "cells_added"
-max = 463
+max = 575
 
 [[goal]]
 figure = "cells_removed"
@@ -31,7 +33,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 850
+max = 962
 
 # deliberate test bug: a clock trunk net of revision B loses its wires
 [[fault]]

@@ -32,6 +32,7 @@ LEFS = [
     "RM_IHPSG13_1P_256x64_c2_bm_bist.lef",
     "RM_IHPSG13_1P_64x64_c2_bm_bist.lef",
 ]
+ISOLATION_BUFFER = "sg13g2_buf_2"
 TIE_CELLS = {"sg13g2_tiehi": ("L_HI", 1), "sg13g2_tielo": ("L_LO", 0)}
 
 
@@ -199,7 +200,7 @@ while old_nets:
 vdd = block.findNet("VDD")
 vss = block.findNet("VSS")
 added_cells = []
-net_map = dict(start_leaf)
+net_map = {}
 
 
 def start_net(new_net_name):
@@ -215,6 +216,25 @@ def connect_supplies(inst):
         elif iterm.getSigType() == "GROUND":
             iterm.connect(vss)
 
+
+# leaf isolation
+# Each kept net reaches the new cones through one buffer beside its driver, so the kept
+# driver's load grows by one buffer pin and not by the new cones and their wires.
+# Without it, the parser's acquisition_reset flop drove 143 fF and a kept path into
+# the sequencer missed by 0.21 ns.
+isolation_places = {}
+for net_name, kept_net in sorted(start_leaf.items()):
+    buffer = odb.dbInst.create(block, block.getDb().findMaster(ISOLATION_BUFFER), f"{PREFIX}isolate_{len(isolation_places)}")
+    added_cells.append((buffer.getName(), ISOLATION_BUFFER, f"isolates {kept_net.getName()}"))
+    connect_supplies(buffer)
+    buffer.findITerm("A").connect(kept_net)
+    output = new_net()
+    buffer.findITerm("X").connect(output)
+    net_map[net_name] = output
+    changed_nets.update([kept_net.getName(), output.getName()])
+    kept_driver = driver(kept_net)
+    if kept_driver is not None and kept_driver.getInst().isPlaced():
+        isolation_places[buffer.getName()] = kept_driver.getInst()
 
 for output_net, new_inst in sorted(cone.items()):
     master = block.getDb().findMaster(new_inst.getMaster().getName())
@@ -259,9 +279,11 @@ def centre(inst):
 
 
 new_insts = [block.findInst(name) for name, _, _ in added_cells]
-places = {}
+places = {name: centre(kept_driver) for name, kept_driver in isolation_places.items()}
 for _ in range(20):
     for inst in new_insts:
+        if inst.getName() in isolation_places:
+            continue
         points = []
         for iterm in inst.getITerms():
             net = iterm.getNet()
