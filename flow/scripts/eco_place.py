@@ -49,7 +49,9 @@ design.evalTclString("remove_fillers")
 new_cells = [inst for inst in block.getInsts() if inst.getName().startswith(PREFIX)]
 rows = sorted(block.getRows(), key=lambda row: row.getBBox().yMin())
 row_height = rows[0].getBBox().dy()
-row_of_y = {row.getBBox().yMin(): index for index, row in enumerate(rows)}
+# Rows split by an SRAM share a height, so the kept design is indexed by height.
+levels = sorted({row.getBBox().yMin() for row in rows})
+row_of_y = {y: level for level, y in enumerate(levels)}
 
 
 row_base = rows[0].getBBox().yMin()
@@ -63,7 +65,7 @@ def row_range(y0, y1):
 
 
 # what the kept design occupies, row by row
-occupied = [[] for _ in rows]
+occupied = [[] for _ in levels]
 for inst in block.getInsts():
     if inst.getName().startswith(PREFIX) or not inst.isPlaced():
         continue
@@ -76,9 +78,9 @@ for blockage in block.getBlockages():
         occupied[index].append((box.xMin(), box.xMax()))
 
 # kept wires on Metal1 and Metal2, row by row
-metal1_shapes = [[] for _ in rows]
-metal2_shapes = [[] for _ in rows]
-clock_shapes = [[] for _ in rows]
+metal1_shapes = [[] for _ in levels]
+metal2_shapes = [[] for _ in levels]
+clock_shapes = [[] for _ in levels]
 
 
 def keep_shape(layer, x0, y0, x1, y1, rails=False, clock=False):
@@ -162,9 +164,10 @@ def pin_reachable(index, x0, y0, x1, y1):
     return False
 
 
-def site_fits(inst, index, x):
-    row = rows[index]
+def site_fits(inst, row_index, x):
+    row = rows[row_index]
     box = row.getBBox()
+    index = row_of_y[box.yMin()]
     width = inst.getMaster().getWidth()
     if x < box.xMin() or x + width > box.xMax() or not free_span(index, x, x + width):
         return False
@@ -205,7 +208,7 @@ for inst in sorted(new_cells, key=lambda cell: cell.getName()):
     candidates.sort()
     for distance, index, x in candidates:
         if site_fits(inst, index, x):
-            occupied[index].add((x, 0, x + inst.getMaster().getWidth(), 0))
+            occupied[row_of_y[rows[index].getBBox().yMin()]].add((x, 0, x + inst.getMaster().getWidth(), 0))
             inst.setPlacementStatus("PLACED")
             moves.append(distance)
             break
