@@ -330,9 +330,12 @@ signoff-revb: $(REVB_DIR)/6_final.gds
 # The targets read the final database and a sign-off run on it as they stand, so
 # they come after make signoff. The SPEF views, the activity and the IR output are
 # that run's. RUN names the run that made the database, and RUN_COMMIT its commit
-# where that is not the checkout's.
-HANDOFF_DIR ?= $(BUILD_DIR)/handoff
-HANDOFF_SIGNOFF ?= build/signoff_full
+# where that is not the checkout's. They read revision B, the release, by default;
+# HANDOFF_DB, HANDOFF_GDS and HANDOFF_SIGNOFF name the base's files instead.
+HANDOFF_DB ?= $(REVB_DIR)/6_final.odb
+HANDOFF_GDS ?= $(REVB_DIR)/6_final.gds
+HANDOFF_DIR ?= $(REVB_DIR)/handoff
+HANDOFF_SIGNOFF ?= build/signoff_revb
 HANDOFF_SDC ?= constraints
 PAD_DB ?= $(RESULT_DIR)/6_final.odb
 PAD_PREVIOUS := tests/fixtures/previous_part_south_row.txt
@@ -344,7 +347,7 @@ POWER_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 handoff:
 	@test -n "$(RUN)" || { echo "name the run that made the database: make handoff RUN=..."; exit 1; }
-	env HANDOFF_DB=$(RESULT_DIR)/6_final.odb HANDOFF_GDS=$(RESULT_DIR)/6_final.gds HANDOFF_DIR=$(HANDOFF_DIR) \
+	env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_GDS=$(HANDOFF_GDS) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  SIGNOFF_DIR=$(HANDOFF_SIGNOFF) SDC_DIR=$(HANDOFF_SDC) RUN=$(RUN) RUN_COMMIT=$(RUN_COMMIT) OPENROAD=$(OPENROAD) \
 	  bash flow/scripts/handoff.sh
 
@@ -355,13 +358,13 @@ pad-check:
 	@grep -q '^PADS PASS' $(CHECK_DIR)/pad_check.log
 
 picture-ir:
-	env IR_DB=$(RESULT_DIR)/6_final.odb IR_DIR=$(HANDOFF_SIGNOFF)/ir IR_PICTURE=$(IR_PICTURE) IR_RUN=$(RUN) \
+	env IR_DB=$(HANDOFF_DB) IR_DIR=$(HANDOFF_SIGNOFF)/ir IR_PICTURE=$(IR_PICTURE) IR_RUN=$(RUN) \
 	  $(OPENROAD) -python -no_splash -exit flow/scripts/ir_picture.py
 
 power-corners:
 	@mkdir -p $(POWER_DIR)
 	for corner in $(POWER_CORNERS); do \
-	  env POWER_CORNER=$$corner POWER_WORK=$(POWER_DIR) POWER_DB=$(RESULT_DIR)/6_final.odb \
+	  env POWER_CORNER=$$corner POWER_WORK=$(POWER_DIR) POWER_DB=$(HANDOFF_DB) \
 	    POWER_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$$corner.spef POWER_BOARD=$(HANDOFF_SIGNOFF)/power/ports.sdc \
 	    POWER_ACTIVITY=$(HANDOFF_SIGNOFF)/activity/activity.tcl \
 	    $(OPENROAD) -no_init -no_splash -exit flow/scripts/power_corner.tcl > $(POWER_DIR)/$$corner.log 2>&1 \

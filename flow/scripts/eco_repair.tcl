@@ -56,6 +56,12 @@ global_route -allow_congestion -congestion_report_file $::env(REPORT_DIR)/eco_re
 estimate_parasitics -global_routing
 report_worst_slack -max
 repair_design
+
+# The changed nets are routed later round the held wires, and their detours cost up to
+# 1.1 ns over the global routes' estimate (R26 trial B8: a nand4_1 on 118 fF). The new
+# gates are sized for 1.5 ns in hand first, which adds no cell, and then buffered
+# where that is not enough.
+repair_timing -setup -setup_margin 1.5 -repair_tns 100 -skip_pin_swap -skip_buffering
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100 -skip_pin_swap
 report_worst_slack -max
 report_worst_slack -min
