@@ -4,7 +4,9 @@
 # The installed router moves neighbours and clock trunks when it routes a block
 # incrementally, so the changed nets are routed in a scratch copy instead. There every
 # other net near them gives up its wires as obstructions and is then deleted, which
-# leaves the router nothing else to route or move. A held wire of a clock trunk grows
+# leaves the router nothing else to route or move. Every held wire of the block is an
+# obstruction: held only within 40 um of the changed nets' pins, the long nets' routes
+# left that window and shorted ten held nets (R26). A held wire of a clock trunk grows
 # by one minimum spacing on each side, so that new wires keep the trunk rule's double
 # spacing. The new wires are then appended to the changed nets of the placed database.
 #
@@ -30,8 +32,6 @@ OUTPUT_DB = os.environ["ECO_OUTPUT_DB"]
 NETS = os.environ["ECO_NETS"]
 REPORT_DIR = os.environ["ECO_REPORT_DIR"]
 THREADS = os.environ.get("THREADS", "8")
-MARGIN_UM = 40.0
-BIN_UM = 20.0
 PASSES = 6
 PASS_ITERATIONS = 3
 ANTENNA_MARGIN = 20
@@ -75,20 +75,6 @@ def route_pass(nets_file, pass_dir, iterations):
         if net.getWire() is not None:
             odb.dbWire.destroy(net.getWire())
 
-    # the changed nets' neighbourhood, in bins
-    bin_size = int(BIN_UM * dbu)
-    margin = int(MARGIN_UM * dbu)
-    near = set()
-    for name in changed:
-        box = block.findNet(name).getTermBBox()
-        for bx in range((box.xMin() - margin) // bin_size, (box.xMax() + margin) // bin_size + 1):
-            for by in range((box.yMin() - margin) // bin_size, (box.yMax() + margin) // bin_size + 1):
-                near.add((bx, by))
-
-    def is_near(x0, y0, x1, y1):
-        return any((bx, by) in near for bx in range(x0 // bin_size, x1 // bin_size + 1)
-                   for by in range(y0 // bin_size, y1 // bin_size + 1))
-
     # held wires as obstructions
     # The scratch copy may drop nets of cells and nets that the flow marked dont_touch.
     for inst in block.getInsts():
@@ -101,8 +87,6 @@ def route_pass(nets_file, pass_dir, iterations):
         if wire is not None:
             clock = net.getNonDefaultRule() is not None or net.getSigType() == "CLOCK"
             for layer, x0, y0, x1, y1 in wire_shapes(wire):
-                if not is_near(x0, y0, x1, y1):
-                    continue
                 grow = layer.getSpacing() if net.getNonDefaultRule() is not None and layer.getType() == "ROUTING" else 0
                 odb.dbObstruction.create(block, layer, x0 - grow, y0 - grow, x1 + grow, y1 + grow)
                 held_shapes.append((layer.getName(), x0, y0, x1, y1, net.getName(), clock))

@@ -18,6 +18,39 @@ SRAMs in two rows with the 640 um lane band between them, the coefficient and
 report memories in the south band. The placed view of run P9 is
 `doc/placed.png`.
 
+## Revision B, not yet released
+
+Revision B makes the status report's four error counters (`DROPPED`,
+`TRUNCATED`, `MALFORMED` and `REPORTS_DROPPED`) hold at 0xFFFF where
+release 1.1 lets them wrap (doc/interface.rst, Status report). It is made as
+an ECO on release 1.1's routed database: the frozen RTL, tests and scripts
+still rebuild release 1.1, and revision B's sources are patches in eco/revb,
+applied to a copy in build/revb/src. `make revb` synthesises the copy with
+the frozen script, copies the 64 changed registers' new fan-in cones into
+R25's final database, places, repairs and routes only the new logic and the
+nets whose pins changed, with every other wire held, and writes
+build/revb/6_final.gds. signoff/tympanum_revb.toml signs it off with the same
+limits, a `[frozen]` table on release 1.1's final database and ECO size goals
+(runs/b1_revision_b_eco.rst).
+
+**Release 1.2 is not made, and the GDS to tape out is still release 1.1's.**
+Run R26 (`make signoff THREADS=8 SIGNOFF_ARGS=--record`, clean clone) gives
+revision B REVB_VERDICT. Its bench, coverage, mutants, gate-level simulation,
+equivalence, rtl, crossings and frozen checks pass, and every kept cell,
+port, pin and clock tree cell is where R25 has it, with all 1,031 clock trunk
+nets wired exactly as before (`make revb-wire-check`). It fails on:
+
+| Group | R26, revision B | Cause |
+|---|---|---|
+| routing | 10 shorts and 27 spacing markers between rerouted and held nets | The scratch copy held only the wires within 40 um of the changed nets' pins, and long changed nets such as `cfg_enable` were routed outside that window. Every held wire is an obstruction since. |
+| lvs | 7 shorts | the same shorts |
+| electrical | 4 pins over the fanout limit of 8, such as `u_tx_port.read_pointer[0]` at 9 | the isolation buffer that feeds the new cones is one more load on a kept driver already at 8 |
+| slack | func and capture setup -0.027 ns at the slow corner, 4 endpoints | a new cone's nand4_1 drives 113 fF on its routed net, beyond the global routes' estimate; listed in signoff/pending |
+
+Release 1.1's verdict holds on the base rebuilt in the same run: SIGNOFF
+OPEN with the `top_layer` row alone, 28 groups passed, every project script
+passing, and the final database byte for byte R25's.
+
 ## Release 1.1
 
 Release 1.1 is run R25: `make signoff THREADS=8 SIGNOFF_ARGS=--record` from
@@ -155,6 +188,18 @@ now has a tool proof that the lanes read the same samples for any start
 
 Beyond the rows above:
 
+- Revision B fails sign-off (above). The ECO now holds every wire of the
+  block as an obstruction, and the fanout of the kept drivers that feed the
+  isolation buffers, the last 27 ps of setup and a post-route repair on
+  sign-off's extraction are still to do. Trial B10 (runs/b1_revision_b_eco.rst)
+  is the first with every wire held.
+- Revision B's `DROPPED` and `REPORTS_DROPPED` reach 0xFFFF only in the
+  unit benches, since the top-level bench would need 1.6 million stimulus
+  words, and `MALFORMED` and `TRUNCATED` only in `reset_chip`'s capture-mode
+  part, where a byte arrives every `clk` cycle (doc/verification.rst).
+- The ECO size goals were set twice during the trials, before the release
+  run, when isolation buffers were added (runs/b1_revision_b_eco.rst).
+
 - The post-route ECO stage (`make eco`, flow/scripts/eco.tcl, the block's
   settings in flow/tympanum/eco.tcl) repairs on sign-off's extraction only
   what sign-off would fail, and on R22 and R25 it found nothing and passed the
@@ -188,12 +233,20 @@ The test command, which CI runs from a clean checkout:
     make ci
 
 It runs the reference model's checks, `signoff run signoff/tympanum.toml
---only lock,design,bench,coverage,mutants`, the flow through global placement
+--only lock,design,bench,coverage,mutants`, the same for revision B's copy
+(`signoff/tympanum_revb.toml`) with its counter unit benches, the flow through global placement
 with its checks for unconstrained endpoints, constraints that match nothing,
 illegal macros and unconnected supplies in every mode, `signoff run --early`
 on the placed database, and `flow/scripts/check_floorplan.tcl`, which holds
 the placed design to the floorplan and scan targets. It took 12 minutes on
-three threads from a clean clone at 5c4105f.
+three threads from a clean clone at 5c4105f, and 8 minutes from a clean
+clone at 3ff861a, revision B's checks included.
+
+Revision B: `make revb` (the ECO to build/revb/6_final.gds, with its record
+in build/revb/reports/eco_record.txt), `make revb-src` and `make revb-synth`
+(its sources and synthesis), `make revb-frozen` (the generated
+signoff/tympanum_revb_frozen.toml). `make handoff`, `make picture-ir` and
+`make power-corners` read revision B's database and sign-off run by default.
 
 Other targets: `make synth`, `make floorplan`, `make power`, `make place`
 (placed database and per-mode slack reports in `build/tympanum/reports/`),
@@ -208,10 +261,14 @@ changes. From synthesis to GDS the flow took 57
 minutes on 8 threads in R25, 42 of them in the route stage, with
 four threads of formal proofs sharing the machine for most of it.
 
-`make signoff` builds to GDS, runs `signoff run signoff/tympanum.toml` in
-every mode, corner and group (about an hour, most of it DRC), and then the
-project's own sign-off scripts, each a make target with a deliberate fault
-entered under `[[fault]]`:
+`make signoff` builds release 1.1 and revision B's ECO to GDS, runs `signoff
+run signoff/tympanum.toml` and `signoff run signoff/tympanum_revb.toml` side by
+side in every mode, corner and group (about an hour each, most of it DRC), and
+then the project's own sign-off scripts on each, each a make target with a
+deliberate fault entered under `[[fault]]`. `make signoff-base` and `make
+signoff-revb` run one revision. On revision B the scripts read its patched RTL
+and its final database, and `make check-floorplan` leaves utilization, an
+RTL-freeze figure, to the base's placed database (`FLOORPLAN_SKIP`).
 
 | Target | Checks |
 |---|---|
@@ -222,6 +279,7 @@ entered under `[[fault]]`:
 | `make em-check` | every core supply wire and via at 1.25 times the workload current against half its LEF DC limit, from sign-off's per-segment currents |
 | `make layer-check` | no signal or clock wire or via above Metal5; port pins above it only on bond pads |
 | `make check-floorplan` | utilization, keep-outs, pin sides and order, macro orientation, chains, read registers, routing layers |
+| `make revb-wire-check` | revision B only: every net keeps R25's wires shape for shape unless the ECO routed it or removed its driver, and every clock trunk net keeps them (build/checks_revb/trunk_wires.txt) |
 
 ## Tools the project needs
 
@@ -247,6 +305,7 @@ entered under `[[fault]]`:
 | `doc/pad_order.rst`, `flow/tympanum/pad_order.csv` | the previous part's pad order |
 | `doc/verification.rst`, `doc/integration.rst` | test plan, integration notes and hand-off views |
 | `doc/power_integrity.rst` | static IR drop, current density and supply current by corner |
+| `eco/` | revision B's patches, the script that applies them to a copy (`make revb-src`), its mutant script and its fault |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/cases/` | top-level testbench and its stimulus, generated by `model/make_cases.py` |
 | `model/` | reference model |
