@@ -42,7 +42,7 @@ nets wired exactly as before (`make revb-wire-check`). It fails on:
 
 | Group | R26, revision B | Cause |
 |---|---|---|
-| routing | 10 shorts and 27 spacing markers between rerouted and held nets | The scratch copy held only the wires within 40 um of the changed nets' pins, and long changed nets such as `cfg_enable` were routed outside that window. Every held wire is an obstruction since. |
+| routing | 10 shorts and 27 spacing markers between rerouted and held nets | not known. The scratch copy's router reported none of them. Trial B10 held every wire of the block, not only those within 40 um of the changed nets' pins, and still left 6 shorts and 23 spacing markers at the same places, so the window was not the cause. The router's patch shapes, which the obstructions and the wire comparison leave out, are the next suspect. |
 | lvs | 7 shorts | the same shorts |
 | electrical | 4 pins over the fanout limit of 8, such as `u_tx_port.read_pointer[0]` at 9 | the isolation buffer that feeds the new cones is one more load on a kept driver already at 8 |
 | slack | func and capture setup -0.027 ns at the slow corner, 4 endpoints | a new cone's nand4_1 drives 113 fF on its routed net, beyond the global routes' estimate; listed in signoff/pending |
@@ -188,11 +188,13 @@ now has a tool proof that the lanes read the same samples for any start
 
 Beyond the rows above:
 
-- Revision B fails sign-off (above). The ECO now holds every wire of the
-  block as an obstruction, and the fanout of the kept drivers that feed the
-  isolation buffers, the last 27 ps of setup and a post-route repair on
-  sign-off's extraction are still to do. Trial B10 (runs/b1_revision_b_eco.rst)
-  is the first with every wire held.
+- Revision B fails sign-off (above). Still to do: the shorts between
+  rerouted and held nets, the fanout of the kept drivers that feed the
+  isolation buffers, and the last 27 to 31 ps of setup, for which a
+  post-route repair on sign-off's extraction is the next step
+  (runs/b1_revision_b_eco.rst).
+- `make revb-wire-check` compares wire paths and vias, not the router's
+  patch shapes.
 - Revision B's `DROPPED` and `REPORTS_DROPPED` reach 0xFFFF only in the
   unit benches, since the top-level bench would need 1.6 million stimulus
   words, and `MALFORMED` and `TRUNCATED` only in `reset_chip`'s capture-mode
