@@ -241,12 +241,13 @@ check-floorplan: $(FLOORPLAN_DB)
 CHECK_DIR := build/checks
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RESET_TB ?= tests/reset/tympanum_reset_tb.sv
+RESET_RTL ?= $(RTL_FILES)
 RESET_SIM_FILES := $(KIT_VIEWS)/sg13g2_io/verilog/sg13g2_io.v \
   $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach size,256x48 256x64 64x64,$(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
-  $(RTL_FILES) $(RESET_TB)
+  $(RESET_RTL) $(RESET_TB)
 EM_DB ?= $(RESULT_DIR)/6_final.odb
 EM_DIR ?= build/signoff_full/ir
 CLOCK_DB_DIR ?= $(RESULT_DIR)
@@ -314,8 +315,10 @@ signoff-base: $(RESULT_DIR)/6_final.gds
 	exit $$(cat build/signoff_full.status)
 
 # Revision B reads its own sources, database and sign-off run. Utilization is an
-# RTL-freeze figure and stays judged on the base's placed database.
-REVB_SCRIPT_ARGS = RTL_FILES="$(REVB_RTL)" RESET_TB=$(REVB_SRC)/tests/reset/tympanum_reset_tb.sv \
+# RTL-freeze figure and stays judged on the base's placed database. RTL_FILES itself
+# must not change here: the stamps hash it, and R26 rebuilt the base's first stages
+# from revision B's RTL that way.
+REVB_SCRIPT_ARGS = RESET_RTL="$(REVB_RTL)" RESET_TB=$(REVB_SRC)/tests/reset/tympanum_reset_tb.sv \
   SCAN_DB=$(REVB_DIR)/6_final.odb SCAN_OUT=$(REVB_DIR)/scan_sim CLOCK_DB_DIR=$(REVB_DIR) \
   EM_DB=$(REVB_DIR)/6_final.odb EM_DIR=build/signoff_revb/ir LAYER_DB=$(REVB_DIR)/6_final.odb \
   PAD_DB=$(REVB_DIR)/6_final.odb FLOORPLAN_DB=$(REVB_DIR)/6_final.odb FLOORPLAN_SKIP=utilization \

@@ -44,3 +44,14 @@ R22,2026-12-24,011976e,sign-off (release 1.0),43875,787718,55.3,0.014,0.000,6.20
 R23,2026-12-24,f7d1f4b,route (stopped in the ECO stage),,,,-0.096,,,,,,0,,clean clone: clk balanced at the clock stage (0.300 ns estimate); routed clk skew 0.520 ns (2.768 to 3.288) by make clock-check on the routed database; three held-peak gate enables at -0.096 -0.044 -0.020 ns on sign-off's extraction; the ECO's pin swap stopped with a segmentation fault; runs/r23_clock_balance.rst
 R24,2026-12-24,e3fb15e,route (stopped),,,,,,,,,,,,clean clone: clk balanced again on the global routes (3.063 to 3.355 ns); the second repair stopped with EST-0104 after the antenna round; runs/r23_clock_balance.rst
 R25,2026-12-24,015c083,sign-off (release 1.1),45466,815282,56.3,0.172,0.000,2.907,0.172,0.000,0.022,0,0,release run from a clean clone: SIGNOFF OPEN with only the top_layer tool row; every project script passes; make clock-check clk skew 0.379 ns (2.902 to 3.281); clock slew 111 ps; port skew 0.355 ns; the ECO stage changed nothing; shift WNS is sign-off's setup_slack_shift: rst_n's 7.512 ns bound at a detector's RESET_B (recovery) through nine placement buffers; its setup items alone read +6.203 at the sync input; runs/r23_clock_balance.rst
+B1,2026-12-24,dc56ec5 (working tree),revision B ECO (stopped in routing),,,,,,,,,,,325,the kit's legaliser places the 421 new cells; 325 router markers after ten iterations (230 Metal2 shorts at new pins under held Metal2); runs/b1_revision_b_eco.rst
+B2,2026-12-24,dc56ec5 (working tree),revision B ECO (stopped in routing),,,,,,,,,,,46,routing-aware placement; five clock leaf nets over new pins; runs/b1_revision_b_eco.rst
+B3,2026-12-24,dc56ec5 (working tree),revision B ECO (stopped at antennas),,,,,,,,,,,0,no new pin within 0.5 um of a clock wire; 26 held nets rerouted in pass 2; four antenna violations with no diode step; runs/b1_revision_b_eco.rst
+B4,2026-12-24,dc56ec5 (working tree),revision B ECO,,,,-0.982,,,-0.982,,0.039,,0,diodes in the scratch copy; sign-off --only frozen slack goals: cells_added 421 cells_removed 221 nets_rerouted 779; frozen placement failed on the 221 removed cells; runs/b1_revision_b_eco.rst
+B5,2026-12-24,e3e578a (working tree),revision B ECO (stopped in routing),,,,,,,,,,,1,repair on the placement's wires; one marker of the router's own after a three-iteration pass; runs/b1_revision_b_eco.rst
+B6,2026-12-24,e3e578a (working tree),revision B ECO,,,,-1.600,,,-1.600,,0.037,,0,full pass when no held net is in the way; frozen 7 of 7; nets_rerouted 803; a nor2_1 on a 1133 um route round SRAM row B; runs/b1_revision_b_eco.rst
+B7,2026-12-24,3ff861a,revision B ECO,,,,-0.211,,,,,,,0,repair on global routes; a kept path (acquisition_reset into the sequencer) whose flop drove 143 fF of new cones; runs/b1_revision_b_eco.rst
+B8,2026-12-24,07fbd7c then 5ea8d46,revision B ECO,,,,-1.138,,,,,,,0,one isolation buffer a kept net; at 07fbd7c two new cells landed on kept flops (DPL-0033 at the fill) since the legaliser indexed rows and rows split by an SRAM share a height; at 5ea8d46 (R26's clone) a new nand4_1 drove 118 fF; runs/b1_revision_b_eco.rst
+B9,2026-12-24,39816df,revision B ECO,,,,-0.027,,,-0.027,,0.022,,0,new gates sized for 1.5 ns in hand before buffering; the routed database of R26; runs/b1_revision_b_eco.rst
+R26,2026-12-24,07fbd7c and 39816df (base stages from 842942f),sign-off (both revisions),45466,815282,56.3,0.172,0.000,2.907,0.172,0.000,0.022,0,0,clean clone: base byte for byte R25 and SIGNOFF OPEN with the top_layer row alone and every project script passing; revision B (B9's database) SIGNOFF FAIL with 25 groups passed: routing 6 shorts, DRC 27 spacing markers, LVS 7 shorts, setup -0.027 ns, fanout 4 pins at 9; scan-sim fails on revision B; runs/b1_revision_b_eco.rst
+B10,2026-12-24,86f008a,revision B ECO,,,,-0.031,,,,,,,0,every held wire an obstruction (1.33 million); sign-off --only: routing 6 shorts and 23 spacing markers at R26's places; fanout 4 pins at 9; runs/b1_revision_b_eco.rst

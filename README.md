@@ -35,15 +35,19 @@ limits, a `[frozen]` table on release 1.1's final database and ECO size goals
 
 **Release 1.2 is not made, and the GDS to tape out is still release 1.1's.**
 Run R26 (`make signoff THREADS=8 SIGNOFF_ARGS=--record`, clean clone) gives
-revision B REVB_VERDICT. Its bench, coverage, mutants, gate-level simulation,
+revision B **SIGNOFF FAIL** with 25 groups passed. Its bench, coverage, mutants, gate-level simulation,
 equivalence, rtl, crossings and frozen checks pass, and every kept cell,
 port, pin and clock tree cell is where R25 has it, with all 1,031 clock trunk
-nets wired exactly as before (`make revb-wire-check`). It fails on:
+nets wired exactly as before (`make revb-wire-check`). Of the project
+scripts, reset-sim, clock-check (`clk` 0.371 ns), em-check, layer-check,
+pad-check and check-floorplan pass on revision B, and scan-sim fails
+(runs/b1_revision_b_eco.rst). It fails on:
 
 | Group | R26, revision B | Cause |
 |---|---|---|
 | routing | 10 shorts and 27 spacing markers between rerouted and held nets | not known. The scratch copy's router reported none of them. Trial B10 held every wire of the block, not only those within 40 um of the changed nets' pins, and still left 6 shorts and 23 spacing markers at the same places, so the window was not the cause. The router's patch shapes, which the obstructions and the wire comparison leave out, are the next suspect. |
 | lvs | 7 shorts | the same shorts |
+| drc | 25 M2.b and 2 M4.b spacing markers | the same places |
 | electrical | 4 pins over the fanout limit of 8, such as `u_tx_port.read_pointer[0]` at 9 | the isolation buffer that feeds the new cones is one more load on a kept driver already at 8 |
 | slack | func and capture setup -0.027 ns at the slow corner, 4 endpoints | a new cone's nand4_1 drives 113 fF on its routed net, beyond the global routes' estimate; listed in signoff/pending |
 
