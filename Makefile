@@ -286,13 +286,14 @@ layer-check:
 # The target reads the placed database as it stands and does not rebuild it, so that a
 # damaged copy is simulated as it is.
 SCAN_DB ?= $(RESULT_DIR)/4_2_placed.odb
+SCAN_SCRIPT ?= tests/scan/scan_sim.sh
 
 .PHONY: scan-sim
 
 SCAN_OUT ?= $(BUILD_DIR)/scan_sim
 
 scan-sim:
-	tests/scan/scan_sim.sh $(SCAN_DB) $(REPORT_DIR)/scan_chains.txt $(SCAN_OUT)
+	$(SCAN_SCRIPT) $(SCAN_DB) $(REPORT_DIR)/scan_chains.txt $(SCAN_OUT)
 
 # Full sign-off: the flow to GDS and revision B's ECO, then the sign-off command and
 # the project's own sign-off scripts on each.
@@ -319,7 +320,8 @@ signoff-base: $(RESULT_DIR)/6_final.gds
 # must not change here: the stamps hash it, and R26 rebuilt the base's first stages
 # from revision B's RTL that way.
 REVB_SCRIPT_ARGS = RESET_RTL="$(REVB_RTL)" RESET_TB=$(REVB_SRC)/tests/reset/tympanum_reset_tb.sv \
-  SCAN_DB=$(REVB_DIR)/6_final.odb SCAN_OUT=$(REVB_DIR)/scan_sim CLOCK_DB_DIR=$(REVB_DIR) \
+  SCAN_DB=$(REVB_DIR)/6_final.odb SCAN_OUT=$(REVB_DIR)/scan_sim SCAN_SCRIPT=$(REVB_SRC)/tests/scan/scan_sim.sh \
+  CLOCK_DB_DIR=$(REVB_DIR) \
   EM_DB=$(REVB_DIR)/6_final.odb EM_DIR=build/signoff_revb/ir LAYER_DB=$(REVB_DIR)/6_final.odb \
   PAD_DB=$(REVB_DIR)/6_final.odb FLOORPLAN_DB=$(REVB_DIR)/6_final.odb FLOORPLAN_SKIP=utilization \
   CHECK_DIR=build/checks_revb

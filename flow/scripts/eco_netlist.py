@@ -33,6 +33,7 @@ LEFS = [
     "RM_IHPSG13_1P_64x64_c2_bm_bist.lef",
 ]
 ISOLATION_BUFFER = "sg13g2_buf_2"
+MAX_FANOUT = 8  # the kit's Liberty limit, which sign-off's electrical check reads
 TIE_CELLS = {"sg13g2_tiehi": ("L_HI", 1), "sg13g2_tielo": ("L_LO", 0)}
 
 
@@ -232,6 +233,17 @@ for net_name, kept_net in sorted(start_leaf.items()):
     buffer.findITerm("X").connect(output)
     net_map[net_name] = output
     changed_nets.update([kept_net.getName(), output.getName()])
+    # A kept driver already at the fanout limit hands its scan data loads to the buffer:
+    # they are timed only in shift mode, at an eighth of the clock, and a buffer's
+    # delay there only adds hold margin. R26 left four tx read pointer flops at 9.
+    excess = len(loads(kept_net)) - MAX_FANOUT
+    scan_loads = [iterm for iterm in kept_net.getITerms() if iterm.getMTerm().getName() == "SCD"]
+    if excess > len(scan_loads):
+        fail(f"kept net {kept_net.getName()} has {excess + MAX_FANOUT} loads with its isolation buffer, "
+             f"and only {len(scan_loads)} scan loads to hand over")
+    for iterm in scan_loads[:max(excess, 0)]:
+        iterm.connect(output)
+        added_cells[-1] = added_cells[-1][:2] + (f"{added_cells[-1][2]} and drives {iterm.getInst().getName()}/SCD",)
     kept_driver = driver(kept_net)
     if kept_driver is not None and kept_driver.getInst().isPlaced():
         isolation_places[buffer.getName()] = kept_driver.getInst()

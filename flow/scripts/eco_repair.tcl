@@ -55,7 +55,13 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -allow_congestion -congestion_report_file $::env(REPORT_DIR)/eco_repair_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
-repair_design
+
+# Long new nets get repeaters. A new cone may span the block: count_malformed's runs
+# about 1,000 um from the receiver FIFO's read register, and on R26's extraction its
+# nand4_1, the kit's largest, took 1.66 ns over a 528 um route (-0.027 ns), which the
+# estimate here had well inside the margins below. Every new net over 300 um is
+# buffered: 14 nets, 18 buffers on trial B11's placement.
+repair_design -max_wire_length 300
 
 # The changed nets are routed later round the held wires, and their detours cost up to
 # 1.1 ns over the global routes' estimate (R26 trial B8: a nand4_1 on 118 fF). The new
