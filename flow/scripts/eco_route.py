@@ -5,9 +5,9 @@
 # incrementally, so the changed nets are routed in a scratch copy instead. There every
 # other net near them gives up its wires as obstructions and is then deleted, which
 # leaves the router nothing else to route or move. Every held wire of the block is an
-# obstruction. R26 held only those within 40 um of the changed nets' pins, and B10,
-# holding all, still left six shorts with held nets that the scratch router did not
-# report; their cause is open. A held wire of a clock trunk grows
+# obstruction, the router's patches (RECT in DEF) included: odb's path iterator leaves
+# those out, and without them R26 and trial B10 left six shorts between new wires and
+# held nets' patches that the scratch router could not see. A held wire of a clock trunk grows
 # by one minimum spacing on each side, so that new wires keep the trunk rule's double
 # spacing. The new wires are then appended to the changed nets of the placed database.
 #
