@@ -142,6 +142,13 @@ $(REPORT_DIR)/placed.png: $(STAMP_DIR)/picture.hash
 $(REPORT_DIR)/routed.png: $(RESULT_DIR)/6_final.odb flow/scripts/picture.tcl
 	$(call run,picture_routed,env QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DB=6_final ROUTES=1 $(OPENROAD) -no_init -no_splash -gui -exit flow/scripts/picture.tcl)
 
+# revision B's routed picture, from its final database
+.PHONY: picture-revb
+picture-revb: $(REVB_REPORTS)/routed.png
+
+$(REVB_REPORTS)/routed.png: $(REVB_DIR)/6_final.odb flow/scripts/picture.tcl
+	$(call run,picture_revb,env QT_QPA_PLATFORM=offscreen RESULT_DIR=$(REVB_DIR) PICTURE=$@ PICTURE_DB=6_final ROUTES=1 $(OPENROAD) -no_init -no_splash -gui -exit flow/scripts/picture.tcl)
+
 # clock trees and their repair at both corners, then the clock-pin slew at the typical
 # corner, the clock delays again at the slow corner and the divided clocks' hold at the
 # slow and the fast corner, one a session
