@@ -297,7 +297,9 @@ either the frozen base or revision B's own sign-off.
        figure and fails on any final database (R25 reads 56.3%), and
        reset-sim and scan-sim read revision A's inputs by default.
      - ``make signoff-revb`` passes revision B's RTL, reset testbench and
-       final database to every script. ``FLOORPLAN_SKIP=utilization``
+       final database to every script. scan-sim runs the copy's script,
+       which eco/revb/scan.patch lets trace the chains through the hold
+       repair's delay cells of a final database. ``FLOORPLAN_SKIP=utilization``
        leaves utilization to the base's placed database, where it is an
        RTL-freeze figure.
      - the project scripts on revision B in the release run

@@ -636,6 +636,41 @@ clears. "Compares its low byte" means that the limit test reads
 of the script, before step 2 of the case changes, ``MALFORMED`` holding at
 ``TRUNCATED``'s limit survived.
 
+Scan on the ECO's final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-sim`` reads the placed database, where the chains hold only
+flops, lock-up latches and buffers. Revision B has no placed database of its
+own, so its scan-sim reads the ECO's final database, whose chains also hold
+the hold repair's delay cells (``sg13g2_dlygate4sd3_1``). The frozen
+script's tracer stops at them: on release 1.1's final database it finds five
+of the eight chains cut short and fails with ``tx_data[0] comes from
+u_core.u_tx_port.tx_data[0]$_DFF_PN0_, which no chain holds``.
+``eco/revb/scan.patch`` makes the copy's tracer see through delay cells as
+through buffers, and the copy's script find its files beside itself; ``make
+signoff-revb`` runs it (``SCAN_SCRIPT``). The ECO's netlist step also moves
+four scan data loads behind isolation buffers (runs/b1_revision_b_eco.rst),
+which this simulation shifts through. The runs below were made from the
+project root:
+
+::
+
+   build/revb/src/tests/scan/scan_sim.sh build/tympanum/6_final.odb build/tympanum/reports/scan_chains.txt build/checks_revb/scan_base
+   make scan-sim SCAN_DB=build/revb/6_final.odb SCAN_SCRIPT=build/revb/src/tests/scan/scan_sim.sh SCAN_OUT=build/revb/scan_sim
+   openroad -python -exit eco/revb/faults/cut_scan_chain.py build/revb/6_final.odb build/checks_revb/scan_fault/cut.odb
+   build/revb/src/tests/scan/scan_sim.sh build/checks_revb/scan_fault/cut.odb build/tympanum/reports/scan_chains.txt build/checks_revb/scan_fault/work
+
+==================================================== ======================================
+Run                                                  Result
+==================================================== ======================================
+copy's script on release 1.1's final database        SCAN PASS: 6,767 bits through 8
+                                                     chains, 40 outputs in 4 captures,
+                                                     160 s
+copy's script on trial B12's final database          the same
+the same with ``eco/revb/faults/cut_scan_chain.py``  ``SCAN FAIL chain 4: no shift length
+(``hold16260``, ahead of a scan data pin, tied low)  fits the bits out``
+==================================================== ======================================
+
 What was run for revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

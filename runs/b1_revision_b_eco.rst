@@ -1,11 +1,11 @@
-B1 to B10 and R26: revision B as an ECO on release 1.1
-======================================================
+B1 to B12, R26 and R27: revision B as an ECO on release 1.1
+===========================================================
 
 Revision B makes the four error counters hold at 0xFFFF. The change reaches
 the routed database of release 1.1 (R25) as a functional ECO, and the base
-still builds from the frozen RTL and scripts. We rebuilt the base from a
-clean clone at 842942f with an empty build folder and HOME: its
-``6_final.odb``, ``6_final.def`` and ``1_synth.v`` are byte for byte R25's.
+still builds from the frozen RTL and scripts. The base, rebuilt from a
+clean clone at 842942f with an empty build folder and HOME, gives
+``6_final.odb``, ``6_final.def`` and ``1_synth.v`` byte for byte as R25's.
 
 The ECO
 -------
@@ -84,6 +84,13 @@ B9    new gates sized for 1.5 ns in hand    func and capture setup -0.027 ns on 
                                             database
 B10   every held wire an obstruction        6 shorts and 23 spacing markers at R26's
       (1.33 million shapes)                 places, fanout as R26, setup -0.031 ns
+B11   the router's patches held too; a      routing passes but for ``top_layer``;
+      kept driver at the fanout limit       electrical 28 of 28; func and capture
+      hands its scan data load to the       setup -0.037 ns on five endpoints, the
+      isolation buffer                      same ``count_malformed`` path
+B12   every new net over 300 um gets        func setup +0.115 ns; routing passes but
+      repeaters (44 repair buffers          for ``top_layer``; electrical, frozen and
+      against 26)                           antenna pass; 567 cells added
 ====  ====================================  ===========================================
 
 The ECO size goals in signoff/tympanum_revb.toml were first set at B4 from
@@ -139,3 +146,68 @@ The shorts and spacing markers lie between rerouted nets and held nets that
 the scratch copy's router did not report. B10 held every wire and left six
 shorts at the same places, so their cause is still open; the router's
 patch shapes, which the obstructions leave out, are the next suspect.
+
+B11 and B12: the shorts, the fanout and the setup
+-------------------------------------------------
+
+The shorts' cause was found on B10's database. Sign-off's routing check
+reads the nets back from DEF, where the router's patches are ``RECT``
+shapes. At the short at 2118.245, 518.700 um, the rerouted
+``eco_revb_net_494`` runs on Metal3 from x = 2109.98 to 2118.34 um, and the
+held ``net12212`` has a Metal3 patch from x = 2118.15 to 2118.72 um at the
+same height. odb's path iterator (``dbWirePathItr``), which made the held
+shapes into obstructions, returns paths and vias but no patches, so the
+scratch router never saw them, and the wire comparison never compared them.
+flow/scripts/eco_wires.py now reads the patches from the wire's encoding as
+well. On B10's final database it found 80,806 patches on the 31,353 nets
+without a non-default rule, each equal to a ``RECT`` of sign-off's DEF of the
+same database. (The DEF writer gives a non-default rule's wide wires as
+``RECT`` shapes too, so those nets were compared by hand: their one patch,
+at a taper, matched.) With the patches held, B11 routed in four passes and
+sign-off's routing check found only the ``top_layer`` item.
+
+The fanout misses were the tx port's read pointer flops ``read_pointer[0]``,
+``[1]``, ``[3]`` and ``[4]``, which drive eight loads in R25 and fed a new
+cone through an isolation buffer as a ninth. Each has a scan data load
+(``SCD``) among the eight, and the netlist step now moves such loads to the
+isolation buffer's output where a kept driver would go over eight. Those
+paths are timed in shift mode only, where the worst setup slack is 2.9 ns,
+and the buffer's delay adds to their hold margin. The scan simulation shifts
+through them (below).
+
+B11's setup path was B9's: the receiver FIFO's ``read_data[3]`` through a
+new cone to ``count_malformed[9]``, about 1,000 um across the block. Read on
+sign-off's extraction in a session of the flow, a nand4_1 (the kit's
+largest) took 1.658 ns over a 528 um route to its one load, 491 um away.
+The repair step's estimate had the path inside its margins, so the step now
+runs ``repair_design -max_wire_length 300``, which buffered 14 long new nets
+with 18 buffers beside the 26 for fanout. A post-route repair on sign-off's
+extraction was tried on B10's database first, in a scratch session with
+sign-off-like SPEF and the new cells alone free: ``repair_timing`` stopped
+with a segmentation fault in its first move, with buffering and with sizing
+alone, inside the global router's pin positions during a buffer-removal
+estimate (``estimateSlewsAfterBufferRemoval``). Sizing alone could not have
+grown the nand4_1 in any case.
+
+B12's ECO record: 567 cells added (523 cone gates and isolation buffers, 44
+repair buffers, no antenna diode), 221 removed, no kept cell resized, 700
+nets routed (678 with changed pins and 22 held nets over new pins). Sign-off
+``--only routing,electrical,slack,frozen,antenna`` on B12: func setup
++0.115 ns and hold +0.022 ns, electrical 28 of 28, frozen 7 of 7, antenna
+passed, and routing open on ``top_layer`` alone, so the pending row for
+revision B's setup was removed.
+
+scan-sim on a final database
+----------------------------
+
+R26's scan-sim failure on revision B is not the ECO's. The frozen script
+traces each chain from its scan output back through buffers, and the hold
+repair puts delay cells (``sg13g2_dlygate4sd3_1``) into the chains after
+the placed database that the base's scan-sim reads. On release 1.1's own
+final database the frozen script stops in five of the eight chains (after
+322, 190, 74, 7 and 136 flops) and fails with ``tx_data[0] comes from
+u_core.u_tx_port.tx_data[0]$_DFF_PN0_, which no chain holds``.
+eco/revb/scan.patch makes the copy's tracer see through delay cells as
+through buffers, and makes the copy's script find its own files. The copy's
+script on release 1.1's final database: SCAN PASS, 6,767 bits through 8
+chains and 40 outputs strobed in 4 captures, in 161 s.
