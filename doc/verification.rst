@@ -665,8 +665,8 @@ Run                                                  Result
 ==================================================== ======================================
 copy's script on release 1.1's final database        SCAN PASS: 6,767 bits through 8
                                                      chains, 40 outputs in 4 captures,
-                                                     160 s
-copy's script on trial B12's final database          the same
+                                                     170 s
+copy's script on trial B12's final database          the same, 160 s
 the same with ``eco/revb/faults/cut_scan_chain.py``  ``SCAN FAIL chain 4: no shift length
 (``hold16260``, ahead of a scan data pin, tied low)  fits the bits out``
 ==================================================== ======================================

@@ -210,4 +210,5 @@ u_core.u_tx_port.tx_data[0]$_DFF_PN0_, which no chain holds``.
 eco/revb/scan.patch makes the copy's tracer see through delay cells as
 through buffers, and makes the copy's script find its own files. The copy's
 script on release 1.1's final database: SCAN PASS, 6,767 bits through 8
-chains and 40 outputs strobed in 4 captures, in 161 s.
+chains and 40 outputs strobed in 4 captures, in 170 s; on B12's final
+database the same, in 160 s.
