@@ -21,18 +21,21 @@ Step                      What it does
 ``eco_netlist.py``        copies the 64 registers' fan-in cones from the new
                           netlist (421 gates fed by 102 kept nets), feeds
                           each kept net through one isolation buffer beside
-                          its driver, and removes the 221 gates whose last
-                          load went with the registers' old D inputs
+                          its driver (which takes over a scan data load where
+                          the driver would go over eight loads), and removes
+                          the 221 gates whose last load went with the
+                          registers' old D inputs
 ``eco_place.py``          puts each new cell on the nearest free sites whose
                           pins have a free Metal2 track above them, with no
                           kept Metal1 across the cell and no clock wire
                           within 0.5 um of a pin; every kept cell stays
 ``eco_repair.tcl``        sizes and buffers only the new logic on global
                           routes, with every kept cell and kept-driven net
-                          dont_touch, then ``eco_place.py`` again
+                          dont_touch, and puts repeaters on new nets over
+                          300 um, then ``eco_place.py`` again
 ``eco_route.py``          routes only the changed nets in a scratch copy
-                          where every other wire near them is an
-                          obstruction; a held signal net over a new pin is
+                          where every other wire, the router's patches
+                          included, is an obstruction; a held signal net over a new pin is
                           routed again in the next pass, a clock net never;
                           diodes where the antennas need them; the wires
                           are appended to the placed database
