@@ -14,6 +14,18 @@ THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone at commit 015c083, and
 from the project's checks and ``make handoff`` on its final database. The
 design is not signed off (see the README).
 
+Release 1.2 is revision B, run R27 (``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` from a clean clone at commit 583a48f). Its views
+come from ``make handoff RUN=R27`` on revision B's final database, which
+passed in 20 s and wrote 367 MB to ``build/revb/handoff``, with the
+manifest naming the database (sha256 8ce0f68e...9a3f100e), the GDS
+(6853bda4...6a32ee2) and sign-off's OPEN verdict on them. Revision B
+changes no pin, pad, supply or clock tree cell (sign-off's frozen check),
+and its own figures at the pins are in the README: ``clk`` reaches its
+registers 2.912 to 3.281 ns after the pad at the slow corner, and R27's
+port skew is 0.350 ns. The other R25 figures below were not taken again
+on revision B.
+
 Supplies
 --------
 

@@ -589,9 +589,13 @@ speed the added 0.995 ms costs 1.6 to 2.5 s in each of the eight gate runs
 (three random starts and all ones, on the synthesized and the final
 netlist), 13 to 20 s in all, or 2 to 3% of the gate simulation. The estimate
 assumes that revision B's netlists simulate as fast as revision A's, whose
-synthesized netlist has 36,759 cells against revision B's 36,902. No
-gate-level run of revision B has been made, because its final netlist comes
-from the physical ECO.
+synthesized netlist has 36,759 cells against revision B's 36,902. The
+estimate was made before revision B's netlists existed and was not compared
+with a measured time: in run R27, sign-off's gatesim group on revision B
+passed 24 of 24 items (the twelve runs from three random starts and all
+ones, on revision B's synthesized netlist and the ECO's final netlist) in
+383 s of wall time, beside the other groups, which is no processor-time
+figure.
 
 Mutants of the saturation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -719,7 +723,10 @@ synthesis of ``rtl/``          byte for byte release 1.1's ``build/tympanum/1_sy
 
 The gate simulation, the equivalence of the netlists with the RTL and every
 later check of revision B run on the physical ECO's netlists and database,
-and none of them has been run here. The saturation of ``DROPPED`` and
+in sign-off's run of signoff/tympanum_revb.toml. In the release run R27
+(README) they pass: gatesim 24 of 24, equiv 6 of 6 (6,497 of 6,497
+registers' next states and 12 of 12 outputs proved equal to revision B's
+synthesis), rtl 7 of 7 and bench 16 of 16. The saturation of ``DROPPED`` and
 ``REPORTS_DROPPED`` is not seen at the pins in any bench run, only at the
 units' ports, and ``MALFORMED`` and ``TRUNCATED`` reach their limits at the
 pins in capture mode only.

@@ -215,3 +215,46 @@ through buffers, and makes the copy's script find its own files. The copy's
 script on release 1.1's final database: SCAN PASS, 6,767 bits through 8
 chains and 40 outputs strobed in 4 captures, in 170 s; on B12's final
 database the same, in 160 s.
+
+R27, the release run
+--------------------
+
+R27 ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone at
+583a48f with an empty build folder and an empty HOME, as one command: the
+base from synthesis to GDS, revision B's ECO, both sign-off runs side by
+side and every project script on each, in 2 h 28 min. Both verdicts are
+**SIGNOFF OPEN** with the ``top_layer`` row alone. The base's ``6_final.odb``,
+``6_final.def`` and ``1_synth.v`` are byte for byte R25's, and revision B's
+``6_final.odb`` and ``6_final.def`` are byte for byte trial B12's, so the
+ECO repeats exactly at eight threads as the base does.
+
+======================  ======================  ==========================
+Figure                  release 1.1 (R27 base)  revision B (R27)
+======================  ======================  ==========================
+groups passed           28                      29 (frozen 7 of 7, goals
+                                                7 of 7)
+placed cells            45,466                  45,812
+cells added / removed   none                    567 / 221, none moved
+nets rerouted           none                    921
+func setup, slow        +0.172 ns               +0.115 ns
+func hold, fast         +0.030 ns               +0.023 ns
+worst hold              +0.022 ns               +0.022 ns
+``clk`` skew            0.379 ns                0.369 ns (2.912 to 3.281)
+clock slew, typical     111 ps                  113 ps
+port skew               0.355 ns                0.350 ns
+power at the workload   37.22 mW                37.24 mW
+static drop, VDD        0.217%                  0.217%
+EM, worst               19.63%                  19.63%
+DRC                     clean                   clean
+LVS                     26 of 26                26 of 26
+======================  ======================  ==========================
+
+``make revb-wire-check`` found all 1,031 clock trunk nets (40,152 shapes,
+the router's patches now among them) wired as before, 44,912 nets
+unchanged, 700 routed by the ECO and 221 gone with their drivers. Every
+project script passed on both revisions, scan-sim on revision B with the
+copy's script on the ECO's final database. runs/reports/r27_signoff.txt
+and runs/reports/r27_revb.txt hold excerpts of the run's output and of
+the ECO's record. After the run, ``make handoff RUN=R27`` wrote revision
+B's views (20 s) and ``make picture-ir RUN=R27`` its drop picture in the
+clone.

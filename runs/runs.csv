@@ -53,7 +53,8 @@ B6,2026-12-24,e3e578a (working tree),revision B ECO,,,,-1.600,,,-1.600,,0.037,,0
 B7,2026-12-24,3ff861a,revision B ECO,,,,-0.211,,,,,,,0,repair on global routes; a kept path (acquisition_reset into the sequencer) whose flop drove 143 fF of new cones; runs/b1_revision_b_eco.rst
 B8,2026-12-24,07fbd7c then 5ea8d46,revision B ECO,,,,-1.138,,,,,,,0,one isolation buffer a kept net; at 07fbd7c two new cells landed on kept flops (DPL-0033 at the fill) since the legaliser indexed rows and rows split by an SRAM share a height; at 5ea8d46 (R26's clone) a new nand4_1 drove 118 fF; runs/b1_revision_b_eco.rst
 B9,2026-12-24,39816df,revision B ECO,,,,-0.027,,,-0.027,,0.022,,0,new gates sized for 1.5 ns in hand before buffering; the routed database of R26; runs/b1_revision_b_eco.rst
-R26,2026-12-24,07fbd7c and 39816df (base stages from 842942f),sign-off (both revisions),45466,815282,56.3,0.172,0.000,2.907,0.172,0.000,0.022,0,0,clean clone: base byte for byte R25 and SIGNOFF OPEN with the top_layer row alone and every project script passing; revision B (B9's database) SIGNOFF FAIL with 25 groups passed: routing 6 shorts, DRC 27 spacing markers, LVS 7 shorts, setup -0.027 ns, fanout 4 pins at 9; scan-sim fails on revision B; runs/b1_revision_b_eco.rst
+R26,2026-12-24,07fbd7c and 39816df (base stages from 842942f),sign-off (both revisions),45466,815282,56.3,0.172,0.000,2.907,0.172,0.000,0.022,0,0,"clean clone: base byte for byte R25 and SIGNOFF OPEN with the top_layer row alone and every project script passing; revision B (B9's database) SIGNOFF FAIL with 25 groups passed: routing 6 shorts, DRC 27 spacing markers, LVS 7 shorts, setup -0.027 ns, fanout 4 pins at 9; scan-sim fails on revision B; runs/b1_revision_b_eco.rst"
 B10,2026-12-24,86f008a,revision B ECO,,,,-0.031,,,,,,,0,every held wire an obstruction (1.33 million); sign-off --only: routing 6 shorts and 23 spacing markers at R26's places; fanout 4 pins at 9; runs/b1_revision_b_eco.rst
-B11,2026-12-24,e66518b (working tree),revision B ECO,,,,-0.037,,2.907,-0.037,,0.021,,0,the router's patches held as obstructions and compared; a kept driver at the fanout limit hands a scan data load to its isolation buffer; sign-off --only: routing open on top_layer alone, electrical 28 of 28, cells_added 549, nets_rerouted 905; runs/b1_revision_b_eco.rst
-B12,2026-12-24,59a20ac,revision B ECO,,,,0.115,,2.905,0.115,,0.022,,0,new nets over 300 um buffered (44 repair buffers); sign-off --only: routing open on top_layer alone, electrical, frozen and antenna pass, cells_added 567, nets_rerouted 921; runs/b1_revision_b_eco.rst
+B11,2026-12-24,e66518b (working tree),revision B ECO,,,,-0.037,,2.907,-0.037,,0.021,,0,"the router's patches held as obstructions and compared; a kept driver at the fanout limit hands a scan data load to its isolation buffer; sign-off --only: routing open on top_layer alone, electrical 28 of 28, cells_added 549, nets_rerouted 905; runs/b1_revision_b_eco.rst"
+B12,2026-12-24,59a20ac,revision B ECO,,,,0.115,,2.905,0.115,,0.022,,0,"new nets over 300 um buffered (44 repair buffers); sign-off --only: routing open on top_layer alone, electrical, frozen and antenna pass, cells_added 567, nets_rerouted 921; runs/b1_revision_b_eco.rst"
+R27,2026-12-24,583a48f,sign-off (release 1.2: revision B),45812,818287,56.4,0.115,0.000,2.905,0.115,0.000,0.022,0,0,release run from a clean clone with an empty build folder and HOME (2 h 28 min): revision B SIGNOFF OPEN with only the top_layer tool row and 29 groups passed (frozen 7 of 7; goals 7 of 7: 567 cells added; 221 removed; 0 moved; 921 nets rerouted); release 1.1 rebuilt byte for byte R25 and SIGNOFF OPEN with the same row; every project script passes on both; revision B clk skew 0.369 ns; power 37.24 mW; revision B's database byte for byte trial B12's; runs/b1_revision_b_eco.rst

@@ -10,15 +10,26 @@ arrival times with a time-scale seed back to the host on a second byte-wide
 port. It is one flat block in IHP SG13G2 with a 49-pad ring, ten SRAMs and
 about 45,000 standard cells as routed, clocked at 133.12 MHz.
 
-![Routed layout, run R25](doc/routed.png)
+![Routed layout, revision B, run R27](doc/routed.png)
 
-The picture is the output of `make picture-routed` for the final database of
-run R25: core 2,524.8 x 1,073.5 um in a 3,245 x 1,797 um die, the history
-SRAMs in two rows with the 640 um lane band between them, the coefficient and
-report memories in the south band. The placed view of run P9 is
+The picture is the output of `make picture-revb` for revision B's final
+database of run R27: core 2,524.8 x 1,073.5 um in a 3,245 x 1,797 um die, the
+history SRAMs in two rows with the 640 um lane band between them, the
+coefficient and report memories in the south band. Release 1.1's routed
+database (R25) looks the same at this scale. The placed view of run P9 is
 `doc/placed.png`.
 
-## Revision B, not yet released
+## Release 1.2 (revision B)
+
+Release 1.2 is revision B, run R27: `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from a clean clone at 583a48f with an empty build
+folder and an empty HOME. It took 2 h 28 min. Commits after 583a48f change
+only documents and records.
+
+**GDS to tape out: `build/revb/6_final.gds` of R27** (sha256 6853bda4...6a32ee2,
+from `build/revb/6_final.odb`, sha256 8ce0f68e...9a3f100e). `make revb`
+rebuilds it from the committed files, and `make handoff RUN=R27` builds its
+views (doc/integration.rst).
 
 Revision B makes the status report's four error counters (`DROPPED`,
 `TRUNCATED`, `MALFORMED` and `REPORTS_DROPPED`) hold at 0xFFFF where
@@ -27,35 +38,57 @@ an ECO on release 1.1's routed database: the frozen RTL, tests and scripts
 still rebuild release 1.1, and revision B's sources are patches in eco/revb,
 applied to a copy in build/revb/src. `make revb` synthesises the copy with
 the frozen script, copies the 64 changed registers' new fan-in cones into
-R25's final database, places, repairs and routes only the new logic and the
-nets whose pins changed, with every other wire held, and writes
+release 1.1's final database, places, repairs and routes only the new logic
+and the nets whose pins changed, with every other wire held, and writes
 build/revb/6_final.gds. signoff/tympanum_revb.toml signs it off with the same
 limits, a `[frozen]` table on release 1.1's final database and ECO size goals
 (runs/b1_revision_b_eco.rst).
 
-**Release 1.2 is not made, and the GDS to tape out is still release 1.1's.**
-Run R26 (`make signoff THREADS=8 SIGNOFF_ARGS=--record`, clean clone) gives
-revision B **SIGNOFF FAIL** with 25 groups passed. Its bench, coverage, mutants, gate-level simulation,
-equivalence, rtl, crossings and frozen checks pass, and every kept cell,
-port, pin and clock tree cell is where R25 has it, with all 1,031 clock trunk
-nets wired exactly as before (`make revb-wire-check`). Of the project
-scripts, reset-sim, clock-check (`clk` 0.371 ns), em-check, layer-check,
-pad-check and check-floorplan pass on revision B, and scan-sim fails
-(runs/b1_revision_b_eco.rst). It fails on:
+Both verdicts of R27 are **SIGNOFF OPEN**, each with sign-off's `top_layer`
+item alone open, a `tool:` row of signoff/pending (below). **Neither is
+signed off**, since only SIGNOFF PASS is.
 
-| Group | R26, revision B | Cause |
+- Release 1.1, rebuilt: 28 groups pass, DRC (0 markers), LVS (26 of 26),
+  slack, clocks, IR and faults (11 of 11) among them. Its `6_final.odb`,
+  `6_final.def` and `1_synth.v` are byte for byte R25's.
+- Revision B: 29 groups pass: frozen (7 of 7: ports, pins, pin order,
+  outline, clock tree and the place of every kept cell), goals (7 of 7),
+  equiv with revision B's synthesis, rtl, bench, gate simulation, coverage
+  and mutants on revision B's sources, DRC (0 markers), LVS (26 of 26),
+  antenna, slack, electrical, IR and faults among them.
+- Every project script passes on both: `reset-sim`, `scan-sim`,
+  `clock-check`, `em-check`, `layer-check`, `check-floorplan` and
+  `pad-check`, and on revision B `revb-wire-check`. On revision B they read
+  its patched RTL and its final database; check-floorplan leaves
+  utilization to the base's placed database, and scan-sim runs the copy's
+  script, which traces chains through the final database's hold delay cells
+  (doc/verification.rst).
+- In the clean clone the lock group was not applicable, since no locked copy
+  of the limits stood beside it; `signoff run --only lock` in the project's
+  own checkout passed for both configurations. The record group was not
+  applicable, since `--record` wrote R27's figures to runs/signoff.csv.
+
+| Figure, R27 | Release 1.1 | Revision B |
 |---|---|---|
-| routing | 10 shorts and 27 spacing markers between rerouted and held nets | not known. The scratch copy's router reported none of them. Trial B10 held every wire of the block, not only those within 40 um of the changed nets' pins, and still left 6 shorts and 23 spacing markers at the same places, so the window was not the cause. The router's patch shapes, which the obstructions and the wire comparison leave out, are the next suspect. |
-| lvs | 7 shorts | the same shorts |
-| drc | 25 M2.b and 2 M4.b spacing markers | the same places |
-| electrical | 4 pins over the fanout limit of 8, such as `u_tx_port.read_pointer[0]` at 9 | the isolation buffer that feeds the new cones is one more load on a kept driver already at 8 |
-| slack | func and capture setup -0.027 ns at the slow corner, 4 endpoints | a new cone's nand4_1 drives 113 fF on its routed net, beyond the global routes' estimate; listed in signoff/pending |
+| Placed cells | 45,466 | 45,812: 567 added (523 cone gates and isolation buffers, 44 repair buffers), 221 removed, 0 moved, 0 kept cells resized |
+| Nets rerouted (sign-off) | none | 921; the ECO routed 700 (678 with changed pins, 22 held nets over new pins) |
+| Clock trunk nets | 1,031 | all 1,031 wired as before, shape for shape (40,152 shapes); 44,912 nets unchanged (`make revb-wire-check`) |
+| Setup, func, slow / typical / fast | +0.172 / +1.700 / +2.399 ns | +0.115 / +1.699 / +2.399 ns |
+| Setup, capture, slow | +0.172 ns | +0.115 ns |
+| Setup, shift, slow | +2.907 ns | +2.905 ns |
+| Worst hold | +0.022 ns | +0.022 ns |
+| `clk` skew, slow (`make clock-check`) | 0.379 ns (2.902 to 3.281) | 0.369 ns (2.912 to 3.281) |
+| Power at the workload, typical | 37.22 mW | 37.24 mW |
+| Static IR drop, VDD | 2.605 mV (0.217%) | 2.606 mV (0.217%) |
+| EM, worst at 1.25 times (`make em-check`) | 19.63% of the LEF limit | 19.63% |
+| Wire length | 2.881 m | 2.917 m |
 
-Release 1.1's verdict holds on the base rebuilt in the same run: SIGNOFF
-OPEN with the `top_layer` row alone, 28 groups passed, every project script
-passing, and the final database byte for byte R25's.
+The worst revision B setup path runs from the receiver FIFO's read register
+through a new cone to `count_malformed` (runs/b1_revision_b_eco.rst). The
+ECO's record is build/revb/reports/eco_record.txt, with an excerpt in
+runs/reports/r27_revb.txt.
 
-## Release 1.1
+## Release 1.1 (revision A)
 
 Release 1.1 is run R25: `make signoff THREADS=8 SIGNOFF_ARGS=--record` from
 a clean clone at 015c083 with an empty build folder and an empty HOME. It
@@ -84,36 +117,37 @@ sign-off's extraction and passed the routed database on unchanged.
 
 ## Targets and results
 
-Figures are sign-off's on run R25 (commit 015c083) unless the row names one
-of the project's checks.
+Figures are sign-off's on revision B, the release, in run R27 (commit
+583a48f) unless the row names one of the project's checks. Release 1.1's
+figures on R25 and R27 are in the table above and in runs/runs.csv.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput, `correlator_cycles` at L = 512 | at most 3,328 | 2,080 | sign-off bench, R25 |
-| Setup, func | no negative slack | +0.172 / +1.700 / +2.399 ns (slow / typical / fast) | R25 |
-| Setup, shift | no negative slack | +2.907 / +4.647 / +5.663 ns (slow / typical / fast). The worst path runs from the reset pin `rst_n` to a detector's `RESET_B` under the pin's 7.512 ns bound, arriving at 4.282 ns through nine placement buffers. | R25 |
-| Setup, capture | no negative slack | +0.172 / +1.621 / +1.894 ns (slow / typical / fast) | R25 |
-| Hold, func | no negative slack | +0.232 / +0.115 / +0.030 ns (slow / typical / fast) | R25 |
-| Hold, shift and capture | no negative slack | +0.116 / +0.064 / +0.022 ns (slow / typical / fast) | R25 |
-| Recovery and removal | no negative slack | met | R25 |
-| Slew, load and fanout | within Liberty's limits | met | R25 |
-| Clock slew | at most 0.150 ns at the typical corner | 111 ps worst | R25 |
-| Port skew | at most 0.5 ns (capture, slow corner) | 0.355 ns (sign-off's port skew figure) | R25 |
-| Antennas | no violation | none | R25 |
-| DRC (kit's decks) | clean | clean: 0 markers from the kit's decks and density; the GDS matches the database | R25 |
-| LVS | clean | 26 of 26 items, SRAM and pad cells as black boxes | R25 |
-| Power at the workload | first estimate 60 mW | 37.2 mW (clock 14.2 mW, pads 2.7 mW, SRAMs 1.2 mW) at the typical corner | R25 |
-| Static IR drop per rail at the workload | at most 1.6% (2% at 1.25 times) | VDD 2.60 mV (0.22%), VSS 2.35 mV (0.20%); 0.27% and 0.25% at 1.25 times, scaled from the workload's | R25 |
-| Supply wires and vias at 1.25 x workload current | at most half the LEF DC limit | worst 19.63% of the LEF limit (a VSS Metal1 followpin); `make em-check` passes | R25, `make em-check` |
-| Clock root and trunk nets | twice minimum width and spacing | 1,031 trunk nets carry the rule; 0 of 10,646 trunk segments narrower or closer than twice the LEF minimum away from pins | R25, `make clock-check` |
-| Clock skew at the slow corner | at most 0.40 ns a clock | `clk` 0.379 ns (2.902 to 3.281 ns), `rx_clk` 0.142 ns, `clk_div8` 0.032 ns, `clk_div8_ready` 0.052 ns | R25, `make clock-check` |
-| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (`make layer-check`); sign-off's item counts the bond pads' TopMetal2 | R25 |
-| Outline at RTL freeze | 52%, die 5.77 to 5.84 mm2 | core 2,524.8 x 1,073.5 um, die 3,245 x 1,797 um (5.831 mm2) | R25 |
-| Cells | 40,000 planned as placed (ABC's buffers and fill left out), 62,000 ceiling | 45,466 placed, 34,219 of them logic from synthesis and 11,247 added by the flow (by kind below); cell area 815,282 um2, 56.3% of the core with the SRAMs | R25, `make cell-kinds` |
-| Scan chains | 8, balanced, lock-up latches between trees | 8 chains, `make scan-sim` passes: 6,767 bits through 8 chains, 40 strobed outputs in 4 captures | R25 |
-| Bench, gate level | the same reports from random and all-ones starts | 12 tests from three seeds and all-ones, on the synthesized and the final netlist | R25 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control | R25 |
-| Line and branch coverage | 90% | 99.7% of lines, 99.65% of branches | R25 |
+| Throughput, `correlator_cycles` at L = 512 | at most 3,328 | 2,080 | sign-off bench, R27 |
+| Setup, func | no negative slack | +0.115 / +1.699 / +2.399 ns (slow / typical / fast) | R27 |
+| Setup, shift | no negative slack | +2.905 / +4.644 / +5.661 ns (slow / typical / fast). The worst path runs from the reset pin `rst_n` to a detector's `RESET_B` under the pin's 7.512 ns bound, arriving at 4.285 ns through placement buffers. | R27 |
+| Setup, capture | no negative slack | +0.115 / +1.617 / +1.895 ns (slow / typical / fast) | R27 |
+| Hold, func | no negative slack | +0.232 / +0.110 / +0.023 ns (slow / typical / fast) | R27 |
+| Hold, shift and capture | no negative slack | +0.116 / +0.064 / +0.022 ns (slow / typical / fast) | R27 |
+| Recovery and removal | no negative slack | met | R27 |
+| Slew, load and fanout | within Liberty's limits | met | R27 |
+| Clock slew | at most 0.150 ns at the typical corner | 113 ps worst | R27 |
+| Port skew | at most 0.5 ns (capture, slow corner) | 0.350 ns (sign-off's port skew figure) | R27 |
+| Antennas | no violation | none | R27 |
+| DRC (kit's decks) | clean | clean: 0 markers from the kit's decks and density; the GDS matches the database | R27 |
+| LVS | clean | 26 of 26 items, SRAM and pad cells as black boxes | R27 |
+| Power at the workload | first estimate 60 mW | 37.2 mW (clock 14.2 mW, pads 2.7 mW, SRAMs 1.2 mW) at the typical corner | R27 |
+| Static IR drop per rail at the workload | at most 1.6% (2% at 1.25 times) | VDD 2.61 mV (0.22%), VSS 2.35 mV (0.20%); 0.27% and 0.25% at 1.25 times, scaled from the workload's | R27 |
+| Supply wires and vias at 1.25 x workload current | at most half the LEF DC limit | worst 19.63% of the LEF limit (a VSS Metal1 followpin); `make em-check` passes | R27, `make em-check` |
+| Clock root and trunk nets | twice minimum width and spacing | 1,031 trunk nets carry the rule; 0 of 10,646 trunk segments narrower or closer than twice the LEF minimum away from pins | R27, `make clock-check` |
+| Clock skew at the slow corner | at most 0.40 ns a clock | `clk` 0.369 ns (2.912 to 3.281 ns), `rx_clk` 0.142 ns, `clk_div8` 0.031 ns, `clk_div8_ready` 0.056 ns | R27, `make clock-check` |
+| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (`make layer-check`); sign-off's item counts the bond pads' TopMetal2 | R27 |
+| Outline at RTL freeze | 52%, die 5.77 to 5.84 mm2 | core 2,524.8 x 1,073.5 um, die 3,245 x 1,797 um (5.831 mm2); utilization is judged on release 1.1's placed database | R27 |
+| Cells | 40,000 planned as placed (ABC's buffers and fill left out), 62,000 ceiling | 45,812 placed, 34,348 of them logic (sign-off's `logic_cells`); release 1.1 has 45,466, by kind below; cell area 818,287 um2, 56.4% of the core with the SRAMs | R27 |
+| Scan chains | 8, balanced, lock-up latches between trees | 8 chains, `make scan-sim` passes on the final database: 6,767 bits through 8 chains, 40 strobed outputs in 4 captures | R27 |
+| Bench, gate level | the same reports from random and all-ones starts | 12 tests from three seeds and all-ones, on revision B's synthesized netlist and the ECO's final netlist | R27 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; the 20 mutants of the saturation are caught by eco/revb/mutants.py | R27 |
+| Line and branch coverage | 90% | 99.7% of lines, 99.65% of branches | R27 |
 
 ### Cells by kind
 
@@ -124,8 +158,11 @@ up to sign-off's `placed_cells` and the logic to its `logic_cells`, from a
 report made on that same database. `CELL_KINDS_DB` names the database
 (default `build/tympanum/6_final.odb`) and `CELL_KINDS_REPORT` the sign-off
 report (default `build/signoff_full/report.json`, empty to leave the
-comparison out). On R25's placed and final databases, the placed one counted
-with `CELL_KINDS_REPORT` empty since sign-off ran on the final one alone:
+comparison out). The table is release 1.1's. Revision B adds 567 cells named
+`eco_revb_*` and removes 221 logic cells, and the script, which does not
+know the ECO's names, was not run on its database. On R25's placed and final
+databases, the placed one counted with `CELL_KINDS_REPORT` empty since
+sign-off ran on the final one alone:
 
 | Kind | Instance names | Placed database | Final database |
 |---|---|---:|---:|
@@ -192,19 +229,21 @@ now has a tool proof that the lanes read the same samples for any start
 
 Beyond the rows above:
 
-- Revision B fails sign-off (above). Still to do: the shorts between
-  rerouted and held nets, the fanout of the kept drivers that feed the
-  isolation buffers, and the last 27 to 31 ps of setup, for which a
-  post-route repair on sign-off's extraction is the next step
-  (runs/b1_revision_b_eco.rst).
-- `make revb-wire-check` compares wire paths and vias, not the router's
-  patch shapes.
+- Revision B's ECO has no post-route repair on sign-off's extraction: in a
+  trial on an earlier ECO database, `repair_timing` with the new cells alone
+  free stopped with a segmentation fault in its first move. Long new nets
+  are buffered before routing instead (runs/b1_revision_b_eco.rst).
 - Revision B's `DROPPED` and `REPORTS_DROPPED` reach 0xFFFF only in the
   unit benches, since the top-level bench would need 1.6 million stimulus
   words, and `MALFORMED` and `TRUNCATED` only in `reset_chip`'s capture-mode
   part, where a byte arrives every `clk` cycle (doc/verification.rst).
-- The ECO size goals were set twice during the trials, before the release
-  run, when isolation buffers were added (runs/b1_revision_b_eco.rst).
+- The ECO size goals were set twice during the trials, before the first
+  release run (R26), when isolation buffers were added, and not since:
+  R27's 567 cells added and 921 nets rerouted lie under 575 and 962
+  (runs/b1_revision_b_eco.rst).
+- `signoff run --release` was not run on R27. On R25 it gave SIGNOFF FAIL
+  on the same `top_layer` item alone, since the release bars allow no open
+  row.
 
 - The post-route ECO stage (`make eco`, flow/scripts/eco.tcl, the block's
   settings in flow/tympanum/eco.tcl) repairs on sign-off's extraction only
@@ -251,8 +290,9 @@ clone at 3ff861a, revision B's checks included.
 Revision B: `make revb` (the ECO to build/revb/6_final.gds, with its record
 in build/revb/reports/eco_record.txt), `make revb-src` and `make revb-synth`
 (its sources and synthesis), `make revb-frozen` (the generated
-signoff/tympanum_revb_frozen.toml). `make handoff`, `make picture-ir` and
-`make power-corners` read revision B's database and sign-off run by default.
+signoff/tympanum_revb_frozen.toml), `make picture-revb` (its routed picture).
+`make handoff`, `make picture-ir` and `make power-corners` read revision B's
+database and sign-off run by default.
 
 Other targets: `make synth`, `make floorplan`, `make power`, `make place`
 (placed database and per-mode slack reports in `build/tympanum/reports/`),
@@ -279,13 +319,13 @@ RTL-freeze figure, to the base's placed database (`FLOORPLAN_SKIP`).
 | Target | Checks |
 |---|---|
 | `make reset-sim` | four-state reset in Icarus: no control output unknown after reset |
-| `make scan-sim` | a shift through all eight chains on the placed netlist, and capture pulses with the test program's timing, whose assertions hold the capture constraints' two-period output path |
+| `make scan-sim` | a shift through all eight chains on the placed netlist, and capture pulses with the test program's timing, whose assertions hold the capture constraints' two-period output path; on revision B, the copy's script (eco/revb/scan.patch) on the ECO's final database, whose chains hold the hold repair's delay cells |
 | `make clock-check` | insertion delay per clock and skew against 0.40 ns; the trunk's rule, its routed widths and its spacing to other nets (narrowing within 5 um of a pin counted as taper); `clk`'s sinks by group |
 | `make pad-check` | the built south row against the previous part's pin order, and two core supply pads a rail on the north, east and west |
 | `make em-check` | every core supply wire and via at 1.25 times the workload current against half its LEF DC limit, from sign-off's per-segment currents |
 | `make layer-check` | no signal or clock wire or via above Metal5; port pins above it only on bond pads |
 | `make check-floorplan` | utilization, keep-outs, pin sides and order, macro orientation, chains, read registers, routing layers |
-| `make revb-wire-check` | revision B only: every net keeps R25's wires shape for shape unless the ECO routed it or removed its driver, and every clock trunk net keeps them (build/checks_revb/trunk_wires.txt) |
+| `make revb-wire-check` | revision B only: every net keeps release 1.1's wires shape for shape, the router's patches included, unless the ECO routed it or removed its driver, and every clock trunk net keeps them (build/checks_revb/trunk_wires.txt) |
 
 ## Tools the project needs
 
