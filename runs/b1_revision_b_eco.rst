@@ -258,3 +258,9 @@ and runs/reports/r27_revb.txt hold excerpts of the run's output and of
 the ECO's record. After the run, ``make handoff RUN=R27`` wrote revision
 B's views (20 s) and ``make picture-ir RUN=R27`` its drop picture in the
 clone.
+
+Afterwards ``signoff run signoff/tympanum_revb.toml --out
+build/signoff_revb_cmp`` ran in the project's checkout at 1bf52a4, on trial
+B12's final database, byte for byte R27's: SIGNOFF OPEN with the
+``top_layer`` row alone and 31 groups passed, lock 1 of 1 and record 17 of
+17 against R27's rows in runs/signoff.csv among them.

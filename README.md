@@ -67,6 +67,10 @@ signed off**, since only SIGNOFF PASS is.
   of the limits stood beside it; `signoff run --only lock` in the project's
   own checkout passed for both configurations. The record group was not
   applicable, since `--record` wrote R27's figures to runs/signoff.csv.
+  `signoff run signoff/tympanum_revb.toml` in the project's checkout at
+  1bf52a4, on a database byte for byte R27's (trial B12's), then gave
+  SIGNOFF OPEN with the same row alone and 31 groups passed, lock (1 of 1)
+  and record (17 of 17, against R27's rows) among them.
 
 | Figure, R27 | Release 1.1 | Revision B |
 |---|---|---|
