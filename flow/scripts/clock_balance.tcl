@@ -40,7 +40,7 @@ proc balance_children { iterm } {
   set master [[$inst getMaster] getName]
   if { [string match sg13g2_IOPad* $master] } {
     set output [$inst findITerm p2c]
-  } elseif { $master in [concat $::clock_buffers $::clock_root_buffer $::clock_balance_buffer] } {
+  } elseif { $master in [concat $::clock_buffers $::clock_root_buffer $::clock_balance_buffer $::clock_skew_buffer] } {
     set output [$inst findITerm X]
   } elseif { $master in $::clock_gate_cells } {
     set output [$inst findITerm GCLK]
@@ -257,7 +257,7 @@ proc balance_pass { clock_name } {
       if { [llength $pins] > 1 } {
         set net_args [list -net [get_nets [string map {[ \[ ] \]} [$net getName]]]]
       }
-      set buffer [insert_buffer -buffer_cell $::clock_balance_buffer {*}$net_args -load_pins $pins \
+      set buffer [insert_buffer -buffer_cell $::clock_skew_buffer {*}$net_args -load_pins $pins \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name clkbuf_skew_$::balance_count -net_name clknet_skew_$::balance_count]
       if { [catch {$buffer getMaster}] } {

@@ -9,9 +9,15 @@ source $::env(BLOCK_DIR)/clock.tcl
 # clock tree
 # The tree is built without non-default rules, since repair_timing can stop on them
 # (ODB-0445). The trunk gets its rule once the cells are final.
+set tree_options {}
+if { !$clock_dummy_loads } {
+  lappend tree_options -dont_use_dummy_load
+}
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
+  -tree_buf $clock_tree_buffer \
+  -sink_clustering_buffer $clock_leaf_cluster_buffer \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -20,7 +26,50 @@ clock_tree_synthesis \
   -macro_clustering_max_diameter $clock_macro_cluster_diameter \
   -balance_levels \
   -apply_ndr none \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$tree_options
+
+# buffer sizes by height above the sinks
+# The builder sizes every buffer alike. A buffer's height is 0 where it drives a
+# sink, and one more than its highest buffer load otherwise, and each height listed
+# in clock_height_buffers takes that size.
+proc buffer_height { inst heights } {
+  upvar $heights height
+  if { [dict exists $height $inst] } {
+    return [dict get $height $inst]
+  }
+  set level 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set load [$iterm getInst]
+    if { [string match clkbuf_* [$load getName]] && [[$load getMaster] getName] in $::clock_buffers } {
+      set level [expr {max($level, [buffer_height $load height] + 1)}]
+    }
+  }
+  dict set height $inst $level
+  return $level
+}
+
+set heights [dict create]
+set resized [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ni $clock_buffers } {
+    continue
+  }
+  set height [buffer_height $inst heights]
+  if { $height < [llength $clock_height_buffers] } {
+    set master [lindex $clock_height_buffers $height]
+    if { [[$inst getMaster] getName] ne $master } {
+      replace_cell [get_cells [string map {[ \[ ] \]} [$inst getName]]] $master
+      dict incr resized "$height $master"
+    }
+  }
+}
+dict for {key count} $resized {
+  utl::info FLW 68 "height [lindex $key 0]: $count buffers to [lindex $key 1]"
+}
 
 # pins at the root of their tree
 # A port register on the divided clock's tree sees, in test mode, clk through the

@@ -2,6 +2,16 @@
 
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
+set clock_tree_buffer sg13g2_buf_8
+
+# Leaves of sg13g2_buf_2 and no dummy loads took the clock stage's power estimate
+# from 36.62 to 31.91 mW, for 0.6 ns more insertion (C25 against C20). The tree's
+# own levels stay at sg13g2_buf_8, since smaller ones cost more insertion and
+# setup than they save (C21, C27, C28). clock_height_buffers sizes the levels
+# above the sinks when it is not empty.
+set clock_leaf_cluster_buffer sg13g2_buf_2
+set clock_dummy_loads 0
+set clock_height_buffers {}
 
 # The kit's Liberty allows a fanout of 8, clock nets included, so leaf clusters hold
 # eight sinks at most and the root is buffered every 100 um on its way to them.
@@ -34,6 +44,9 @@ set clock_mux_register_inputs {
 set clock_balanced_roots {u_core.u_clock_reset.u_rx_clock_mux.u_mux/X}
 set clock_balance_buffer sg13g2_buf_8
 set clock_balance_tolerance 0.10
+
+# clk's delay-balance chains, at 4.0 uW a buffer against sg13g2_buf_8's 9.9 uW
+set clock_skew_buffer sg13g2_buf_2
 
 # clk's delays balanced by buffers ahead of early subtrees (clock_balance.tcl): once
 # the gates hang where they stay, again after the typical-corner session and again on
