@@ -331,6 +331,8 @@ REVB_SCRIPT_ARGS = RESET_RTL="$(REVB_RTL)" RESET_TB=$(REVB_SRC)/tests/reset/tymp
   CLOCK_DB_DIR=$(REVB_DIR) \
   EM_DB=$(REVB_DIR)/6_final.odb EM_DIR=build/signoff_revb/ir LAYER_DB=$(REVB_DIR)/6_final.odb \
   PAD_DB=$(REVB_DIR)/6_final.odb FLOORPLAN_DB=$(REVB_DIR)/6_final.odb FLOORPLAN_SKIP=utilization \
+  CELL_KINDS_DB=$(REVB_DIR)/6_final.odb CELL_KINDS_REPORT=build/signoff_revb/report.json \
+  ANALYSIS_DB=$(REVB_DIR)/6_final.odb ANALYSIS_SIGNOFF=build/signoff_revb \
   CHECK_DIR=build/checks_revb
 
 signoff-revb: $(REVB_DIR)/6_final.gds
@@ -398,8 +400,9 @@ revb: $(REVB_DIR)/6_final.gds
 revb-src: $(REVB_SRC)/design.json
 revb-synth: $(REVB_DIR)/1_synth.v
 
-$(REVB_DIR)/%: STAMP_DIR = $(REVB_DIR)/stamps
-$(REVB_DIR)/%: LOG_DIR = $(REVB_DIR)/logs
+# private, so that the base's stages that revision B needs keep their own stamps and logs
+$(REVB_DIR)/%: private STAMP_DIR = $(REVB_DIR)/stamps
+$(REVB_DIR)/%: private LOG_DIR = $(REVB_DIR)/logs
 
 $(REVB_DIR)/stamps/src.hash: FORCE
 	$(call stamp,eco/apply.sh $(sort $(wildcard eco/revb/*.patch)) $(REVB_FROZEN))
@@ -483,6 +486,54 @@ cell-kinds:
 	env CELL_KINDS_DB=$(CELL_KINDS_DB) CELL_KINDS_REPORT=$(CELL_KINDS_REPORT) $(OPENROAD) -no_init -no_splash -exit flow/scripts/cell_kinds.tcl \
 	  > $(CHECK_DIR)/cell_kinds.txt 2>&1; grep -v '^\[' $(CHECK_DIR)/cell_kinds.txt
 	@grep -q '^CELLS PASS' $(CHECK_DIR)/cell_kinds.txt
+
+SIGNOFF_SCRIPTS += cell-kinds
+
+# clock network power and clk's insertion by stage, from a sign-off run's power,
+# extraction and activity on the final database
+ANALYSIS_DB ?= $(RESULT_DIR)/6_final.odb
+ANALYSIS_SIGNOFF ?= build/signoff_full
+
+.PHONY: clock-analysis
+
+clock-analysis:
+	@mkdir -p $(CHECK_DIR)
+	env ANALYSIS_DB=$(ANALYSIS_DB) ANALYSIS_SIGNOFF=$(ANALYSIS_SIGNOFF) ANALYSIS_REPORT=$(CHECK_DIR)/clock_analysis.txt \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit flow/scripts/clock_analysis.tcl > $(CHECK_DIR)/clock_analysis.log 2>&1 \
+	  || { tail -n 5 $(CHECK_DIR)/clock_analysis.log; exit 1; }
+	@grep -q '^ANALYSIS DONE' $(CHECK_DIR)/clock_analysis.txt
+
+SIGNOFF_SCRIPTS += clock-analysis
+
+# clk's tree over the floorplan, by level, on each final database
+PICTURE_RUN ?= this build
+
+.PHONY: picture-clock
+
+picture-clock: $(REPORT_DIR)/clock_tree.png $(REVB_REPORTS)/clock_tree.png
+
+$(REPORT_DIR)/clock_tree.png: $(RESULT_DIR)/6_final.odb flow/scripts/clock_picture.py
+	$(call run,picture_clock,$(OPENROAD) -python -no_splash -exit flow/scripts/clock_picture.py $< $@ "Clock tree of clk, $(PICTURE_RUN), release base")
+
+$(REVB_REPORTS)/clock_tree.png: $(REVB_DIR)/6_final.odb flow/scripts/clock_picture.py
+	$(call run,picture_clock_revb,$(OPENROAD) -python -no_splash -exit flow/scripts/clock_picture.py $< $@ "Clock tree of clk, $(PICTURE_RUN), revision B")
+
+# workload power of a stage's database ahead of routing, on the flow's wire estimate
+# and a sign-off run's activity, by clock network kind (power_corner.tcl)
+POWER_STAGE ?= 5_1_cts
+POWER_PARASITICS ?= placement
+POWER_ACTIVITY_RUN ?= build/signoff_revb
+
+.PHONY: power-stage
+
+power-stage: $(RESULT_DIR)/$(POWER_STAGE).odb
+	@mkdir -p $(REPORT_DIR)/power_stage
+	env POWER_CORNER=typ_1p20V_25C POWER_WORK=$(REPORT_DIR)/power_stage POWER_DB=$< POWER_SPEF= \
+	  POWER_PARASITICS=$(POWER_PARASITICS) POWER_BOARD=$(POWER_ACTIVITY_RUN)/power/ports.sdc \
+	  POWER_ACTIVITY=$(POWER_ACTIVITY_RUN)/activity/activity.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/power_corner.tcl > $(REPORT_DIR)/power_$(POWER_STAGE).log 2>&1 \
+	  || { tail -n 20 $(REPORT_DIR)/power_$(POWER_STAGE).log; exit 1; }
+	@grep '^POWER\|^KIND' $(REPORT_DIR)/power_$(POWER_STAGE).log
 
 # wires before and after revision B's ECO, every trunk net among them
 .PHONY: revb-wire-check

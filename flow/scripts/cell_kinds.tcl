@@ -15,7 +15,10 @@ set block [ord::get_db_block]
 # cells: every row cell with a signal pin, so fill, decap and taps stay apart.
 # Logic takes no buffer, delay cell or tie, because the floorplan removes ABC's
 # buffers and the placement replaces the synthesis ties, so one under a synthesis
-# name falls in no kind.
+# name falls in no kind. The tree builder names only its leaf clusters' buffers
+# clkbuf_leaf_, and some of its other buffers drive registers as well, so tree_leaf
+# is not every clock buffer next to a register. Revision B's cone gates and ties
+# share a name pattern and are told apart by the master.
 set kinds {
   logic        placed {^(_[0-9]+_|u_.*)$}                          {^CORE sg13g2_(?!buf_|dlygate|tie|fill_|decap_|antenna)}
   scan_enable  placed {^scan_enable_[0-9]+_[0-9]+_buffer$}         {^CORE sg13g2_buf_[0-9]+$}
@@ -23,7 +26,8 @@ set kinds {
   tie          placed {^tie_tie(hi|lo)_[0-9]+$}                    {^CORE sg13g2_tie(hi|lo)$}
   sram_input   placed {^sram_input_[0-9]+$}                        {^CORE sg13g2_buf_[0-9]+$}
   place_repair placed {^place[0-9]+$}                              {^CORE sg13g2_buf_[0-9]+$}
-  tree         placed {^clkbuf_(?!skew_|balance_|cut_)}            {^CORE sg13g2_buf_[0-9]+$}
+  tree         placed {^clkbuf_(?!skew_|balance_|cut_|leaf_)}      {^CORE sg13g2_buf_[0-9]+$}
+  tree_leaf    placed {^clkbuf_leaf_}                              {^CORE sg13g2_buf_[0-9]+$}
   dummy_load   placed {^clkload[0-9]+$}                            {^CORE sg13g2_(buf|inv)_[0-9]+$}
   cut_leaf     placed {^clkbuf_cut_}                               {^CORE sg13g2_buf_[0-9]+$}
   rx_balance   placed {^clkbuf_balance_}                           {^CORE sg13g2_buf_[0-9]+$}
@@ -31,6 +35,10 @@ set kinds {
   hold         placed {^hold[0-9]+$}                               {^CORE sg13g2_(dlygate|buf_)}
   repair       placed {^(wire|fanout|max_cap|max_length|load_slew|rebuffer|split)[0-9]+$} {^CORE sg13g2_(buf|inv)_[0-9]+$}
   antenna      placed {^ANTENNA_}                                  {^CORE_ANTENNACELL sg13g2_antennanp$}
+  eco_logic    placed {^eco_revb_[0-9]+$}                          {^CORE sg13g2_(?!buf_|dlygate|tie|fill_|decap_|antenna)}
+  eco_tie      placed {^eco_revb_[0-9]+$}                          {^CORE sg13g2_tie(hi|lo)$}
+  eco_isolation placed {^eco_revb_isolate_[0-9]+$}                 {^CORE sg13g2_buf_[0-9]+$}
+  eco_repair   placed {^eco_revb_repair_[0-9]+$}                   {^CORE sg13g2_(buf|inv)_[0-9]+$}
   fill         apart  {}                                           {^CORE_SPACER sg13g2_fill_[0-9]+$}
   decap        apart  {}                                           {^CORE(_SPACER)? sg13g2_decap_}
   tap          apart  {}                                           {^CORE_WELLTAP }
@@ -44,7 +52,8 @@ set labels {
   tie          "tie cells"
   sram_input   "SRAM input buffers"
   place_repair "repair buffers, timing-driven placement"
-  tree         "clock tree, builder's buffers"
+  tree         "clock tree, builder's other buffers"
+  tree_leaf    "clock tree, builder's leaf buffers"
   dummy_load   "clock tree, builder's dummy loads"
   cut_leaf     "clock leaf buffers for cut-off sinks"
   rx_balance   "rx_clk register subtree balance"
@@ -52,6 +61,10 @@ set labels {
   hold         "hold and delay cells"
   repair       "repair buffers, repair_design and repair_timing"
   antenna      "antenna diodes"
+  eco_logic    "revision B ECO, new cone gates"
+  eco_tie      "revision B ECO, tie cells"
+  eco_isolation "revision B ECO, isolation buffers"
+  eco_repair   "revision B ECO, repair buffers"
   fill         "fill"
   decap        "decap"
   tap          "taps"
@@ -136,11 +149,22 @@ if { $report_file ne "" } {
     set input_digests [exec jq -r {.inputs | to_entries[] | .value} $report_file]
     set signoff_placed [exec jq -r {.figures.placed_cells // "none"} $report_file]
     set signoff_logic [exec jq -r {.figures.logic_cells // "none"} $report_file]
-    puts "sign-off's report $report_file: placed_cells $signoff_placed, logic_cells $signoff_logic"
+    set signoff_added [exec jq -r {.figures.cells_added // "none"} $report_file]
+    puts "sign-off's report $report_file: placed_cells $signoff_placed, logic_cells $signoff_logic,\
+      cells_added $signoff_added"
+    set eco_cells [tcl::mathop::+ {*}[dict values [dict filter $counts key eco_*]]]
     if { $digest ni $input_digests } {
       lappend failures "$report_file was made on another database"
     } elseif { $signoff_placed ne $placed } {
       lappend failures "placed cells $placed, sign-off's placed_cells $signoff_placed"
+    } elseif { $signoff_added ne "none" } {
+      # An ECO's sign-off counts logic_cells on its new synthesis, not on this database,
+      # so the ECO kinds are held to the cells that it added instead.
+      if { $signoff_added ne $eco_cells } {
+        lappend failures "ECO cells $eco_cells, sign-off's cells_added $signoff_added"
+      } else {
+        set compared "as sign-off's placed_cells and cells_added"
+      }
     } elseif { $signoff_logic ne [dict get $counts logic] } {
       lappend failures "logic cells [dict get $counts logic], sign-off's logic_cells $signoff_logic"
     } else {

@@ -242,7 +242,9 @@ for name, number in (("Activ", 1), ("GatPoly", 5), ("Metal1", 8), ("Metal2", 10)
     region = drawn((number, 0), (number, 22)).merged()
     log(f"density {name:10s} {100.0 * region.area() / chip_area:6.2f} %")
 
+# No write time in the headers, so that a rebuild gives the same checksum
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(output, options)
 log(f"wrote {output}")
