@@ -58,3 +58,12 @@ B10,2026-12-24,86f008a,revision B ECO,,,,-0.031,,,,,,,0,every held wire an obstr
 B11,2026-12-24,e66518b (working tree),revision B ECO,,,,-0.037,,2.907,-0.037,,0.021,,0,"the router's patches held as obstructions and compared; a kept driver at the fanout limit hands a scan data load to its isolation buffer; sign-off --only: routing open on top_layer alone, electrical 28 of 28, cells_added 549, nets_rerouted 905; runs/b1_revision_b_eco.rst"
 B12,2026-12-24,59a20ac,revision B ECO,,,,0.115,,2.905,0.115,,0.022,,0,"new nets over 300 um buffered (44 repair buffers); sign-off --only: routing open on top_layer alone, electrical, frozen and antenna pass, cells_added 567, nets_rerouted 921; runs/b1_revision_b_eco.rst"
 R27,2026-12-24,583a48f,sign-off (release 1.2: revision B),45812,818287,56.4,0.115,0.000,2.905,0.115,0.000,0.022,0,0,release run from a clean clone with an empty build folder and HOME (2 h 28 min): revision B SIGNOFF OPEN with only the top_layer tool row and 29 groups passed (frozen 7 of 7; goals 7 of 7: 567 cells added; 221 removed; 0 moved; 921 nets rerouted); release 1.1 rebuilt byte for byte R25 and SIGNOFF OPEN with the same row; every project script passes on both; revision B clk skew 0.369 ns; power 37.24 mW; revision B's database byte for byte trial B12's; runs/b1_revision_b_eco.rst
+C20,2026-12-25,"bea86cb working tree (R27's tree settings, unchanged)",clock tree,,,,0.00,,,,,,,,"36.62 mW at the clock stage (placement estimate, typical corner, R27's activity); clk 2.778 to 3.078 ns after the slow session; 102 balance buffers; R25's placed database; runs/c20_clock_power.rst"
+C21,2026-12-25,"bea86cb working tree (sg13g2_buf_4 tree and leaves, no dummy loads)",clock tree,,,,-0.22,,,,,,,,32.37 mW; clk 4.402 to 4.712 ns; 620 balance buffers; R25's placed database; runs/c20_clock_power.rst
+C22,2026-12-25,bea86cb working tree (as C21 with buffers 200 um apart),clock tree,,,,-0.06,,,,,,,,"33.35 mW; clk 3.285 to 3.773 ns, skew 0.488 ns; 430 balance buffers; R25's placed database; runs/c20_clock_power.rst"
+C23,2026-12-25,"bea86cb working tree (sg13g2_buf_2 leaves, buffers 200 um apart)",clock tree,,,,,,,,,,,,stopped in the clock stage's setup repair (tree stage setup -1.14 ns); no figures; R25's placed database; runs/c20_clock_power.rst
+C24,2026-12-25,"bea86cb working tree (sg13g2_buf_4 leaves, no dummy loads)",clock tree,,,,0.24,,,,,,,,33.40 mW; clk 3.310 to 3.691 ns; 277 balance buffers; R25's placed database; runs/c20_clock_power.rst
+C25,2026-12-25,"bea86cb working tree (sg13g2_buf_2 leaves and balance buffers, no dummy loads)",clock tree,,,,0.08,,,,,,,,31.91 mW; clk 3.514 to 3.869 ns; 270 balance buffers; taken to the first routed trial; R25's placed database; runs/c20_clock_power.rst
+C26,2026-12-25,bea86cb working tree (as C24 with buffers 150 um apart),clock tree,,,,0.19,,,,,,,,34.09 mW; clk 3.089 to 3.431 ns; 292 balance buffers; R25's placed database; runs/c20_clock_power.rst
+C27,2026-12-25,bea86cb working tree (as C24 with height 1 at sg13g2_buf_4),clock tree,,,,-0.02,,,,,,,,32.78 mW; clk 3.511 to 3.883 ns; 382 balance buffers; R25's placed database; runs/c20_clock_power.rst
+C28,2026-12-25,bea86cb working tree (as C24 with heights 1 and 2 at sg13g2_buf_4),clock tree,,,,-0.06,,,,,,,,32.57 mW; clk 3.732 to 4.104 ns; 410 balance buffers; R25's placed database; runs/c20_clock_power.rst

@@ -117,3 +117,16 @@ reason = "lock-up latches where a scan chain passes from one clock tree to anoth
 # workload power
 [power]
 workload = "test=workload"
+
+# power recovery
+# Release 1.2 (R27) drew 37.24 mW at the workload, 14.18 mW of it in the clock
+# group. The goal is 10% under that. With every other group at R27's figure it
+# leaves the clock group 3.74 mW less than R27's, which the clock stage's
+# estimate of the leaner tree (C25) allows (runs/c20_clock_power.rst).
+[[goal]]
+figure = "power_mw"
+max = 33.5
+
+[[goal]]
+figure = "clock_power_mw"
+max = 10.4
