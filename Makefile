@@ -335,7 +335,10 @@ REVB_SCRIPT_ARGS = RESET_RTL="$(REVB_RTL)" RESET_TB=$(REVB_SRC)/tests/reset/tymp
   ANALYSIS_DB=$(REVB_DIR)/6_final.odb ANALYSIS_SIGNOFF=build/signoff_revb \
   CHECK_DIR=build/checks_revb
 
+# The [frozen] table lists the cells that the ECO removed from this build's base, so
+# it is written again from the ECO's record before sign-off reads it.
 signoff-revb: $(REVB_DIR)/6_final.gds
+	$(MAKE) revb-frozen
 	signoff run signoff/tympanum_revb.toml $(SIGNOFF_ARGS) --out build/signoff_revb; echo $$? > build/signoff_revb.status
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) revb-wire-check $(REVB_SCRIPT_ARGS)
 	exit $$(cat build/signoff_revb.status)

@@ -599,7 +599,12 @@ the clock's duty cycle at the core and not a property of the tree, so the
 delay of each edge is counted from the pad's output for that edge.
 
 The clock stage (``flow/scripts/cts.tcl``) builds each tree with at most
-eight sinks a leaf and then adjusts it. SRAM clock pins hang from the nearest
+eight sinks a leaf and then adjusts it. The tree's own levels use
+``sg13g2_buf_8`` and its leaf buffers ``sg13g2_buf_2``, with no dummy
+loads. A leaf drives at most eight clock pins within 50 um, which a
+``sg13g2_buf_2`` does within the slew limit, and the smaller leaves and
+the missing dummy loads take about a quarter of the clock network's power
+(runs/c20_clock_power.rst). The price is about 0.6 ns more insertion. SRAM clock pins hang from the nearest
 register leaf with room. On the receiver's clock, buffers ahead of the
 register subtree delay the byte capture and write pointer registers by about
 0.4 ns, so that they arrive with the FIFO entries behind their clock gates.
@@ -614,7 +619,7 @@ stage therefore balances ``clk`` by adding delay
 (``flow/scripts/clock_balance.tcl``). The latest sink sets the top of a
 window 0.30 ns deep, the target less 0.10 ns for the routed wires. From the
 root down, each load pin of a tree net whose subtree lies below the window
-gets a chain of ``sg13g2_buf_8`` ahead of it: as many as bring its earliest
+gets a chain of ``sg13g2_buf_2`` ahead of it: as many as bring its earliest
 sink into the window without taking its latest sink past the top. A subtree
 wider than the window gets what its latest sink allows, and its branches get
 the rest further down. A clock gate whose enable keeps less than 0.30 ns of

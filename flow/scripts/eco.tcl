@@ -95,7 +95,15 @@ set_false_path -setup -to [get_clocks $eco_skipped_clocks]
 # Pin swaps and gate clones reconnect pins, which in a session read from a database
 # stopped the resizer with a segmentation fault in the global router's net update
 # (R23, three clock gate enables at -0.10 ns): the repair only sizes.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_pin_swap -skip_gate_cloning
+# On R28's routed database the resizer still crashed on its first sizing move here
+# (signal 11, with and without buffer removal), which ended the build. A setup miss
+# is therefore reported and left to sign-off, and the route stage's margin is what
+# keeps it away.
+if { [sta::worst_slack -max] < -$eco_setup_margin } {
+  utl::warn FLW 93 [format "setup miss of %.3f ns on sign-off's extraction left unrepaired" [sta::worst_slack -max]]
+} else {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_pin_swap -skip_gate_cloning
+}
 unset_path_exceptions -setup -to [get_clocks $eco_skipped_clocks]
 
 # Hold on the skipped clocks and pins is repaired at the clock stage, one corner a

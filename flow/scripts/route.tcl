@@ -72,9 +72,9 @@ proc repair_electrical {} {
 
 # repair on global-route parasitics
 repair_electrical
-repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 remove_rebuffer_chains
-repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffering
 repair_hold $clock_hold_margin $hold_repair_skipped_clocks $hold_repair_skipped_pins
 global_route -start_incremental
 detailed_placement
@@ -112,9 +112,9 @@ global_connect
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_electrical
-repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 remove_rebuffer_chains
-repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffering
 repair_hold $clock_hold_margin $hold_repair_skipped_clocks $hold_repair_skipped_pins
 global_route -start_incremental
 detailed_placement

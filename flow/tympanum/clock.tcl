@@ -70,6 +70,12 @@ set clock_sram_leaf_pattern clkbuf_leaf_*_clk_in_regs
 set clock_setup_margin 0.10
 set clock_hold_margin 0.10
 
+# Setup repair on the global routes keeps back the gap to sign-off's extraction. With
+# the clock stage's 0.10 ns the leaner tree's worst path read -0.078 ns on sign-off's
+# extraction (R28, a detector floor register), where R23 had measured +0.149 ns on
+# global routes against -0.096 ns after extraction: 0.10 plus that 0.245 ns gap.
+set route_setup_margin 0.35
+
 # Hold repair leaves out the divided clocks' captures (repair_hold), since with both
 # corners loaded they take the slow corner's latency up to their divider at the fast
 # one too. The clock stage repairs them in sessions of one corner each, slow and then
