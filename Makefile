@@ -493,7 +493,8 @@ cell-kinds:
 SIGNOFF_SCRIPTS += cell-kinds
 
 # clock network power and clk's insertion by stage, from a sign-off run's power,
-# extraction and activity on the final database
+# extraction and activity on the final database, after make signoff (revision B's
+# with the revision's script arguments)
 ANALYSIS_DB ?= $(RESULT_DIR)/6_final.odb
 ANALYSIS_SIGNOFF ?= build/signoff_full
 
@@ -505,8 +506,6 @@ clock-analysis:
 	  $(OPENROAD) -no_init -no_splash -threads 4 -exit flow/scripts/clock_analysis.tcl > $(CHECK_DIR)/clock_analysis.log 2>&1 \
 	  || { tail -n 5 $(CHECK_DIR)/clock_analysis.log; exit 1; }
 	@grep -q '^ANALYSIS DONE' $(CHECK_DIR)/clock_analysis.txt
-
-SIGNOFF_SCRIPTS += clock-analysis
 
 # clk's tree over the floorplan, by level, on each final database
 PICTURE_RUN ?= this build
