@@ -5,6 +5,7 @@ read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 source $::env(BLOCK_DIR)/clock.tcl
+source flow/scripts/clock_taps.tcl
 
 # clock tree
 # The tree is built without non-default rules, since repair_timing can stop on them
@@ -77,27 +78,6 @@ dict for {key count} $resized {
 # tree (run R4, limit 0.5 ns). Each listed pin is hung from the tree's root net at
 # the mux.
 set block [ord::get_db_block]
-proc move_clock_sink { sink net {keep_buffer 0} } {
-  set old_net [$sink getNet]
-  set driver [$old_net getFirstOutput]
-  $sink disconnect
-  $sink connect $net
-  utl::info FLW 51 "[[$sink getInst] getName]/[[$sink getMTerm] getName] moved from [$old_net getName] to [$net getName]"
-  if { !$keep_buffer } {
-    remove_unloaded_buffer $old_net $driver
-  }
-}
-
-proc remove_unloaded_buffer { old_net driver } {
-  if { [llength [$old_net getITerms]] == 1 && [[[$driver getInst] getMaster] getType] eq "CORE" } {
-    set buffer [$driver getInst]
-    set input_net [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $old_net
-    utl::info FLW 52 "[$input_net getName] loses its unloaded tree buffer"
-  }
-}
-
 foreach {pin_name root_pin_name} $clock_root_sinks {
   set root_net [[sta::sta_to_db_pin [get_pins $root_pin_name]] getNet]
   move_clock_sink [sta::sta_to_db_pin [get_pins $pin_name]] $root_net
@@ -147,71 +127,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# bypass mux inputs on the register tree
-# A bypass mux clocks its port registers from clk in test mode only. Its clk input
-# hangs from the register tree at the level, from the nearest leaf buffer up, that
-# brings the mean arrival of its registers closest to the median arrival of clk's
-# registers at the slow corner.
-proc rising_arrival { pin } {
-  get_property $pin slack_max
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if { $path eq "NULL" } {
-    utl::error FLW 57 "no rising clock arrival at [get_full_name $pin]"
-  }
-  return [sta::time_sta_ui [$path arrival]]
-}
-
-proc clocked_sinks { net } {
-  set sinks {}
-  set pending [list $net]
-  set visited [dict create]
-  while { [llength $pending] > 0 } {
-    set pending [lassign $pending net]
-    if { [dict exists $visited $net] } {
-      continue
-    }
-    dict set visited $net 1
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if { ([$master isSequential] && [$master getName] ni $::clock_gate_cells) || [$master isBlock] } {
-        lappend sinks $iterm
-        continue
-      }
-      if { [$master getType] ne "CORE" } {
-        continue
-      }
-      foreach output [[$iterm getInst] getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return $sinks
-}
-
-proc mean_arrival { iterms } {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [rising_arrival [get_pins [pin_name $iterm]]]}]
-  }
-  return [expr {$sum / [llength $iterms]}]
-}
-
-proc pin_name { iterm } {
-  return [string map {[ \[ ] \]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-}
-
-proc median_clk_arrival {} {
-  set arrivals [lsort -real [lmap pin [all_registers -rise_clock clk -clock_pins] {rising_arrival $pin}]]
-  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  utl::info FLW 58 [format "median clk arrival %.3f ns over %d registers" $median [llength $arrivals]]
-  return $median
-}
 
 proc nearest_inst { iterm pattern } {
   lassign [$iterm getAvgXY] found x y
@@ -407,72 +322,8 @@ foreach clock_name $clock_balanced_clocks {
   balance_clock $clock_name $clock_balance_passes
 }
 
-set median_arrival [median_clk_arrival]
-
-# The search times test mode, where clk alone clocks every register.
-set generated {}
-foreach clock [all_clocks] {
-  if { [get_property $clock is_generated] } {
-    lappend generated $clock
-  }
-}
-delete_generated_clock $generated
-set_case_analysis 1 [get_ports test_mode]
-foreach {pin_name leaf_pattern} $clock_mux_register_inputs {
-  set sink [sta::sta_to_db_pin [get_pins $pin_name]]
-  set output [[$sink getInst] findITerm X]
-  set registers [clocked_sinks [$output getNet]]
-  lassign [$sink getAvgXY] found x y
-  set nearest ""
-  set nearest_distance inf
-  foreach inst [$block getInsts] {
-    if { [string match $leaf_pattern [$inst getName]] } {
-      lassign [$inst getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if { $distance < $nearest_distance } {
-        set nearest $inst
-        set nearest_distance $distance
-      }
-    }
-  }
-  if { $nearest eq "" } {
-    utl::error FLW 54 "no leaf buffer $leaf_pattern for $pin_name"
-  }
-
-  # Try each level up to the root, where the net has room under the fanout limit.
-  set best ""
-  set best_error inf
-  set net [[$nearest findITerm A] getNet]
-  for {set level 1} {$net ne "NULL"} {incr level} {
-    if { [llength [$net getITerms]] <= $clock_cluster_size } {
-      move_clock_sink $sink $net
-      estimate_parasitics -placement
-      set arrival [mean_arrival $registers]
-      set error [expr {abs($arrival - $median_arrival)}]
-      utl::info FLW 59 [format "%s on %s, level %d: %d registers at %.3f ns" \
-        $pin_name [$net getName] $level [llength $registers] $arrival]
-      if { $error < $best_error } {
-        set best $net
-        set best_error $error
-      }
-      # Arrivals fall with each level up, so the search ends below the median.
-      if { $arrival < $median_arrival } {
-        break
-      }
-    }
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE" } {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  if { $best eq "" } {
-    utl::error FLW 56 "no net above [$nearest getName] with room for $pin_name"
-  }
-  move_clock_sink $sink $best
-  utl::info FLW 61 [format "%s on %s, %.3f ns from the median" $pin_name [$best getName] $best_error]
-}
-unset_case_analysis [get_ports test_mode]
+# bypass mux inputs on the register tree (clock_taps.tcl)
+hang_mux_inputs 0
 
 detailed_placement
 global_connect

@@ -72,7 +72,7 @@ proc repair_electrical {} {
 
 # repair on global-route parasitics
 repair_electrical
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
 remove_rebuffer_chains
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffering
 repair_hold $clock_hold_margin $hold_repair_skipped_clocks $hold_repair_skipped_pins
@@ -91,6 +91,20 @@ source flow/scripts/clock_balance.tcl
 foreach clock_name $clock_balanced_clocks {
   balance_clock $clock_name $clock_balance_passes
 }
+
+# bypass mux inputs delayed
+# On the leaner tree this balance delays clk's registers by about 0.4 ns, and the taps
+# that the clock stage chose then left the capture-mode port registers 0.73 ns apart
+# (R28, limit 0.5 ns).
+source flow/scripts/clock_taps.tcl
+global_route -start_incremental
+if { [delay_mux_inputs] > 0 } {
+  rule_former_leaves
+}
+detailed_placement
+global_route -end_incremental
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # antennas
 # Diodes go in with 20% in hand. Two rounds after detailed routing left one Metal2
@@ -112,7 +126,7 @@ global_connect
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_electrical
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
 remove_rebuffer_chains
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffering
 repair_hold $clock_hold_margin $hold_repair_skipped_clocks $hold_repair_skipped_pins

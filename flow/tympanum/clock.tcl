@@ -45,8 +45,11 @@ set clock_balanced_roots {u_core.u_clock_reset.u_rx_clock_mux.u_mux/X}
 set clock_balance_buffer sg13g2_buf_8
 set clock_balance_tolerance 0.10
 
-# clk's delay-balance chains, at 4.0 uW a buffer against sg13g2_buf_8's 9.9 uW
-set clock_skew_buffer sg13g2_buf_2
+# clk's delay-balance chains. sg13g2_buf_2 draws 4.0 uW a buffer against sg13g2_buf_8's
+# 9.9 uW, but where it drives a chain's loads it takes well over the planned stage:
+# on R28's clock-stage database the route stage's balance then overshot by 0.6 ns at
+# the interpolator's held-peak gates and ended at 0.829 ns of skew.
+set clock_skew_buffer sg13g2_buf_4
 
 # clk's delays balanced by buffers ahead of early subtrees (clock_balance.tcl): once
 # the gates hang where they stay, again after the typical-corner session and again on
@@ -73,7 +76,10 @@ set clock_hold_margin 0.10
 # Setup repair on the global routes keeps back the gap to sign-off's extraction. With
 # the clock stage's 0.10 ns the leaner tree's worst path read -0.078 ns on sign-off's
 # extraction (R28, a detector floor register), where R23 had measured +0.149 ns on
-# global routes against -0.096 ns after extraction: 0.10 plus that 0.245 ns gap.
+# global routes against -0.096 ns after extraction: 0.10 plus that 0.245 ns gap. The
+# margin serves the sizing repair that follows the buffering one: with 0.35 ns the
+# buffering repair strung 18 rebuffer cells, and their removal crashed in the global
+# router (R29).
 set route_setup_margin 0.35
 
 # Hold repair leaves out the divided clocks' captures (repair_hold), since with both
