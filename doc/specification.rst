@@ -619,7 +619,7 @@ stage therefore balances ``clk`` by adding delay
 (``flow/scripts/clock_balance.tcl``). The latest sink sets the top of a
 window 0.30 ns deep, the target less 0.10 ns for the routed wires. From the
 root down, each load pin of a tree net whose subtree lies below the window
-gets a chain of ``sg13g2_buf_2`` ahead of it: as many as bring its earliest
+gets a chain of ``sg13g2_buf_4`` ahead of it: as many as bring its earliest
 sink into the window without taking its latest sink past the top. A subtree
 wider than the window gets what its latest sink allows, and its branches get
 the rest further down. A clock gate whose enable keeps less than 0.30 ns of
@@ -644,7 +644,11 @@ corner too, so those captures are left out of the stage's two-corner repair.
 The route stage balances ``clk`` a last time on the global routes, after its
 first repair: they take leaf wires round the SRAMs, and in run R23, balanced
 at the clock stage alone, the routed tree spread over 0.520 ns where the
-clock stage's estimate read 0.300 ns.
+clock stage's estimate read 0.300 ns. With the ``sg13g2_buf_2`` leaves
+this last balance delays most of ``clk`` by about 0.4 ns, so buffers then go
+in ahead of each bypass mux's ``clk`` input until its registers meet
+``clk``'s median in test mode again (R28's capture port skew was 0.726 ns
+without them).
 
 ``make clock-check`` holds both rules on the routed database. It times the
 tree on an extraction made as sign-off makes it, read back through SPEF,

@@ -120,6 +120,7 @@ C25   buf_8 tree, buf_2 leaves, no dummies       31.91  3.514 to 3.869     270  
 C26   as C24, buffers 150 um apart               34.09  3.089 to 3.431     292  +0.19   2,253
 C27   as C24, height 1 at buf_4                  32.78  3.511 to 3.883     382  -0.02   2,459
 C28   as C24, heights 1 and 2 at buf_4           32.57  3.732 to 4.104     410  -0.06   2,611
+C29   as C25, heights 0 and 1 at buf_2, buf_4    stopped in the stage's ``repair_design`` (ORD-2018)
 ====  ======================================  ========  ===============  =====  ======  =====
 
 In C21 to C28 the delay-balance chains use the leaves' buffer size, and in

@@ -67,3 +67,6 @@ C25,2026-12-25,"bea86cb working tree (sg13g2_buf_2 leaves and balance buffers, n
 C26,2026-12-25,bea86cb working tree (as C24 with buffers 150 um apart),clock tree,,,,0.19,,,,,,,,34.09 mW; clk 3.089 to 3.431 ns; 292 balance buffers; R25's placed database; runs/c20_clock_power.rst
 C27,2026-12-25,bea86cb working tree (as C24 with height 1 at sg13g2_buf_4),clock tree,,,,-0.02,,,,,,,,32.78 mW; clk 3.511 to 3.883 ns; 382 balance buffers; R25's placed database; runs/c20_clock_power.rst
 C28,2026-12-25,bea86cb working tree (as C24 with heights 1 and 2 at sg13g2_buf_4),clock tree,,,,-0.06,,,,,,,,32.57 mW; clk 3.732 to 4.104 ns; 410 balance buffers; R25's placed database; runs/c20_clock_power.rst
+C29,2026-12-25,bea86cb working tree (as C25 with heights 0 and 1 at sg13g2_buf_2 and sg13g2_buf_4),clock tree,,,,,,,,,,,,stopped in the clock stage's repair_design with ORD-2018 (pin is not an ITerm) after the height sizing; not taken further; runs/c20_clock_power.rst
+R28,2026-12-25,"f5e5cd0 (copy, THREADS=6)",revision B ECO,,,,-0.078,,,,,,0,,"C25's tree routed (65 min); ECO stage view -0.078 ns at a detector floor register, its resizer crashed (signal 11); --only power,electrical,clocks on revision B: 32.23 mW, clock 9.39 mW, clock slew 127.8 ps, capture port skew 0.726 ns FAIL; runs/r28_leaner_tree.rst"
+R29,2026-12-25,9ab653c,route,,,,,,,,,,,,release run from a clean clone; stopped after 15 min: removing 18 chained rebuffer cells after the 0.35 ns buffering repair crashed in the global router; runs/r28_leaner_tree.rst

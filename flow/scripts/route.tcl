@@ -102,7 +102,7 @@ if { [delay_mux_inputs] > 0 } {
   rule_former_leaves
 }
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -113,7 +113,7 @@ set antenna_margin 20
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_antenna.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/congestion_antenna.rpt
 global_connect
 
 # repair after rerouting
@@ -132,7 +132,7 @@ repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buf
 repair_hold $clock_hold_margin $hold_repair_skipped_clocks $hold_repair_skipped_pins
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_final.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/congestion_final.rpt
 global_connect
 check_placement -verbose
 
