@@ -1,5 +1,5 @@
-R28 and R29: the leaner tree routed, a setup miss, port skew and two crashes
-============================================================================
+R28 to R31: the leaner tree routed, to one capture-mode setup miss
+==================================================================
 
 R28 took C25's clock stage (``sg13g2_buf_2`` leaves and balance chains, no
 dummy loads) through the route stage with the flow as it stood at
@@ -98,3 +98,76 @@ Fixes for the next release run:
   through every level, as the clock stage does, left the incremental
   global route congested (GRT-0116) on R28's clock-stage database, since
   every net it passed was routed again.
+
+R30, the next release run at fb50322, also carried ``sg13g2_buf_4``
+balance chains, because a trial of the route stage on R28's clock-stage
+database with ``sg13g2_buf_2`` chains had overshot: a chain's last buffer
+drives its loads in well over the planned 0.13 ns, and the balance ended
+at 0.829 ns of skew there. R30's clock stage gave 32.26 mW on the
+placement estimate and ``clk`` from 3.267 to 3.651 ns. It stopped after 12
+minutes in the route stage's third balance pass::
+
+  [INFO FLW-0091] clk: 26 buffers in 26 chains
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The chains stand together near the tree's root, and the incremental global
+route of the third pass's chains overflowed there. The incremental routes
+after the first repair now allow congestion and leave it to the detailed
+router (f4b6d8b), and R31 is the release run with that change.
+
+R31: the goals met, one capture-mode path short
+-----------------------------------------------
+
+R31 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone
+at f4b6d8b beside the locked limits, with an empty build folder and HOME.
+The route stage took 40 minutes. Its balance ended at 0.318 ns of ``clk``
+skew on the global routes, and the bypass muxes' registers stood 0.729,
+0.626 and 0.589 ns before ``clk``'s median in test mode, so 5, 4 and 4
+``sg13g2_buf_8`` went in ahead of the rx, div8 and ready muxes. The ECO
+stage read +0.17 ns at its worst ``clk`` endpoint on sign-off's extraction,
+as R27 did, and passed the database on unchanged. Revision B's netlist step
+removed 221 cells on this base.
+
+Sign-off failed one item on each configuration, setup in capture mode at
+the slow corner (-0.141 ns on the base, -0.120 ns on revision B), at one
+endpoint of 13,730::
+
+  scan_lockup_6_5/GATE_N (sg13g2_dllrq_1)      8.2928  (clk fall, through the div8 mux)
+  scan_lockup_6_5/Q (sg13g2_dllrq_1)           8.7599
+  hold18749/X (sg13g2_dlygate4sd3_1)           9.9428
+  hold16133/X (sg13g2_dlygate4sd3_1)          10.9993
+  ...best_time[3]$_DFF_PN0_/SCD               11.0041  data arrival
+                                              10.8626  data required
+
+Scan chain 6's lock-up latch takes ``clk`` through the div8 bypass mux in
+test mode and launches on the falling edge. The four buffers that the
+route stage put ahead of that mux, to hold the capture-mode port registers
+within the port skew limit, launch it 0.42 ns later, and the path to the
+next chain flop carries 2.24 ns of hold delay cells. The flow repairs setup
+in func mode only, so nothing took this path up. R27 passed it at +0.115
+ns. The item stands in signoff/pending with its figures. A fix has to keep
+both: for example hang the lock-up latches of the divided clock's tree
+apart from the mux's registers, or let the route stage's last repair time
+capture mode as well. Neither was run in this session.
+
+``make clock-check`` failed on both databases: ``clk`` spread over 0.538 ns
+on revision B (3.608 to 4.146 ns) and 0.533 ns on the base, against the
+0.40 ns target. 59 plain registers, the read registers of lane 4's history
+SRAM, came 0.33 ns before the median of 3.940 ns, and five of the parser's
+gated registers 0.21 ns after it. The route stage's balance had read 0.318
+ns on the global routes, so the routed leaf wires of the ``sg13g2_buf_2``
+leaves moved some sinks by more than R27's ``sg13g2_buf_8`` leaves did
+(R27: 0.292 ns on the global routes, 0.369 ns routed). This stands in
+signoff/pending as well. Every other project script passed on both.
+
+==========================  ===========  ===========  ======
+Figure, revision B          R27          R31          Goal
+==========================  ===========  ===========  ======
+power_mw                    37.24        33.13        33.5
+clock_power_mw              14.18        10.27        10.4
+clk mean arrival, slow      3.284 ns     4.074 ns
+clk skew (clock-check)      0.369 ns     0.538 ns     0.40
+hold and delay cells        2,411        3,018
+port_skew_ns                0.350        0.261        0.5
+setup, capture, slow        +0.115 ns    -0.120 ns    0
+==========================  ===========  ===========  ======

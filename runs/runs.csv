@@ -70,3 +70,5 @@ C28,2026-12-25,bea86cb working tree (as C24 with heights 1 and 2 at sg13g2_buf_4
 C29,2026-12-25,bea86cb working tree (as C25 with heights 0 and 1 at sg13g2_buf_2 and sg13g2_buf_4),clock tree,,,,,,,,,,,,stopped in the clock stage's repair_design with ORD-2018 (pin is not an ITerm) after the height sizing; not taken further; runs/c20_clock_power.rst
 R28,2026-12-25,"f5e5cd0 (copy, THREADS=6)",revision B ECO,,,,-0.078,,,,,,0,,"C25's tree routed (65 min); ECO stage view -0.078 ns at a detector floor register, its resizer crashed (signal 11); --only power,electrical,clocks on revision B: 32.23 mW, clock 9.39 mW, clock slew 127.8 ps, capture port skew 0.726 ns FAIL; runs/r28_leaner_tree.rst"
 R29,2026-12-25,9ab653c,route,,,,,,,,,,,,release run from a clean clone; stopped after 15 min: removing 18 chained rebuffer cells after the 0.35 ns buffering repair crashed in the global router; runs/r28_leaner_tree.rst
+R30,2026-12-25,fb50322,route,,,,,,,,,,,,"release run from a clean clone; clock stage 32.26 mW on the placement estimate, clk 3.267 to 3.651 ns; stopped after 12 min on GRT-0116 in the route stage's third balance pass; runs/r28_leaner_tree.rst"
+R31,2026-12-25,f4b6d8b,sign-off (revision B),46119,813758,56.2,0.163,,2.964,-0.120,,0.072,0,0,"power recovery run from a clean clone beside the locked limits (2 h 4 min): both SIGNOFF FAIL on capture setup alone (-0.141 ns base, -0.120 ns revision B, one lock-up latch path) besides top_layer; goals met: 33.13 mW (base 33.11), clock group 10.27 mW; clock-check fails clk skew 0.538 ns (base 0.533); every other project script passes; not released; runs/r28_leaner_tree.rst"

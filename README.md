@@ -13,11 +13,90 @@ about 45,000 standard cells as routed, clocked at 133.12 MHz.
 ![Routed layout, revision B, run R27](doc/routed.png)
 
 The picture is the output of `make picture-revb` for revision B's final
-database of run R27: core 2,524.8 x 1,073.5 um in a 3,245 x 1,797 um die, the
-history SRAMs in two rows with the 640 um lane band between them, the
-coefficient and report memories in the south band. Release 1.1's routed
-database (R25) looks the same at this scale. The placed view of run P9 is
-`doc/placed.png`.
+database of run R27, release 1.2: core 2,524.8 x 1,073.5 um in a 3,245 x
+1,797 um die, the history SRAMs in two rows with the 640 um lane band between
+them, the coefficient and report memories in the south band. The placed view
+of run P9 is `doc/placed.png`. `doc/clock_tree_r27.png` and
+`doc/clock_tree_r31.png` draw `clk`'s tree by level over the floorplan in
+release 1.2 and in the power recovery's run R31 (`make picture-clock`).
+
+## Power recovery (run R31, not released)
+
+The next release is to draw less power, with release 1.2's RTL, function,
+floorplan, pins and limits. Its goals stand in signoff/tympanum_common.toml
+for both configurations: at most 33.5 mW at the workload at the typical
+corner, 10% under R27's 37.24 mW, and at most 10.4 mW in the clock group,
+which is what that leaves the clock network with every other group at R27's
+figure (runs/c20_clock_power.rst). **Run R31 meets both goals but misses
+one setup path in capture mode and the project's 0.40 ns `clk` skew
+target, so it is not released, and release 1.2 stays the GDS to tape
+out.**
+
+R31 is `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone at
+f4b6d8b beside the locked limits, with an empty build folder and an empty
+HOME (2 h 4 min). Only the clock and route stages changed
+(runs/c20_clock_power.rst, runs/r28_leaner_tree.rst):
+
+- The tree's leaf buffers are `sg13g2_buf_2` and it has no dummy loads. Its
+  own levels stay `sg13g2_buf_8`, and `clk`'s delay-balance chains are
+  `sg13g2_buf_4`.
+- The route stage's sizing repair on the global routes keeps 0.35 ns of
+  setup in hand, the clock stage's 0.10 ns and the measured gap to
+  sign-off's extraction. Its incremental global routes allow congestion.
+- After the route stage's last balance, buffers ahead of each bypass mux's
+  `clk` input bring the mux's registers back to `clk`'s median in test mode,
+  for the capture-mode port skew.
+- The ECO stage reports a setup miss on sign-off's extraction instead of
+  calling the resizer, which crashes there.
+- Revision B is the same ECO on the new base. Its `[frozen]` table and ECO
+  size goals are written by `make revb-frozen` from the build's own netlist
+  step, by release 1.2's rule, before sign-off reads them.
+
+Both verdicts of R31 are **SIGNOFF FAIL**, each on one item: setup in
+capture mode at the slow corner, -0.141 ns on the base and -0.120 ns on
+revision B, at one of 13,730 endpoints. Scan chain 6's lock-up latch takes
+`clk` through the divided clock's bypass mux in test mode, the four buffers
+ahead of that mux launch it 0.42 ns later, and its path to the next chain
+flop carries 2.24 ns of hold delay cells. The item now stands in
+signoff/pending with its figures. Apart from it and `top_layer`, every
+group passed on both, lock, goals, frozen (7 of 7), DRC, LVS, clocks and
+IR among them. Every project script passed on both (`reset-sim`, `scan-sim`, `em-check`, `layer-check`, `check-floorplan`, `pad-check`, `cell-kinds`, and on revision B `revb-wire-check`, with every trunk net's wires unchanged) except `clock-check`: `clk` spreads over 0.538 ns on revision B and 0.533 ns on the base against the 0.40 ns target, with 59 history read registers of lane 4 early and five parser registers late. It stands in signoff/pending too. The record group did not apply, since `--record` wrote R31's rows into the clone's runs/signoff.csv; the project's runs/signoff.csv keeps release 1.2's rows.
+
+| Figure | R27, revision B (release 1.2) | R31, revision B |
+|---|---|---|
+| Power at the workload, typical (mW) | 37.24 | 33.13 |
+| &nbsp;&nbsp;clock group (mW) | 14.18 | 10.27 |
+| &nbsp;&nbsp;sequential group (mW) | 14.81 | 14.58 |
+| &nbsp;&nbsp;combinational group (mW) | 4.38 | 4.41 |
+| &nbsp;&nbsp;macro group (mW) | 1.19 | 1.19 |
+| &nbsp;&nbsp;pad group (mW) | 2.68 | 2.68 |
+| clock tree, builder's other buffers | 1,329 | 1,329 |
+| clock tree, builder's leaf buffers | 814 | 813 |
+| clock tree, builder's dummy loads | 592 | 0 |
+| clk delay balance | 171 | 427 |
+| clock leaf buffers for cut-off sinks | 6 | 7 |
+| rx_clk register subtree balance | 4 | 5 |
+| hold and delay cells | 2,411 | 3,018 |
+| placed cells | 45,812 | 46,119 |
+| `clk` arrival, slow, `make clock-check` (ns) | 2.912 to 3.281 | 3.608 to 4.146 |
+| `clk` skew, slow (ns) | 0.369 | 0.538 |
+| `clk` mean arrival, sign-off, slow func (ns) | 3.284 | 4.074 |
+| Setup, func, slow / typical / fast (ns) | +0.115 / +1.699 / +2.399 | +0.163 / +1.608 / +2.333 |
+| Setup, capture, slow / typical / fast (ns) | +0.115 / +1.617 / +1.895 | -0.120 / +1.262 / +2.098 |
+| Setup, shift, slow / typical / fast (ns) | +2.905 / +4.644 / +5.661 | +2.964 / +4.678 / +5.681 |
+| Hold, func, slow / typical / fast (ns) | +0.232 / +0.110 / +0.023 | +0.243 / +0.139 / +0.072 |
+| Hold, capture, slow / typical / fast (ns) | +0.116 / +0.064 / +0.022 | +0.243 / +0.139 / +0.072 |
+| Hold, shift, slow / typical / fast (ns) | +0.116 / +0.064 / +0.022 | +0.243 / +0.139 / +0.072 |
+| Clock slew, typical (ps) | 113.1 | 119.6 |
+| Port skew, capture, slow (ns) | 0.350 | 0.261 |
+| Static IR drop, VDD (mV) | 2.61 (0.217%) | 2.21 (0.184%) |
+| EM, worst at 1.25 times (`make em-check`) | 19.63% | 17.88% |
+| Wire length (m) | 2.917 | 2.933 |
+| Cell area (um2) | 818,287 | 813,758 |
+
+R31's GDS is written without its write time (sha256 e57d86c2...7d09e2a, from
+`build/revb/6_final.odb`, sha256 11f04228...417581f9), so a rebuild at f4b6d8b
+repeats the checksum.
 
 ## Release 1.2 (revision B)
 
@@ -28,8 +107,13 @@ only documents and records.
 
 **GDS to tape out: `build/revb/6_final.gds` of R27** (sha256 6853bda4...6a32ee2,
 from `build/revb/6_final.odb`, sha256 8ce0f68e...9a3f100e). `make revb`
-rebuilds it from the committed files, and `make handoff RUN=R27` builds its
-views (doc/integration.rst).
+at 583a48f rebuilds the database to the digit, and `make handoff RUN=R27`
+builds its views (doc/integration.rst). That commit's GDS writer stored the
+write time in the library and structure headers, so a rebuild there gives
+another GDS checksum, with every other byte equal. The writer now stores
+none: `flow/scripts/gds.py` of later commits, run twice on R27's
+`build/revb/6_final.def`, gave sha256 30bc3b78...ff220b35 both times, and
+that file differs from R27's GDS in the time fields alone.
 
 Revision B makes the status report's four error counters (`DROPPED`,
 `TRUNCATED`, `MALFORMED` and `REPORTS_DROPPED`) hold at 0xFFFF where
@@ -158,41 +242,50 @@ figures on R25 and R27 are in the table above and in runs/runs.csv.
 `make cell-kinds` (flow/scripts/cell_kinds.tcl) counts a database's cells by
 the instance names and masters that each flow step gives them. Every cell
 must fall in exactly one kind. On a final database the placed kinds must add
-up to sign-off's `placed_cells` and the logic to its `logic_cells`, from a
-report made on that same database. `CELL_KINDS_DB` names the database
-(default `build/tympanum/6_final.odb`) and `CELL_KINDS_REPORT` the sign-off
-report (default `build/signoff_full/report.json`, empty to leave the
-comparison out). The table is release 1.1's. Revision B adds 567 cells named
-`eco_revb_*` and removes 221 logic cells, and the script, which does not
-know the ECO's names, was not run on its database. On R25's placed and final
-databases, the placed one counted with `CELL_KINDS_REPORT` empty since
-sign-off ran on the final one alone:
+up to sign-off's `placed_cells`, from a report made on that same database,
+and the logic to its `logic_cells` on the base or the ECO's kinds to its
+`cells_added` on revision B. `make signoff` runs it on both final databases.
+R27's columns come from the script run on R27's databases after the run, and
+R31's from R31's own `make signoff`:
 
-| Kind | Instance names | Placed database | Final database |
-|---|---|---:|---:|
-| Logic from synthesis, 6,497 scan flops among them | synthesis names (`_N_`, `u_*`) | 34,219 | 34,219 |
-| Scan enable tree | `scan_enable_*` | 938 | 938 |
-| Scan lock-up latches | `scan_lockup_*` | 62 | 62 |
-| Tie cells | `tie_tiehi_*`, `tie_tielo_*` | 1,262 | 1,262 |
-| SRAM input buffers | `sram_input_*` | 68 | 68 |
-| Repair buffers of timing-driven placement | `place*` | 3,199 | 3,199 |
-| Clock tree, builder's buffers | `clkbuf_*` other than the three below | 0 | 2,143 |
-| Clock tree, builder's dummy loads | `clkload*` | 0 | 592 |
-| Leaf buffers for sinks cut off by an SRAM | `clkbuf_cut_*` | 0 | 6 |
-| `rx_clk` register subtree balance | `clkbuf_balance_*` | 0 | 4 |
-| `clk` delay balance | `clkbuf_skew_*` | 0 | 171 |
-| Hold and delay cells | `hold*` | 0 | 2,411 |
-| Repair buffers of `repair_design` and `repair_timing` | `wire*`, `fanout*`, `max_cap*`, `load_slew*`, `rebuffer*` | 75 | 254 |
-| Antenna diodes | `ANTENNA_*` | 0 | 137 |
-| Placed cells | | 39,823 | 45,466 |
-| Fill, not counted | `sg13g2_fill_*` masters | 0 | 96,300 |
+| Kind | R27 base | R27 revision B | R31 base | R31 revision B |
+|---|---:|---:|---:|---:|
+| Logic from synthesis | 34,219 | 34,000 | 34,219 | 34,000 |
+| Scan enable tree | 938 | 938 | 938 | 938 |
+| Scan lock-up latches | 62 | 62 | 62 | 62 |
+| Tie cells | 1,262 | 1,262 | 1,262 | 1,262 |
+| SRAM input buffers | 68 | 68 | 68 | 68 |
+| Repair buffers, timing-driven placement | 3,199 | 3,197 | 3,199 | 3,197 |
+| Clock tree, builder's other buffers | 1,329 | 1,329 | 1,329 | 1,329 |
+| Clock tree, builder's leaf buffers | 814 | 814 | 813 | 813 |
+| Clock tree, builder's dummy loads | 592 | 592 | 0 | 0 |
+| Clock leaf buffers for cut-off sinks | 6 | 6 | 7 | 7 |
+| Rx_clk register subtree balance | 4 | 4 | 5 | 5 |
+| Clk delay balance | 171 | 171 | 427 | 427 |
+| Hold and delay cells | 2,411 | 2,411 | 3,018 | 3,018 |
+| Repair buffers, repair_design and repair_timing | 254 | 254 | 249 | 249 |
+| Antenna diodes | 137 | 137 | 172 | 172 |
+| Revision B ECO, new cone gates | 0 | 421 | 0 | 421 |
+| Revision B ECO, tie cells | 0 | 0 | 0 | 0 |
+| Revision B ECO, isolation buffers | 0 | 102 | 0 | 102 |
+| Revision B ECO, repair buffers | 0 | 44 | 0 | 49 |
+| **Placed cells** | **45,466** | **45,812** | **45,768** | **46,119** |
+| Fill | 96,300 | 96,260 | 97,061 | 96,997 |
+| Decap | 0 | 0 | 0 | 0 |
+| Taps | 0 | 0 | 0 | 0 |
+| SRAMs | 10 | 10 | 10 | 10 |
+| Pad ring (pads, corners, fillers, bond pads) | 282 | 282 | 282 | 282 |
 
 Sign-off's `placed_cells` counts every row cell with a signal pin, so the
 antenna diodes are in it and fill, decap and taps are not. The flow places no
 decap and the kit needs no tap cells. Sign-off's `logic_cells` (34,219)
-counts the synthesized netlist without buffers and ties, and `synth_cells`
-(36,729) counts it with them. The floorplan removes ABC's buffers, and the
-placement replaces the synthesis ties with shared ones.
+counts the synthesized netlist without buffers and ties. The floorplan
+removes ABC's buffers, and the placement replaces the synthesis ties with
+shared ones. The builder names only its sink clusters' buffers
+`clkbuf_leaf_*`, and 515 of its other buffers in R27 drive registers too, so
+the two tree rows split the tree by name and not by level; `make
+clock-analysis` splits it by level. R31's `clk` delay balance counts the 13
+buffers ahead of the bypass muxes (`clkbuf_skew_mux_*`).
 
 ## What changed since R22
 
@@ -233,6 +326,17 @@ now has a tool proof that the lanes read the same samples for any start
 
 Beyond the rows above:
 
+- The power recovery's run R31 meets its power goals but misses setup in
+  capture mode on one lock-up latch path (-0.141 ns on the base, -0.120 ns on
+  revision B), which stands in signoff/pending. The fix must keep the
+  capture-mode port registers within the port skew limit while the lock-up
+  latches of the divided clock's tree launch earlier, or let the route
+  stage's last repair time capture mode as well (runs/r28_leaner_tree.rst).
+  It was not run, so the next release run is still to come.
+- The power recovery did not try clustering per clock gate, gated registers
+  placed near their gate or a tree with fewer levels, and it did not size
+  logic down on the global routes. Its leaner tree arrives about 0.8 ns later
+  than R27's and takes more hold cells, not fewer (runs/c20_clock_power.rst).
 - Revision B's ECO has no post-route repair on sign-off's extraction: in a
   trial on an earlier ECO database, `repair_timing` with the new cells alone
   free stopped with a segmentation fault in its first move. Long new nets
@@ -241,10 +345,9 @@ Beyond the rows above:
   unit benches, since the top-level bench would need 1.6 million stimulus
   words, and `MALFORMED` and `TRUNCATED` only in `reset_chip`'s capture-mode
   part, where a byte arrives every `clk` cycle (doc/verification.rst).
-- The ECO size goals were set twice during the trials, before the first
-  release run (R26), when isolation buffers were added, and not since:
-  R27's 567 cells added and 921 nets rerouted lie under 575 and 962
-  (runs/b1_revision_b_eco.rst).
+- The ECO size goals are written with the `[frozen]` table from each build's
+  netlist step, by the rule that R27's goals came from (575 cells and 962
+  nets on R27's base), because R28's base removed one cell more than R27's.
 - `signoff run --release` was not run on R27. On R25 it gave SIGNOFF FAIL
   on the same `top_layer` item alone, since the release bars allow no open
   row.
@@ -252,8 +355,10 @@ Beyond the rows above:
 - The post-route ECO stage (`make eco`, flow/scripts/eco.tcl, the block's
   settings in flow/tympanum/eco.tcl) repairs on sign-off's extraction only
   what sign-off would fail, and on R22 and R25 it found nothing and passed the
-  routed database on unchanged. Its setup repair only resizes, since a pin
-  swap stopped it with a segmentation fault on R23's database. Where it does change cells, it routes them, and the
+  routed database on unchanged. Its setup repair only resized, since a pin
+  swap stopped it with a segmentation fault on R23's database, and on R28's
+  database the resizing crashed too, so the stage now reports a setup miss
+  and leaves it to sign-off. Where it does change cells, it routes them, and the
   installed router then breaks trunk clock nets: on R16's routed database it
   routed its five changed nets with 0 router markers and left 72 trunk nets
   open (73 with the trunk rule taken off while it routed), which sign-off's
