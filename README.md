@@ -409,8 +409,13 @@ Other targets: `make synth`, `make floorplan`, `make power`, `make place`
 `make picture-routed`, `make eco` (the post-route ECO on sign-off's
 extraction), `make handoff` (GDS, abstract, netlists, Liberty per corner,
 SPEF and SDC with a manifest, doc/integration.rst), `make picture-ir` and
-`make power-corners` (doc/power_integrity.rst), and `make cell-kinds` (cells
-by kind, above). `THREADS` pins the thread count (default 8); the runs
+`make power-corners` (doc/power_integrity.rst), `make cell-kinds` (cells
+by kind, above), `make clock-analysis` (the clock network's power by
+component and `clk`'s insertion by stage from a sign-off run,
+runs/c20_clock_power.rst), `make picture-clock` (`clk`'s tree by level),
+`make power-stage` (a stage's workload power on the flow's wire estimate,
+with a sign-off run's activity) and `make revb-frozen` (revision B's
+`[frozen]` table and ECO size goals from its netlist step). `THREADS` pins the thread count (default 8); the runs
 recorded here used 8. A stage runs again only when the content of its inputs
 changes. From synthesis to GDS the flow took 57
 minutes on 8 threads in R25, 42 of them in the route stage, with
