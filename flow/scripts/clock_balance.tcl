@@ -34,6 +34,30 @@ if { ![info exists balance_parasitics] } {
   set balance_parasitics -placement
 }
 
+# On the global routes each register's delay is taken less its offset from the
+# extraction of an earlier run (clock_offsets.tcl, flow/tympanum/clock_offsets.tcl): the
+# estimate put R31's registers 0.010 to 0.371 ns after the extraction (median 0.158
+# ns), and the balance's 0.318 ns on the global routes came out as 0.533 ns on the
+# routed database. A register that the table doesn't name keeps its delay.
+proc balance_offset_entries { entries } {
+  if { $::balance_parasitics ne "-global_routing" || ![info exists ::clock_balance_offsets] } {
+    return $entries
+  }
+  set shifted {}
+  set count 0
+  foreach entry $entries {
+    lassign $entry pin delay
+    set name [get_full_name $pin]
+    if { [dict exists $::clock_balance_offsets $name] } {
+      set delay [expr {$delay - [dict get $::clock_balance_offsets $name]}]
+      incr count
+    }
+    lappend shifted [list $pin $delay]
+  }
+  utl::info FLW 113 "$count of [llength $entries] register delays shifted by the global routes' offsets"
+  return $shifted
+}
+
 # the tree below a net, through the clk pad, tree buffers and clock gates
 proc balance_children { iterm } {
   set inst [$iterm getInst]
@@ -195,6 +219,7 @@ proc balance_pass { clock_name } {
   estimate_parasitics $::balance_parasitics
   set clock [get_clocks $clock_name]
   lassign [clock_delays $clock] entries unmatched
+  set entries [balance_offset_entries $entries]
   set ::balance_sinks [dict create]
   foreach entry $entries {
     lassign $entry pin delay
@@ -291,6 +316,7 @@ proc balance_clock { clock_name passes } {
   }
   estimate_parasitics $::balance_parasitics
   lassign [clock_delays [get_clocks $clock_name]] entries unmatched
+  set entries [balance_offset_entries $entries]
   set values [lsort -real [lmap entry $entries {lindex $entry 1}]]
   utl::info FLW 92 [format "%s balanced: %.3f to %.3f ns, skew %.3f ns" \
     $clock_name [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]

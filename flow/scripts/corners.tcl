@@ -48,6 +48,14 @@ foreach master $sram_masters {
 # that path at +0.20 ns of hold without them. The skipped clocks' captures are
 # therefore left out of the two-corner hold repair; the clock stage repairs them in
 # sessions of one corner each (cts_corner.tcl).
+# Their launches mix the corners the other way: at the slow corner a divided clock's
+# launch takes the fast corner's latency up to its divider. R31's route-stage session
+# read clk_div8's lock-up latch scan_lockup_6_5 into a detector's scan data pin at
+# +0.70 ns of hold at the slow corner with two sg13g2_dlygate4sd3_1 cells in the path,
+# where sign-off, one corner at a time, read +3.54 ns; the two cells (2.24 ns at the
+# slow corner) came from the clock and route stages' two-corner repairs, and capture
+# setup then missed by 0.141 ns on that path. The skipped clocks' launches are left
+# out as well, and the one-corner sessions take them.
 proc repair_hold { margin skipped_clocks skipped_pins } {
   # Hold repair stops on a driver whose loads are all dont-touch cells (RSZ-3009), such
   # as the buffers in front of shared SRAM pins, so they are free while it runs.
@@ -59,8 +67,10 @@ proc repair_hold { margin skipped_clocks skipped_pins } {
     set_false_path -hold -to [get_pins $skipped_pins]
   }
   set_false_path -hold -to [get_clocks $skipped_clocks]
+  set_false_path -hold -from [get_clocks $skipped_clocks]
   repair_timing -hold -hold_margin $margin
   unset_path_exceptions -hold -to [get_clocks $skipped_clocks]
+  unset_path_exceptions -hold -from [get_clocks $skipped_clocks]
   if { [llength $skipped_pins] > 0 } {
     unset_path_exceptions -hold -to [get_pins $skipped_pins]
   }

@@ -3,15 +3,17 @@
 # Sign-off times each corner with only that corner's views loaded. With the slow and
 # fast corners in one session, a divided clock takes the slow corner's latency up to
 # its divider at the fast corner too, so the two-corner repair of the clock stage
-# misjudges the captures of clk_div8 and clk_div8_ready: it over-repaired them in run
-# R16 and leaves them out since (corners.tcl, repair_hold). Each session here loads
-# one corner, as sign-off does, and does one task:
+# misjudges the paths that clk_div8 and clk_div8_ready launch or capture: it
+# over-repaired them in runs R16 and R31 and leaves them out since (corners.tcl,
+# repair_hold). Each session here loads one corner, as sign-off does, and does one
+# task:
 #   CORNER_TASK=slew  clock-pin slew at the typical corner, where sign-off's limit is
 #                     (clock_slew_limit): registers far from their leaf driver move to
 #                     a nearer leaf, and leaf drivers over the limit are sized up
 #   CORNER_TASK=skew  clock delays balanced again at the slow corner, where the skew
 #                     target is, after the slew session's moves and buffers
-#   CORNER_TASK=hold  hold at the divided clocks' captures, at this corner alone
+#   CORNER_TASK=hold  hold on the divided clocks' launches and captures, at this
+#                     corner alone
 # The session reads CORNER_INPUT and writes CORNER_OUTPUT in the result folder.
 source $::env(BLOCK_SETUP)
 set_thread_count $::env(THREADS)
@@ -255,8 +257,8 @@ proc repair_clock_slew {} {
   }
 }
 
-# Hold at the divided clocks' captures, every other capture left out for the rest of
-# the session, so that its last report reads these captures alone. The buffers in
+# Hold on the paths that a divided clock launches or captures, every other path left
+# out for the rest of the session, so that its last report reads these paths alone. The buffers in
 # front of shared SRAM pins are dont-touch, which stops hold repair on their drivers
 # (RSZ-3009), so they are free while it runs.
 proc repair_divided_hold {} {
@@ -266,8 +268,8 @@ proc repair_divided_hold {} {
       lappend others $clock
     }
   }
-  set_false_path -hold -to $others
-  utl::info FLW 75 [format "divided clocks' worst hold before repair: %.3f ns" [sta::worst_slack -min]]
+  set_false_path -hold -from $others -to $others
+  utl::info FLW 75 [format "divided clocks' paths' worst hold before repair: %.3f ns" [sta::worst_slack -min]]
   set kept [get_cells -quiet sram_input_*]
   if { [llength $kept] > 0 } {
     unset_dont_touch $kept

@@ -106,13 +106,14 @@ if { [sta::worst_slack -max] < -$eco_setup_margin } {
 }
 unset_path_exceptions -setup -to [get_clocks $eco_skipped_clocks]
 
-# Hold on the skipped clocks and pins is repaired at the clock stage, one corner a
-# session (cts_corner.tcl). With both corners loaded their fast-corner figures are not
-# sign-off's (corners.tcl), so they stay out.
+# Hold on the skipped clocks' launches and captures and on the skipped pins is repaired
+# at the clock stage, one corner a session (cts_corner.tcl). With both corners loaded
+# their figures are not sign-off's (corners.tcl), so they stay out.
 if { [llength $hold_repair_skipped_pins] > 0 } {
   set_false_path -hold -to [get_pins $hold_repair_skipped_pins]
 }
 set_false_path -hold -to [get_clocks $hold_repair_skipped_clocks]
+set_false_path -hold -from [get_clocks $hold_repair_skipped_clocks]
 set kept [get_cells -quiet sram_input_*]
 if { [llength $kept] > 0 } {
   unset_dont_touch $kept
@@ -122,6 +123,7 @@ if { [llength $kept] > 0 } {
   set_dont_touch $kept
 }
 unset_path_exceptions -hold -to [get_clocks $hold_repair_skipped_clocks]
+unset_path_exceptions -hold -from [get_clocks $hold_repair_skipped_clocks]
 if { [llength $hold_repair_skipped_pins] > 0 } {
   unset_path_exceptions -hold -to [get_pins $hold_repair_skipped_pins]
 }

@@ -86,7 +86,12 @@ global_connect
 # after a detailed placement in this session, without which insert_buffer stopped on a
 # floating-point exception in the placer's legal position check. The repairs after
 # rerouting take up the new skew.
+# Each register's delay is taken less its offset between the global routes and the
+# extraction of an earlier run (clock_offsets.tcl), so that the window holds on the
+# routed database.
 set balance_parasitics -global_routing
+set clock_balance_window $clock_route_balance_window
+source $::env(BLOCK_DIR)/clock_offsets.tcl
 source flow/scripts/clock_balance.tcl
 foreach clock_name $clock_balanced_clocks {
   balance_clock $clock_name $clock_balance_passes
@@ -130,6 +135,12 @@ repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
 remove_rebuffer_chains
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffering
 repair_hold $clock_hold_margin $hold_repair_skipped_clocks $hold_repair_skipped_pins
+
+# capture-mode setup (capture_setup.tcl)
+# The hold cells on capture-mode paths under the sizing repair's margin take the
+# fastest master that keeps their func hold at the hold repair's margin.
+source flow/scripts/capture_setup.tcl
+relieve_capture_setup $route_setup_margin $clock_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/congestion_final.rpt

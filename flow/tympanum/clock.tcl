@@ -65,6 +65,12 @@ set clock_balance_enable_margin 0.30
 set clock_balance_outlier_share 0.005
 set clock_balance_outlier_gap 0.10
 
+# The route stage's balance on the global routes takes each register's delay less its
+# offset from an earlier run's extraction (clock_offsets.tcl), so its window keeps
+# 0.06 ns, not 0.10, for what the offsets miss. On R31's routed database a window of
+# 0.30 ns would have taken 576 registers below it, 0.34 ns 134.
+set clock_route_balance_window 0.34
+
 # SRAM clock pins moved from the tree of SRAMs and clock gates onto register leaves
 set clock_sram_pins {A_CLK B_CLK}
 set clock_sram_leaf_pattern clkbuf_leaf_*_clk_in_regs
@@ -82,12 +88,16 @@ set clock_hold_margin 0.10
 # router (R29).
 set route_setup_margin 0.35
 
-# Hold repair leaves out the divided clocks' captures (repair_hold), since with both
-# corners loaded they take the slow corner's latency up to their divider at the fast
-# one too. The clock stage repairs them in sessions of one corner each, slow and then
-# fast, as sign-off judges them (cts_corner.tcl).
+# Hold repair leaves out the paths that the divided clocks launch or capture
+# (repair_hold), since with both corners loaded their latency up to the divider mixes
+# the corners. The clock stage repairs them in sessions of one corner each, slow and
+# then fast, as sign-off judges them (cts_corner.tcl).
 set hold_repair_skipped_pins {}
 set hold_repair_skipped_clocks {clk_div8 clk_div8_ready}
+
+# Masters that a hold cell on a capture-mode path under the margin may take, fastest
+# first (capture_setup.tcl). The hold repair's own cells are sg13g2_dlygate4sd3_1.
+set capture_relief_masters {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Root and trunk nets, from the pad to the last buffer level above the leaves, are
 # routed at twice the minimum width and spacing.
