@@ -268,7 +268,20 @@ proc balance_pass { clock_name } {
   foreach chain $::balance_chains {
     lassign $chain net loads count
     set driver [$net getFirstOutput]
-    if { $driver ne "NULL" && [[[$driver getInst] getMaster] getType] eq "CORE" } {
+    if { $::balance_parasitics eq "-global_routing" } {
+      # On the global routes a chain stands at its loads, so that the net's own driver
+      # keeps its long wire: a chain's sg13g2_buf_4 at the driver took the wire over,
+      # and such a chain ahead of lane 4's history read registers drove 0.26 pF on the
+      # estimate and 0.16 pF extracted (R31), where a stage planned at 0.13 ns can
+      # overshoot and the estimate's error grows.
+      set x 0
+      set y 0
+      foreach load $loads {
+        lassign [$load getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x / [llength $loads]}]
+        set y [expr {$y + $load_y / [llength $loads]}]
+      }
+    } elseif { $driver ne "NULL" && [[[$driver getInst] getMaster] getType] eq "CORE" } {
       lassign [[$driver getInst] getLocation] x y
     } else {
       lassign [[lindex $loads 0] getAvgXY] found x y

@@ -94,7 +94,7 @@ set clock_balance_window $clock_route_balance_window
 source $::env(BLOCK_DIR)/clock_offsets.tcl
 source flow/scripts/clock_balance.tcl
 foreach clock_name $clock_balanced_clocks {
-  balance_clock $clock_name $clock_balance_passes
+  balance_clock $clock_name $clock_route_balance_passes
 }
 
 # bypass mux inputs delayed

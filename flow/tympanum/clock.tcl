@@ -68,8 +68,11 @@ set clock_balance_outlier_gap 0.10
 # The route stage's balance on the global routes takes each register's delay less its
 # offset from an earlier run's extraction (clock_offsets.tcl), so its window keeps
 # 0.06 ns, not 0.10, for what the offsets miss. On R31's routed database a window of
-# 0.30 ns would have taken 576 registers below it, 0.34 ns 134.
+# 0.30 ns would have taken 576 registers below it, 0.34 ns 134. On the global routes
+# the balance takes six passes: trial T12 (window 0.30 ns) ended its four at 0.394 ns,
+# after the top rose by 0.34 ns in its third.
 set clock_route_balance_window 0.34
+set clock_route_balance_passes 6
 
 # SRAM clock pins moved from the tree of SRAMs and clock gates onto register leaves
 set clock_sram_pins {A_CLK B_CLK}
