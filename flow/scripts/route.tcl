@@ -143,9 +143,17 @@ source flow/scripts/capture_setup.tcl
 relieve_capture_setup $route_setup_margin $clock_hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/congestion_final.rpt
+global_route -end_incremental -allow_congestion
 global_connect
 check_placement -verbose
+
+# final global route
+# The incremental routes since the first repair allow congestion, and the detailed
+# router refuses guides that an incremental route left congested (DRT-0352 on run R33
+# and trial T14, each after six GRT-0115 warnings). A full route of R33's 5_1_grt.odb
+# with these settings had no overflow (runs/r32_capture_skew.rst), so the guides come
+# from one, and overflow stops the run here as it does at the first.
+global_route -congestion_report_file $::env(REPORT_DIR)/congestion_final.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -1,0 +1,103 @@
+R31's two misses, their causes, and R32
+=======================================
+
+R31 (f4b6d8b) met the power recovery's goals but failed sign-off on one
+capture-mode setup path and ``make clock-check`` on ``clk``'s skew (runs/
+r28_leaner_tree.rst). Both causes were read on R31's own databases before any
+change; the probes below ran on copies of R31's base build.
+
+The capture-mode path: hold cells from a two-corner view
+--------------------------------------------------------
+
+The failing path runs from ``scan_lockup_6_5``, a lock-up latch on
+``clk_div8``'s tree, through two ``sg13g2_dlygate4sd3_1`` cells (``hold16133``
+from the clock stage's repair, ``hold18749`` from the route stage's last one;
+2.24 ns at the slow corner) to a detector's ``best_time[3]`` scan data pin. In
+capture mode the latch opens on ``clk``'s falling edge through the div8 bypass
+mux, half a period before the capture.
+
+The same path's func hold, read four ways:
+
+=============================================  ============  ============
+session                                        fast corner   slow corner
+=============================================  ============  ============
+sign-off (one corner a session, R31)           +1.295 ns     +3.536 ns
+flow, one corner, flow's extraction            +1.30 ns      (not run)
+flow, both corners, flow's extraction          +1.27 ns      +0.63 ns
+flow, both corners, global routes of 5_1_grt   +1.38 ns      +0.70 ns
+=============================================  ============  ============
+
+With both corners loaded, the divided clock's launch at the slow corner takes
+the fast corner's latency up to its divider, so the flow's repairs read this
+path about 2.8 ns short at the slow corner and padded it. The flow already
+kept the divided clocks' captures out of the two-corner repairs for the same
+reason (R16); their launches now stay out as well, and the clock stage's
+one-corner sessions repair both (``corners.tcl``, ``cts_corner.tcl``,
+``eco.tcl``). Behind that, the route stage's last repair now times capture
+mode and gives any hold cell on a path under its 0.35 ns margin the fastest
+master that keeps func hold at 0.10 ns with both corners loaded
+(``capture_setup.tcl``). On R31's ``5_1_grt.odb`` that step found the two
+cells and changed neither, since the two-corner view held them at +0.70 ns:
+it only acts where that view is sign-off's.
+
+``clk``'s skew: the global routes' estimate against the extraction
+------------------------------------------------------------------
+
+``make clock-offsets`` (``flow/scripts/clock_offsets.tcl``) timed each of
+``clk``'s 6,370 registers on R31's ``5_1_grt.odb``, routed globally again with
+the route stage's settings, and on its ``6_final.odb`` with the flow's
+extraction, as the balance and ``clock-check`` measure them. The estimate put
+the registers 0.010 to 0.371 ns after the extraction, median 0.158 ns: the
+balance's 0.318 ns on the global routes became 0.533 ns. The largest gaps lie
+where a weak driver feeds a long wire: the balance chain ahead of lane 4's
+history read registers (``clkbuf_skew_8315503``, ``sg13g2_buf_4``) drove
+0.26 pF on the estimate and 0.16 pF extracted, and those registers stood
+0.21 ns past the median gap. A probe that scaled every layer's capacitance by
+0.8 for the estimate narrowed the registers' spread of gaps (1st to 99th
+percentile) only from 0.174 to 0.150 ns, since the leaf wires were already
+near their extraction.
+
+So the route stage's balance now takes each register's delay less its offset
+from the median gap (``flow/tympanum/clock_offsets.tcl``, generated from R31 by
+``make clock-offsets``; 3,337 registers 0.020 ns or more from the median,
+-0.148 to +0.213 ns). With the offsets taking up most of the gap, its window
+is 0.34 ns, leaving 0.06 ns of the 0.40 ns target for what they miss; on
+R31's routed database a 0.30 ns window would have left 576 registers below it
+and 0.34 ns 134. The table describes R31's tree: registers whose branch
+changes take the offset of their old branch, and the clock stage's balance,
+on the placement estimate, doesn't use it.
+
+R32 and trial T12 (384c0c4)
+---------------------------
+
+Trial T12 ran 384c0c4 with a window of 0.30 ns and the balance's chains at
+their driver: its passes added 64, 29, 42 and 38 buffers, and the third moved
+the top by 0.34 ns (the interpolator's ``state_q[2]``), so it ended at
+0.394 ns on the offset delays. R32, a clean clone at 384c0c4, added 44, 20, 6
+and 41 buffers, its fourth pass raised the top to 4.319 ns, and it ended at
+0.538 ns. Both were stopped before detailed routing. A chain at its driver
+keeps the driver's long wire to the loads on the chain's output, so the
+chains now stand at their loads' centroid on the global routes, and the
+balance takes up to six passes (897f13c). Trial T13 at 897f13c converged in
+three passes (44 and 6 buffers) at 3.617 to 3.954 ns, 0.336 ns on the offset
+delays; the capture relief found 8 endpoints under 0.35 ns, the worst
++0.189 ns at a detector's clock gate enable, and no hold cell on them. It was
+stopped in detailed routing by a machine restart.
+
+R33 and trial T14: congested guides
+-----------------------------------
+
+R33 (a clean clone at 897f13c, ``make signoff THREADS=8``) repeated T13's
+balance to the digit (3.617 to 3.954 ns, skew 0.336 ns, the same capture
+figures). Trial T14, the same commit with a window of 0.30 ns (7 threads),
+added 64 buffers in 55 chains and ended at 3.655 to 3.954 ns, 0.299 ns. Both
+stopped as detailed routing began, on ``DRT-0352 Input route guides are
+congested``, after six ``GRT-0115`` warnings from the incremental global
+routes, which allow congestion since f4b6d8b. Read from R33's
+``5_1_grt.odb``, written just before, no guide carries the congested flag, and
+a full ``global_route`` of that database with the route stage's layers and
+adjustments (1 min 8 s, 4 threads) finished with no overflow on any layer:
+3.851 m of global wire, Metal2 29.2% and Metal3 30.1% used. The overflow is
+one that the incremental routes leave, not the placement's, so the route
+stage now routes the whole design globally once more after its last change,
+and overflow there stops the run as it does at the first global route.
