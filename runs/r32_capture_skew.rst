@@ -101,3 +101,52 @@ adjustments (1 min 8 s, 4 threads) finished with no overflow on any layer:
 one that the incremental routes leave, not the placement's, so the route
 stage now routes the whole design globally once more after its last change,
 and overflow there stops the run as it does at the first global route.
+
+R34 and R35: a full global route before detailed routing
+--------------------------------------------------------
+
+R34 is a clean clone at a529edf (window 0.34 ns) and R35 the same with the
+window at 0.30 ns (a commit in its clone only), both ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` side by side with empty build folders and
+HOMEs. Both repeated their balance (R34 as R33, 0.336 ns with 44 buffers;
+R35 as T14, 0.299 ns with 64), the final full global route had no overflow
+(Metal2 to Metal5 at 17.4% of their capacity) and detailed routing ended with
+0 violations. Neither is releasable:
+
+- The full global route came after the route stage's antenna repair, which
+  had placed 100 diodes for the incremental routes. On the new routes the
+  detailed router's antenna check found 125 nets over the ratio, and its
+  repair put in 342 diodes and then 15, up to 97 on one net: a
+  ``sg13g2_buf_8`` repair buffer (``wire18176``) drove 105 pins and
+  ``clkbuf_6_13_0_clk_in_regs``, a trunk net, 25. R34's ``5_2_route.odb``
+  had 13 pins over the Liberty fanout limit of 8, 3 over the slew limit and
+  2 over the load limit.
+- The ECO stage repairs what sign-off would fail, so it resized 3 cells and
+  put 34 buffers in 18 nets (R35: 5 and 16 in 11), and routed 64 nets
+  (R35: 46) with the trunk rule's spacing relaxed to the LEF's. As on R16,
+  the router then left trunk nets open: sign-off's routing and LVS found 76
+  open nets on each, all of them ``clk`` tree nets (``clknet_6_*_clk_in_regs``
+  and others), 516 Metal2 and 268 Metal3 spacing markers on R34 and 76 nets
+  without complete parasitics. ``make clock-check`` found 178 trunk wire
+  segments (R35: 110) closer than twice the minimum spacing, where R31 had
+  none.
+- ``clk`` spread over 0.488 ns on R34's base (3.422 to 3.910 ns) and 0.601 ns
+  on R35's (3.388 to 3.989 ns), against the 0.40 ns target. The tighter
+  window spread wider: the balance was judged on the incremental routes, and
+  the full route that followed it moved the leaf wires.
+- Capture-mode setup passed on both bases, so that pending row no longer
+  matches a miss; R34's base failed the load limit at one hold cell
+  (``hold16293/X``, 349 fF against 300 at the slow corner).
+
+The runs were stopped in sign-off: R34's revision B run was killed when the
+machine ran out of memory with four sign-off runs and a trial side by side,
+and stopping R35 stopped R34's base run too, since both had one process
+group. Their figures above come from their logs, ``make clock-check`` run on
+each base's ``6_final.odb`` into a folder of its own, and the sign-off
+groups that had finished.
+
+The order to try next, in trial T15 from R34's clock-stage database: the full
+global route straight after the balance and the bypass mux delays, with the
+balance's figure read again on it, and the antenna repair, the repairs after
+rerouting and the capture relief on those routes, so that no diode is placed
+for routes that are then replaced.

@@ -72,3 +72,10 @@ R28,2026-12-25,"f5e5cd0 (copy, THREADS=6)",revision B ECO,,,,-0.078,,,,,,0,,"C25
 R29,2026-12-25,9ab653c,route,,,,,,,,,,,,release run from a clean clone; stopped after 15 min: removing 18 chained rebuffer cells after the 0.35 ns buffering repair crashed in the global router; runs/r28_leaner_tree.rst
 R30,2026-12-25,fb50322,route,,,,,,,,,,,,"release run from a clean clone; clock stage 32.26 mW on the placement estimate, clk 3.267 to 3.651 ns; stopped after 12 min on GRT-0116 in the route stage's third balance pass; runs/r28_leaner_tree.rst"
 R31,2026-12-25,f4b6d8b,sign-off (revision B),46119,813758,56.2,0.163,,2.964,-0.120,,0.072,0,0,"power recovery run from a clean clone beside the locked limits (2 h 4 min): both SIGNOFF FAIL on capture setup alone (-0.141 ns base, -0.120 ns revision B, one lock-up latch path) besides top_layer; goals met: 33.13 mW (base 33.11), clock group 10.27 mW; clock-check fails clk skew 0.538 ns (base 0.533); every other project script passes; not released; runs/r28_leaner_tree.rst"
+T12,2026-12-25,"384c0c4 (copy, window 0.30, THREADS=7)",route,,,,,,,,,,,,"balance on the global routes with per-register offsets from R31: passes of 64, 29, 42 and 38 buffers, the third raised the top by 0.34 ns; ended 0.394 ns; capture relief 8 endpoints under 0.35 ns, worst +0.166 ns, 0 hold cells; stopped before detailed routing; runs/r32_capture_skew.rst"
+R32,2026-12-25,384c0c4,route,,,,,,,,,,,,"release run from a clean clone; balance passes of 44, 20, 6 and 41 buffers, the fourth raised the top to 4.319 ns, ended 0.538 ns; stopped by a machine restart before detailed routing; runs/r32_capture_skew.rst"
+T13,2026-12-25,"897f13c (copy, THREADS=7)",route,,,,,,,,,,,,"chains at their loads, six passes: converged in three (44 and 6 buffers), clk 3.617 to 3.954 ns, 0.336 ns on the offset delays; capture relief worst +0.189 ns, 0 hold cells; stopped by a machine restart in detailed routing; runs/r32_capture_skew.rst"
+R33,2026-12-25,897f13c,route,,,,,,,,,,,,"release run from a clean clone; balance as T13 to the digit; stopped as detailed routing began on DRT-0352 (guides left congested by the incremental global routes); a full global route of its 5_1_grt.odb had no overflow; runs/r32_capture_skew.rst"
+T14,2026-12-25,"897f13c (copy, window 0.30, THREADS=7)",route,,,,,,,,,,,,"balance 64 buffers in 55 chains, 0.299 ns on the offset delays; stopped on DRT-0352 as R33; runs/r32_capture_skew.rst"
+R34,2026-12-25,a529edf,sign-off (base; stopped),,,,,,,,,,0,0,"release run from a clean clone; full global route before detailed routing, 0 overflow, 0 router violations; detailed router's antenna repair 357 diodes (up to 97 on one net), 13 fanout misses; the ECO stage rerouted 64 nets and sign-off found 76 clk tree nets open (routing, LVS, parasitics) and 516 Metal2 spacing markers; capture setup passed; clock-check clk 0.488 ns on the base, 178 trunk segments too close; revision B's sign-off killed out of memory, the base's stopped; runs/r32_capture_skew.rst"
+R35,2026-12-25,"a529edf with window 0.30 (clone-only commit e370b85)",sign-off (base; stopped),,,,,,,,,,0,0,"as R34 with the 0.30 ns window: balance 0.299 ns on the global routes, clock-check clk 0.601 ns on the base (3.388 to 3.989 ns), 110 trunk segments too close, 76 open clk tree nets; sign-off stopped; runs/r32_capture_skew.rst"

@@ -20,7 +20,7 @@ of run P9 is `doc/placed.png`. `doc/clock_tree_r27.png` and
 `doc/clock_tree_r31.png` draw `clk`'s tree by level over the floorplan in
 release 1.2 and in the power recovery's run R31 (`make picture-clock`).
 
-## Power recovery (run R31, not released)
+## Power recovery (runs R31 to R35, not released)
 
 The next release is to draw less power, with release 1.2's RTL, function,
 floorplan, pins and limits. Its goals stand in signoff/tympanum_common.toml
@@ -97,6 +97,35 @@ IR among them. Every project script passed on both (`reset-sim`, `scan-sim`, `em
 R31's GDS is written without its write time (sha256 e57d86c2...7d09e2a, from
 `build/revb/6_final.odb`, sha256 11f04228...417581f9), so a rebuild at f4b6d8b
 repeats the checksum.
+
+### After R31: runs R32 to R35
+
+The commits after R31 change the hold repair, the route stage's balance and
+its last global route (runs/r32_capture_skew.rst). Hold repair with both
+corners loaded now leaves the divided clocks' launches to the one-corner
+sessions, whose view of them is sign-off's, and the route stage's last step
+relieves hold cells on capture-mode paths under its setup margin. The route
+stage's balance takes each register's delay less its offset from R31's
+extraction (`make clock-offsets`), with its chains at their loads. **No run
+since R31 is releasable, and release 1.2 stays the GDS to tape out.**
+
+- R32 (384c0c4) and R33 (897f13c), clean clones, were stopped: R32 by a
+  machine restart after its balance ended at 0.538 ns on the global routes,
+  and R33 as detailed routing began, on `DRT-0352` (guides that the
+  incremental global routes left congested). A full global route of R33's
+  database had no overflow, so the route stage now routes the whole design
+  once more before detailed routing (a529edf).
+- R34, a clean clone at a529edf, routed with 0 router violations and passed
+  capture-mode setup, but that full route came after the antenna repair.
+  The detailed router's own antenna repair then put in 357 diodes, up to 97
+  on one net, which broke the fanout limit at 13 pins; the ECO stage
+  repaired those on sign-off's extraction and rerouted 64 nets, and the
+  router left 76 `clk` trunk nets open, as it did on R16. Sign-off failed
+  routing, LVS and parasitics on those opens, and `make clock-check` read
+  `clk` at 0.488 ns (3.422 to 3.910 ns) on the base, with 178 trunk
+  segments closer than the rule's spacing. R35, the same with a 0.30 ns
+  window, read 0.601 ns. Both sign-off runs were stopped before they ended
+  (runs/r32_capture_skew.rst).
 
 ## Release 1.2 (revision B)
 
@@ -326,13 +355,16 @@ now has a tool proof that the lanes read the same samples for any start
 
 Beyond the rows above:
 
-- The power recovery's run R31 meets its power goals but misses setup in
-  capture mode on one lock-up latch path (-0.141 ns on the base, -0.120 ns on
-  revision B), which stands in signoff/pending. The fix must keep the
-  capture-mode port registers within the port skew limit while the lock-up
-  latches of the divided clock's tree launch earlier, or let the route
-  stage's last repair time capture mode as well (runs/r28_leaner_tree.rst).
-  It was not run, so the next release run is still to come.
+- The power recovery is not released. R31 met its power goals but missed
+  one capture-mode setup path and the 0.40 ns `clk` skew target. The
+  capture-mode miss is gone from R34 and R35, but R34's flow (a529edf) puts
+  its full global route after the antenna repair, so that the diodes that
+  follow break the fanout limit and the ECO stage's reroute opens 76 trunk
+  nets, and `clk` still spreads over 0.488 ns on the routed database: the
+  route stage's balance is judged on global routes that are then replaced,
+  and its offsets came from R31's tree (runs/r32_capture_skew.rst). The ECO
+  stage still routes with the installed router, which breaks trunk nets,
+  where the held-wire routing of revision B's ECO would keep them.
 - The power recovery did not try clustering per clock gate, gated registers
   placed near their gate or a tree with fewer levels, and it did not size
   logic down on the global routes. Its leaner tree arrives about 0.8 ns later
