@@ -150,3 +150,37 @@ global route straight after the balance and the bypass mux delays, with the
 balance's figure read again on it, and the antenna repair, the repairs after
 rerouting and the capture relief on those routes, so that no diode is placed
 for routes that are then replaced.
+
+Trials T15 and T16: how far the global routes can judge ``clk``
+---------------------------------------------------------------
+
+Both started from R34's clock-stage database and reran only the route stage
+(6 threads), with scripts changed in their copies only.
+
+T15 moved the full global route from the end of the stage to just after the
+balance and the bypass mux delays, so that the antenna repair, the repairs
+after rerouting and the capture relief work on those routes. The detailed
+router took the later incremental routes without ``DRT-0352``, and its
+antenna check found 36 nets over the ratio (R34: 125), which took 75 diodes
+(R34: 342 in the first round). The same tree, read on the balance's last
+incremental routes at 3.617 to 3.954 ns (0.336 ns), read 3.509 to 3.943 ns
+(0.434 ns) on the full global route that followed.
+
+T16 did the same and also ended each balance pass with a full global route in
+place of an incremental one, so that each pass judged routes of the kind that
+reach the detailed router. Its six passes added 44, 29, 31, 18, 2 and 2
+buffers; the third raised the top to 4.445 ns at the report memory's read
+register, and the sixth began from 3.665 ns where the fifth had ended at
+3.795 ns, with only 2 buffers between them. It ended at 3.800 to 4.138 ns
+(0.338 ns), about 0.2 ns later than R34, and the full route after the bypass
+mux delays read the same tree at 3.690 to 4.213 ns (0.522 ns). T16 was
+stopped there.
+
+So two full global routes of one tree place single registers up to 0.2 ns
+apart, more than the 0.06 to 0.10 ns that the window keeps for the step to
+the routed wires, and no window on the global routes holds ``clk`` within
+the 0.40 ns target after detailed routing. The skew has to be judged and
+mended on the detailed routes: a balance after detailed routing on the
+flow's extraction, whose new buffers are routed with every other wire held,
+as revision B's ECO routes, with every trunk net's wires compared before and
+after, as ``make revb-wire-check`` compares them for revision B.
