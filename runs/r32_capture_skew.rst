@@ -162,7 +162,13 @@ balance and the bypass mux delays, so that the antenna repair, the repairs
 after rerouting and the capture relief work on those routes. The detailed
 router took the later incremental routes without ``DRT-0352``, and its
 antenna check found 36 nets over the ratio (R34: 125), which took 75 diodes
-(R34: 342 in the first round). The same tree, read on the balance's last
+(R34: 342 in the first round), and 6 more in a second round. Its
+``5_2_route.odb`` still had 4 pins over the fanout limit, the worst
+``clkbuf_6_18_0_clk_in_regs`` with 22 loads, most of them diodes, so the ECO
+stage would still reroute. ``make clock-check`` on that database, before any
+ECO, found every trunk net routed and no trunk segment closer than the
+rule's spacing (R34's 178 came with the ECO stage's reroute), and ``clk`` at
+3.397 to 3.868 ns, 0.470 ns. The same tree, read on the balance's last
 incremental routes at 3.617 to 3.954 ns (0.336 ns), read 3.509 to 3.943 ns
 (0.434 ns) on the full global route that followed.
 

@@ -79,3 +79,5 @@ R33,2026-12-25,897f13c,route,,,,,,,,,,,,"release run from a clean clone; balance
 T14,2026-12-25,"897f13c (copy, window 0.30, THREADS=7)",route,,,,,,,,,,,,"balance 64 buffers in 55 chains, 0.299 ns on the offset delays; stopped on DRT-0352 as R33; runs/r32_capture_skew.rst"
 R34,2026-12-25,a529edf,sign-off (base; stopped),,,,,,,,,,0,0,"release run from a clean clone; full global route before detailed routing, 0 overflow, 0 router violations; detailed router's antenna repair 357 diodes (up to 97 on one net), 13 fanout misses; the ECO stage rerouted 64 nets and sign-off found 76 clk tree nets open (routing, LVS, parasitics) and 516 Metal2 spacing markers; capture setup passed; clock-check clk 0.488 ns on the base, 178 trunk segments too close; revision B's sign-off killed out of memory, the base's stopped; runs/r32_capture_skew.rst"
 R35,2026-12-25,"a529edf with window 0.30 (clone-only commit e370b85)",sign-off (base; stopped),,,,,,,,,,0,0,"as R34 with the 0.30 ns window: balance 0.299 ns on the global routes, clock-check clk 0.601 ns on the base (3.388 to 3.989 ns), 110 trunk segments too close, 76 open clk tree nets; sign-off stopped; runs/r32_capture_skew.rst"
+T15,2026-12-25,"a529edf (copy from R34's clock stage, full global route after the balance, THREADS=6)",route,,,,,,,,,,0,0,"no DRT-0352; detailed router's antenna check 36 nets, 75 then 6 diodes; 4 fanout misses left (clkbuf_6_18_0_clk_in_regs 22 loads); clock-check on 5_2_route.odb: trunk spacing passes, clk 0.470 ns (3.397 to 3.868); the balance's 0.336 ns on incremental routes read 0.434 ns on the full route; runs/r32_capture_skew.rst"
+T16,2026-12-25,"a529edf (copy as T15, each balance pass on a full global route, THREADS=6)",route,,,,,,,,,,0,,"six passes of 44, 29, 31, 18, 2 and 2 buffers, ended 3.800 to 4.138 ns (0.338 ns); the next full route read 0.522 ns; stopped before detailed routing; runs/r32_capture_skew.rst"
