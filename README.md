@@ -126,6 +126,13 @@ since R31 is releasable, and release 1.2 stays the GDS to tape out.**
   segments closer than the rule's spacing. R35, the same with a 0.30 ns
   window, read 0.601 ns. Both sign-off runs were stopped before they ended
   (runs/r32_capture_skew.rst).
+- Trials T15 and T16 from R34's clock stage: with the full global route
+  ahead of the antenna repair, the detailed router's antenna check found 36
+  nets (R34: 125), trunk spacing was clean before any ECO, and `clk` read
+  0.470 ns on the routed database. Two full global routes of one tree read
+  single registers up to 0.2 ns apart, so the route stage can't close `clk`
+  on global routes; the skew has to be mended after detailed routing, with
+  its buffers routed while every other wire is held.
 
 ## Release 1.2 (revision B)
 
