@@ -173,11 +173,17 @@ $(RESULT_DIR)/5_2_route.odb: $(STAMP_DIR)/route.hash
 
 # post-route ECO on sign-off's extraction, routing only the nets that it changes
 $(STAMP_DIR)/eco.hash: $(RESULT_DIR)/5_2_route.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/eco.tcl $(WIRE_RC) $(BLOCK_SETUP))
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_check.tcl flow/scripts/eco_clear.py flow/scripts/eco_route.py flow/scripts/eco_wires.py flow/scripts/clock_balance.tcl flow/scripts/clock_arrival.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/eco.tcl $(WIRE_RC) $(BLOCK_SETUP))
 
 $(RESULT_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.hash
 	$(call run,5_3_eco_extract,$(OPENROAD_RUN) flow/scripts/eco_extract.tcl)
 	$(call run,5_3_eco,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/eco.tcl)
+	$(call run,5_3_eco_clear,env ECO_INPUT_DB=$(RESULT_DIR)/5_3_eco_placed.odb ECO_OUTPUT_DB=$(RESULT_DIR)/5_3_eco_clear.odb \
+	  ECO_CELLS=$(REPORT_DIR)/eco_cells.txt ECO_NETS=$(REPORT_DIR)/eco_nets.txt $(OPENROAD) -python -exit flow/scripts/eco_clear.py)
+	$(call run,5_3_eco_route,env ECO_INPUT_DB=$(RESULT_DIR)/5_3_eco_clear.odb ECO_SCRATCH_DB=$(RESULT_DIR)/5_3_eco_scratch.odb \
+	  ECO_OUTPUT_DB=$(RESULT_DIR)/5_3_eco_routed.odb ECO_NETS=$(REPORT_DIR)/eco_nets.txt ECO_REPORT_DIR=$(REPORT_DIR)/eco_route \
+	  OPENROAD=$(OPENROAD) $(OPENROAD) -python -exit flow/scripts/eco_route.py)
+	$(call run,5_3_eco_check,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/eco_check.tcl)
 
 # filler cells, final database and extracted timing
 $(STAMP_DIR)/final.hash: $(RESULT_DIR)/5_3_eco.odb FORCE

@@ -29,9 +29,19 @@
 # ns after every other sink, and 3.37 ns once routed again, and R23's routed database
 # had them at 3.29 ns. Up to $clock_balance_outlier_share of the sinks that stand more
 # than $clock_balance_outlier_gap after the rest are therefore left above the window.
+#
+# The post-route ECO balances once more on the extraction that it has read
+# (balance_parasitics -spef), where nets that the balance changes are estimated from
+# placement until they are routed.
 source flow/scripts/clock_arrival.tcl
 if { ![info exists balance_parasitics] } {
   set balance_parasitics -placement
+}
+
+proc balance_estimate {} {
+  if { $::balance_parasitics ne "-spef" } {
+    estimate_parasitics $::balance_parasitics
+  }
 }
 
 # On the global routes each register's delay is taken less its offset from the
@@ -216,7 +226,7 @@ proc balance_pin_name { iterm } {
 # One pass: times the tree, plans the chains and inserts them. Returns the number of
 # buffers inserted.
 proc balance_pass { clock_name } {
-  estimate_parasitics $::balance_parasitics
+  balance_estimate
   set clock [get_clocks $clock_name]
   lassign [clock_delays $clock] entries unmatched
   set entries [balance_offset_entries $entries]
@@ -268,8 +278,8 @@ proc balance_pass { clock_name } {
   foreach chain $::balance_chains {
     lassign $chain net loads count
     set driver [$net getFirstOutput]
-    if { $::balance_parasitics eq "-global_routing" } {
-      # On the global routes a chain stands at its loads, so that the net's own driver
+    if { $::balance_parasitics ne "-placement" } {
+      # On the global routes and after routing a chain stands at its loads, so that the net's own driver
       # keeps its long wire: a chain's sg13g2_buf_4 at the driver took the wire over,
       # and such a chain ahead of lane 4's history read registers drove 0.26 pF on the
       # estimate and 0.16 pF extracted (R31), where a stage planned at 0.13 ns can
@@ -327,7 +337,7 @@ proc balance_clock { clock_name passes } {
       break
     }
   }
-  estimate_parasitics $::balance_parasitics
+  balance_estimate
   lassign [clock_delays [get_clocks $clock_name]] entries unmatched
   set entries [balance_offset_entries $entries]
   set values [lsort -real [lmap entry $entries {lindex $entry 1}]]

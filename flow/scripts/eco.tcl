@@ -69,6 +69,23 @@ foreach corner {slow fast} {
 }
 eco_report "before repair"
 
+# clock balance on sign-off's extraction
+# The route stage balances on the global routes, and two full global routes of one
+# tree put single registers up to 0.2 ns apart (trial T16), so clk's skew is closed
+# here, where each register's delay is that of the extraction. As at the earlier
+# stages, balancing only adds buffers ahead of early subtrees (clock_balance.tcl), and
+# every sink counts, since make clock-check counts every one. The new buffers' nets are
+# estimated from placement until they are routed, so a pass plans with the stage
+# delay's bound and the next times the tree again. The repairs below take up what the
+# new delays do to setup and hold.
+set balance_parasitics -spef
+set clock_balance_window $eco_balance_window
+set clock_balance_outlier_share 0
+source flow/scripts/clock_balance.tcl
+foreach clock_name $clock_balanced_clocks {
+  balance_clock $clock_name $eco_balance_passes
+}
+
 # repair
 # Slew and load are repaired only where a pin breaks its limit. Fanout was settled at
 # the route stage: the resizer counts antenna diodes as loads, which sign-off counts as
@@ -128,132 +145,58 @@ if { [llength $hold_repair_skipped_pins] > 0 } {
   unset_path_exceptions -hold -to [get_pins $hold_repair_skipped_pins]
 }
 
-# legalisation of new and resized cells only, and a global route for the nets whose
-# pins changed
-# A net is routed again when one of its pins changed cell, moved or is new; its wires
-# are destroyed, and every other net keeps its wires. The global route that gives the
-# router its guides is a whole one after the change. The incremental global route
-# serves no session that starts from a database: opened before the repair,
-# repair_timing stopped on a net without a global route at its pin (GRT-0703, R14);
-# opened after it, it rerouted 0 nets, so a net that the repair made had no guides
-# and stayed unrouted (net16632 on R15's database). The antenna rounds after
-# detailed routing take the same path.
-proc route_changed_nets { label pins_before masters_before } {
-  set masters_after [inst_masters]
-  set locked {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-         && [dict get $masters_before $name] eq [dict get $masters_after $name] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+# legalisation of new and resized cells only, and the nets to route again
+# Unchanged cells are locked while the new and resized ones are legalised. A net is
+# routed again when one of its pins changed cell, moved or is new.
+set masters_after [inst_masters]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+       && [dict get $masters_before $name] eq [dict get $masters_after $name] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-  check_placement -verbose
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
 
-  set pins_after [net_pins]
-  set changed_cells 0
-  dict for {name master} $masters_after {
-    if { ![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master } {
-      incr changed_cells
-    }
-  }
-  set removed_cells [expr {[dict size $masters_before] + $changed_cells - [dict size $masters_after]}]
-  set rerouted 0
-  set changed_nets {}
-  dict for {name entries} $pins_after {
-    if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries } {
-      continue
-    }
-    set net [$::block findNet $name]
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::info FLW 87 "route again: $name"
-    lappend changed_nets $net
-    incr rerouted
-  }
-  utl::info FLW 81 "$label: $changed_cells cells new or resized, $removed_cells removed, $rerouted nets to route"
-  global_route -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
-  foreach net $changed_nets {
-    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 } {
-      utl::error FLW 88 "[$net getName] has no route guides after the global route"
-    }
+set changed_cells 0
+set cells_file [open $::env(REPORT_DIR)/eco_cells.txt w]
+dict for {name master} $masters_after {
+  if { ![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master } {
+    incr changed_cells
+    puts $cells_file $name
   }
 }
+close $cells_file
+set removed_cells [expr {[dict size $masters_before] + $changed_cells - [dict size $masters_after]}]
+set changed_nets {}
+dict for {name entries} [net_pins] {
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+    continue
+  }
+  utl::info FLW 87 "route again: $name"
+  lappend changed_nets $name
+}
+utl::info FLW 81 "ECO: $changed_cells cells new or resized, $removed_cells removed, [llength $changed_nets] nets to route"
 
-# With nothing changed, the routed database goes on as it is, and the router is not
-# run: on R16's database it left 72 trunk nets open while routing five changed nets.
-if { [net_pins] eq $pins_before && [inst_masters] eq $masters_before } {
-  utl::info FLW 90 "the repair changed nothing; the routed database goes on without routing"
-  write_db $::env(RESULT_DIR)/5_3_eco.odb
-  eco_report "unchanged"
-  exit
+# The changed nets are routed with every other wire held (eco_route.py), since the
+# installed router moves neighbours and trunk wires: on R16 it left 72 trunk nets
+# open while routing five changed nets, and on R34 76 after 64. Ahead of that, the
+# new and resized cells are moved clear of held trunk wires (eco_clear.py).
+set nets_file [open $::env(REPORT_DIR)/eco_nets.txt w]
+foreach name $changed_nets {
+  puts $nets_file $name
 }
-route_changed_nets "repair" $pins_before $masters_before
-
-# detailed route of the changed nets
-# Read back from the database, the trunk nets' tapers at their pins count for the
-# router as breaks of their rule's double spacing: 5,479 markers on R12's routed
-# database with nothing changed, which the kit's DRC passes. The rule's spacing is
-# therefore the LEF's while the ECO routes, and its width stays, so that the router
-# rips up no trunk for them. The router's passes 0 to 2 route only the changed nets,
-# and later passes reroute the neighbours of the markers that remain (17 on R12 after
-# pass 2, between new and old signal nets). clock-check measures the trunk's spacing
-# afterwards.
-set trunk_spacing {}
-set trunk_rule [$block findNonDefaultRule $clock_trunk_rule]
-foreach layer [[ord::get_db_tech] getLayers] {
-  set layer_rule [$trunk_rule getLayerRule $layer]
-  if { $layer_rule ne "NULL" } {
-    lappend trunk_spacing $layer_rule [$layer_rule getSpacing]
-    $layer_rule setSpacing [$layer getSpacing]
-  }
-}
-utl::info FLW 86 "trunk rule spacing at the LEF's on [expr {[llength $trunk_spacing] / 2}] layers while the ECO routes"
-
-proc eco_detailed_route { report } {
-  detailed_route -output_drc $report -verbose 1
-  set markers 0
-  set source [open $report]
-  while { [gets $source line] >= 0 } {
-    if { [regexp {^\s*srcs:} $line] } {
-      incr markers
-    }
-  }
-  close $source
-  utl::info FLW 84 "$markers router markers after the ECO's route"
-  if { $markers > 0 } {
-    utl::error FLW 85 "$markers router markers remain after the ECO's route"
-  }
-}
-
-set drc_report $::env(REPORT_DIR)/eco_route_drc.rpt
-eco_detailed_route $drc_report
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  set pins_before [net_pins]
-  set masters_before [inst_masters]
-  repair_antennas sg13g2_antennanp -ratio_margin 20
-  route_changed_nets "antenna round $round" $pins_before $masters_before
-  eco_detailed_route $drc_report
-}
-foreach {layer_rule spacing} $trunk_spacing {
-  $layer_rule setSpacing $spacing
-}
-check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt
-if { ![design_is_routed] } {
-  design_is_routed -verbose
-  write_db $::env(RESULT_DIR)/5_3_eco_unrouted.odb
-  utl::error FLW 82 "unrouted nets remain after the ECO (listed above; database in 5_3_eco_unrouted.odb)"
-}
-write_db $::env(RESULT_DIR)/5_3_eco.odb
-
-# extracted timing after the ECO
-extract_corners $::env(RESULT_DIR)/5_3_eco_after $via_resistance
-source flow/scripts/wire_rc.tcl
-eco_report "after routing"
+close $nets_file
+write_db $::env(RESULT_DIR)/5_3_eco_placed.odb
+eco_report "placed, before routing"

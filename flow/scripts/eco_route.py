@@ -1,4 +1,4 @@
-# Functional ECO, routing step: only the nets whose pins changed are routed, and every
+# Post-route and functional ECOs, routing step: only the nets whose pins changed are routed, and every
 # other net keeps its wires exactly.
 #
 # The installed router moves neighbours and clock trunks when it routes a block
@@ -33,7 +33,9 @@ OUTPUT_DB = os.environ["ECO_OUTPUT_DB"]
 NETS = os.environ["ECO_NETS"]
 REPORT_DIR = os.environ["ECO_REPORT_DIR"]
 THREADS = os.environ.get("THREADS", "8")
-PASSES = 6
+# Trial T17's post-route clock balance, which reroutes trunk nets under their rule,
+# took six passes to clear its shorts, so there are ten.
+PASSES = 10
 PASS_ITERATIONS = 3
 ANTENNA_MARGIN = 20
 
@@ -147,6 +149,14 @@ if os.environ.get("ECO_PASS_NETS"):
 # passes until no held wire is in the way
 with open(NETS) as handle:
     changed_nets = [line.strip() for line in handle if line.strip()]
+os.makedirs(REPORT_DIR, exist_ok=True)
+if not changed_nets:
+    # Nothing to route: the placed database goes on as it is.
+    subprocess.run(["cp", INPUT_DB, OUTPUT_DB], check=True)
+    for name in ("eco_routed_nets.txt", "eco_neighbours.txt", "eco_diodes.txt"):
+        open(os.path.join(REPORT_DIR, name), "w").close()
+    print("ECO routing: no changed nets, the database goes on unrouted by this step", flush=True)
+    sys.exit(0)
 routed = list(changed_nets)
 neighbours = []
 full = False

@@ -111,6 +111,21 @@ global_route -end_incremental -allow_congestion
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# full global route after the balance
+# The balance's incremental routes allow congestion, and the detailed router refuses
+# guides that an incremental route left congested (DRT-0352 on run R33 and trial T14,
+# each after six GRT-0115 warnings). The whole design is routed again here, ahead of
+# the antenna repair, so that the diodes go in on the routes that the detailed router
+# follows: with this full route after the antenna repair (R34) the router's check found
+# 125 antenna nets and 357 diodes went in, here (trial T15) 36 nets and 81 diodes.
+# Overflow stops the run here as it does at the first route. The balance's figures
+# on the new routes are reported, with no pass; the ECO stage closes the skew on the
+# extraction.
+global_route -congestion_report_file $::env(REPORT_DIR)/congestion_balance.rpt -verbose
+foreach clock_name $clock_balanced_clocks {
+  balance_clock $clock_name 0
+}
+
 # antennas
 # Diodes go in with 20% in hand. Two rounds after detailed routing left one Metal2
 # net at a ratio of 227 against 200 (run R9).
@@ -143,17 +158,9 @@ source flow/scripts/capture_setup.tcl
 relieve_capture_setup $route_setup_margin $clock_hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/congestion_final.rpt
 global_connect
 check_placement -verbose
-
-# final global route
-# The incremental routes since the first repair allow congestion, and the detailed
-# router refuses guides that an incremental route left congested (DRT-0352 on run R33
-# and trial T14, each after six GRT-0115 warnings). A full route of R33's 5_1_grt.odb
-# with these settings had no overflow (runs/r32_capture_skew.rst), so the guides come
-# from one, and overflow stops the run here as it does at the first.
-global_route -congestion_report_file $::env(REPORT_DIR)/congestion_final.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max

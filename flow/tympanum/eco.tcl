@@ -14,3 +14,10 @@ set eco_cap_margin 0
 # R15's session read tx_clk's outputs at -0.31 ns and the divided clocks' recovery at
 # -0.81 ns, which sign-off, one corner at a time, found met (R16).
 set eco_skipped_clocks {clk_div8 clk_div8_ready tx_clk}
+
+# Clock balance on sign-off's extraction (eco.tcl): the window's width below the latest
+# register, and the passes. make clock-check's target is 0.40 ns. The passes time the
+# new buffers' nets on placement estimates: trial T17's balance planned 0.364 ns with a
+# 0.37 ns window, and its routed database read 0.380 ns, so the window keeps 0.04 ns.
+set eco_balance_window 0.36
+set eco_balance_passes 3
