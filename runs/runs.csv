@@ -81,3 +81,4 @@ R34,2026-12-25,a529edf,sign-off (base; stopped),,,,,,,,,,0,0,"release run from a
 R35,2026-12-25,"a529edf with window 0.30 (clone-only commit e370b85)",sign-off (base; stopped),,,,,,,,,,0,0,"as R34 with the 0.30 ns window: balance 0.299 ns on the global routes, clock-check clk 0.601 ns on the base (3.388 to 3.989 ns), 110 trunk segments too close, 76 open clk tree nets; sign-off stopped; runs/r32_capture_skew.rst"
 T15,2026-12-25,"a529edf (copy from R34's clock stage, full global route after the balance, THREADS=6)",route,,,,,,,,,,0,0,"no DRT-0352; detailed router's antenna check 36 nets, 75 then 6 diodes; 4 fanout misses left (clkbuf_6_18_0_clk_in_regs 22 loads); clock-check on 5_2_route.odb: trunk spacing passes, clk 0.470 ns (3.397 to 3.868); the balance's 0.336 ns on incremental routes read 0.434 ns on the full route; runs/r32_capture_skew.rst"
 T16,2026-12-25,"a529edf (copy as T15, each balance pass on a full global route, THREADS=6)",route,,,,,,,,,,0,,"six passes of 44, 29, 31, 18, 2 and 2 buffers, ended 3.800 to 4.138 ns (0.338 ns); the next full route read 0.522 ns; stopped before detailed routing; runs/r32_capture_skew.rst"
+T17,2026-12-25,"68a1a11 (copy; ECO and final stages by hand on T15's 5_2_route.odb)",sign-off (base),,805260,,0.228,,,,,0.045,,0,"ECO stage balance on the extraction: 13 buffers, 26 changed nets plus 10 held signal nets routed with every other wire held after eco_clear.py moved 2 buffers off held trunk wires (without it 4 markers stayed); clock-check passes, clk 0.380 ns (3.498 to 3.879), trunk spacing clean; sign-off on the base: all groups pass but record (trial) and the top_layer tool row; power 32.723 mW, clock group 9.878 mW; runs/t17_post_route_balance.rst"
