@@ -467,12 +467,32 @@ $(REVB_DIR)/7_5_routed.odb: $(REVB_DIR)/stamps/eco_route.hash
 	  ECO_OUTPUT_DB=$@ ECO_NETS=$(REVB_REPORTS)/eco_repair_nets.txt ECO_REPORT_DIR=$(REVB_REPORTS) \
 	  OPENROAD=$(OPENROAD) $(OPENROAD) -python -exit flow/scripts/eco_route.py)
 
+# new nets over a slew or load limit on the routed ECO's extraction, buffered at their
+# driver and routed again, every other wire held (eco_post.tcl)
+$(REVB_DIR)/stamps/eco_post.hash: $(REVB_DIR)/7_5_routed.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/extract_db.tcl flow/scripts/extract.tcl flow/scripts/eco_post.tcl \
+	  flow/scripts/eco_clear.py flow/scripts/eco_route.py flow/scripts/eco_wires.py flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl \
+	  $(WIRE_RC) $(BLOCK_SETUP),$(ECO_PREFIX))
+
+$(REVB_DIR)/7_6_post.odb: $(REVB_DIR)/stamps/eco_post.hash
+	$(call run,revb_eco_post_extract,env EXTRACT_DB=$(REVB_DIR)/7_5_routed.odb EXTRACT_PREFIX=$(REVB_DIR)/7_6_before \
+	  RESULT_DIR=$(REVB_DIR) $(OPENROAD_RUN) flow/scripts/extract_db.tcl)
+	$(call run,revb_eco_post,env ECO_INPUT_DB=$(REVB_DIR)/7_5_routed.odb ECO_SPEF_PREFIX=$(REVB_DIR)/7_6_before \
+	  ECO_OUTPUT_DB=$(REVB_DIR)/7_6_buffered.odb ECO_POST_DIR=$(REVB_REPORTS)/eco_post ECO_PREFIX=$(ECO_PREFIX) \
+	  SDC_FILE=$(FLOW_SDC) RESULT_DIR=$(REVB_DIR) REPORT_DIR=$(REVB_REPORTS) $(OPENROAD_RUN) flow/scripts/eco_post.tcl)
+	$(call run,revb_eco_post_clear,env ECO_INPUT_DB=$(REVB_DIR)/7_6_buffered.odb ECO_OUTPUT_DB=$(REVB_DIR)/7_6_clear.odb \
+	  ECO_CELLS=$(REVB_REPORTS)/eco_post/eco_cells.txt ECO_NETS=$(REVB_REPORTS)/eco_post/eco_nets.txt \
+	  $(OPENROAD) -python -exit flow/scripts/eco_clear.py)
+	$(call run,revb_eco_post_route,env ECO_INPUT_DB=$(REVB_DIR)/7_6_clear.odb ECO_SCRATCH_DB=$(REVB_DIR)/7_6_scratch.odb \
+	  ECO_OUTPUT_DB=$@ ECO_NETS=$(REVB_REPORTS)/eco_post/eco_nets.txt ECO_REPORT_DIR=$(REVB_REPORTS)/eco_post \
+	  OPENROAD=$(OPENROAD) $(OPENROAD) -python -exit flow/scripts/eco_route.py)
+
 # final database, netlist and extracted timing
-$(REVB_DIR)/stamps/eco_final.hash: $(REVB_DIR)/7_5_routed.odb FORCE
+$(REVB_DIR)/stamps/eco_final.hash: $(REVB_DIR)/7_6_post.odb FORCE
 	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/eco_final.tcl flow/scripts/eco_record.py flow/scripts/extract.tcl flow/scripts/corners.tcl $(WIRE_RC) $(BLOCK_SETUP))
 
 $(REVB_DIR)/6_final.odb: $(REVB_DIR)/stamps/eco_final.hash
-	$(call run,revb_eco_final,env ECO_INPUT_DB=$(REVB_DIR)/7_5_routed.odb ECO_RESULT_DIR=$(REVB_DIR) \
+	$(call run,revb_eco_final,env ECO_INPUT_DB=$(REVB_DIR)/7_6_post.odb ECO_RESULT_DIR=$(REVB_DIR) \
 	  REPORT_DIR=$(REVB_REPORTS) SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/eco_final.tcl)
 	python3 flow/scripts/eco_record.py $(REVB_REPORTS) $(REVB_REPORTS)/eco_record.txt
 
@@ -568,7 +588,7 @@ power-stage: $(RESULT_DIR)/$(POWER_STAGE).odb
 revb-wire-check:
 	@mkdir -p build/checks_revb
 	env WIRE_START_DB=$(RESULT_DIR)/6_final.odb WIRE_FINAL_DB=$(REVB_DIR)/6_final.odb \
-	  WIRE_ROUTED_NETS=$(REVB_REPORTS)/eco_routed_nets.txt WIRE_RECORD=$(REVB_REPORTS)/eco_netlist.json \
+	  WIRE_ROUTED_NETS="$(REVB_REPORTS)/eco_routed_nets.txt $(REVB_REPORTS)/eco_post/eco_routed_nets.txt" WIRE_RECORD=$(REVB_REPORTS)/eco_netlist.json \
 	  WIRE_REPORT=build/checks_revb/trunk_wires.txt \
 	  $(OPENROAD) -python -exit flow/scripts/eco_wire_check.py > build/checks_revb/wire_check.log 2>&1; \
 	  grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' build/checks_revb/wire_check.log

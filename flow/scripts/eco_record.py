@@ -9,9 +9,16 @@ REPORT_DIR = sys.argv[1]
 OUTPUT = sys.argv[2]
 
 
+# The post-route repair (eco_post.tcl) keeps its own lists in eco_post, which add to
+# the first route's.
 def read_lines(name):
-    with open(os.path.join(REPORT_DIR, name)) as handle:
-        return [line.strip() for line in handle if line.strip()]
+    lines = []
+    for folder in (REPORT_DIR, os.path.join(REPORT_DIR, "eco_post")):
+        path = os.path.join(folder, name)
+        if folder == REPORT_DIR or os.path.exists(path):
+            with open(path) as handle:
+                lines += [line.strip() for line in handle if line.strip() and line.strip() not in lines]
+    return lines
 
 
 with open(os.path.join(REPORT_DIR, "eco_netlist.json")) as handle:
@@ -19,6 +26,10 @@ with open(os.path.join(REPORT_DIR, "eco_netlist.json")) as handle:
 neighbours = read_lines("eco_neighbours.txt")
 repair = read_lines("eco_repair_cells.txt")
 changed = read_lines("eco_repair_nets.txt")
+post_nets = os.path.join(REPORT_DIR, "eco_post", "eco_nets.txt")
+if os.path.exists(post_nets):
+    with open(post_nets) as handle:
+        changed += [line.strip() for line in handle if line.strip() and line.strip() not in changed]
 diodes = read_lines("eco_diodes.txt")
 routed = read_lines("eco_routed_nets.txt")
 

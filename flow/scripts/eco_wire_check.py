@@ -28,8 +28,12 @@ def load(path):
 
 start = load(START_DB)
 final = load(FINAL_DB)
-with open(ROUTED_NETS) as handle:
-    routed = {line.strip() for line in handle if line.strip()}
+# WIRE_ROUTED_NETS names one list or several, separated by spaces: the ECO's route and
+# its post-route repair's.
+routed = set()
+for path in ROUTED_NETS.split():
+    with open(path) as handle:
+        routed |= {line.strip() for line in handle if line.strip()}
 with open(RECORD) as handle:
     removed_cells = {name for name, _ in json.load(handle)["removed_cells"]}
 
