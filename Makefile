@@ -553,17 +553,19 @@ clock-offsets:
 	python3 flow/scripts/clock_offsets.py $(OFFSET_DIR)/route.tsv $(OFFSET_DIR)/final.tsv "$(OFFSET_RUN)" $(BLOCK_DIR)/clock_offsets.tcl
 
 # clk's tree over the floorplan, by level, on each final database
+# A comma in a run's argument would end it, so the titles write $(comma).
 PICTURE_RUN ?= this build
+comma := ,
 
 .PHONY: picture-clock
 
 picture-clock: $(REPORT_DIR)/clock_tree.png $(REVB_REPORTS)/clock_tree.png
 
 $(REPORT_DIR)/clock_tree.png: $(RESULT_DIR)/6_final.odb flow/scripts/clock_picture.py
-	$(call run,picture_clock,$(OPENROAD) -python -no_splash -exit flow/scripts/clock_picture.py $< $@ "Clock tree of clk, $(PICTURE_RUN), release base")
+	$(call run,picture_clock,$(OPENROAD) -python -no_splash -exit flow/scripts/clock_picture.py $< $@ "Clock tree of clk$(comma) $(PICTURE_RUN)$(comma) release base")
 
 $(REVB_REPORTS)/clock_tree.png: $(REVB_DIR)/6_final.odb flow/scripts/clock_picture.py
-	$(call run,picture_clock_revb,$(OPENROAD) -python -no_splash -exit flow/scripts/clock_picture.py $< $@ "Clock tree of clk, $(PICTURE_RUN), revision B")
+	$(call run,picture_clock_revb,$(OPENROAD) -python -no_splash -exit flow/scripts/clock_picture.py $< $@ "Clock tree of clk$(comma) $(PICTURE_RUN)$(comma) revision B")
 
 # workload power of a stage's database ahead of routing, on the flow's wire estimate
 # and a sign-off run's activity, by clock network kind (power_corner.tcl)
