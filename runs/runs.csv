@@ -82,3 +82,5 @@ R35,2026-12-25,"a529edf with window 0.30 (clone-only commit e370b85)",sign-off (
 T15,2026-12-25,"a529edf (copy from R34's clock stage, full global route after the balance, THREADS=6)",route,,,,,,,,,,0,0,"no DRT-0352; detailed router's antenna check 36 nets, 75 then 6 diodes; 4 fanout misses left (clkbuf_6_18_0_clk_in_regs 22 loads); clock-check on 5_2_route.odb: trunk spacing passes, clk 0.470 ns (3.397 to 3.868); the balance's 0.336 ns on incremental routes read 0.434 ns on the full route; runs/r32_capture_skew.rst"
 T16,2026-12-25,"a529edf (copy as T15, each balance pass on a full global route, THREADS=6)",route,,,,,,,,,,0,,"six passes of 44, 29, 31, 18, 2 and 2 buffers, ended 3.800 to 4.138 ns (0.338 ns); the next full route read 0.522 ns; stopped before detailed routing; runs/r32_capture_skew.rst"
 T17,2026-12-25,"68a1a11 (copy; ECO and final stages by hand on T15's 5_2_route.odb)",sign-off (base),,805260,,0.228,,,,,0.045,,0,"ECO stage balance on the extraction: 13 buffers, 26 changed nets plus 10 held signal nets routed with every other wire held after eco_clear.py moved 2 buffers off held trunk wires (without it 4 markers stayed); clock-check passes, clk 0.380 ns (3.498 to 3.879), trunk spacing clean; sign-off on the base: all groups pass but record (trial) and the top_layer tool row; power 32.723 mW, clock group 9.878 mW; runs/t17_post_route_balance.rst"
+R36,2026-12-25,68a1a11,sign-off (revision B failed; its run stopped),,,,,,,,,,0,0,"release run from a clean clone; route stage gave T15's 5_2_route.odb to the byte; ECO stage balance 16 buffers, 38 nets routed with every other wire held, clk 0.375 ns after it (3.511 to 3.887); revision B failed electrical and slack: a repair buffer legalised south of SRAM row B left a 1,353 um held-wire route from a new nor2_1 (3.42 ns slew, setup -1.713 ns at 16 endpoints); revision B's sign-off stopped in DRC; runs/r36_release_candidate.rst"
+T18,2026-12-25,"fea1743 (make revb on a copy of R36's build)",sign-off (revision B),,,,0.153,,,,,0.044,,,"revision B's post-route repair: one sg13g2_buf_8 at eco_revb_520, 2 nets routed in one held-wire pass; sign-off's slack, electrical and parasitics groups pass; runs/r36_release_candidate.rst"

@@ -134,6 +134,40 @@ since R31 is releasable, and release 1.2 stays the GDS to tape out.**
   on global routes; the skew has to be mended after detailed routing, with
   its buffers routed while every other wire is held.
 
+### After R35: trials T17 and T18, run R36
+
+The ECO stage now closes `clk`'s skew on sign-off's extraction, after
+detailed routing, and routes what it changes with every other wire held
+(68a1a11, runs/t17_post_route_balance.rst). It balances with the route
+stage's procedure on the extracted delays (a 0.36 ns window under the latest
+register), repairs as before, legalises the new and resized cells with every
+other cell locked, moves any whose pins lie beside a held trunk wire
+(`flow/scripts/eco_clear.py`), routes the changed nets with revision B's
+held-wire step (`flow/scripts/eco_route.py`) and checks the result
+(`flow/scripts/eco_check.tcl`). The route stage's full global route now
+comes right after its balance, ahead of the antenna repair.
+
+- Trial T17, that ECO stage on trial T15's routed database: 13 balance
+  buffers and 36 nets routed; `make clock-check` passed, with `clk` at 3.498
+  to 3.879 ns (0.380 ns) and every trunk segment at the rule's spacing.
+  Sign-off on its base passed every group but the trial's record group and
+  the `top_layer` tool row, at 32.723 mW with 9.878 mW in the clock group
+  (runs/reports/t17_signoff.txt).
+- R36, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone at
+  68a1a11: the route stage gave T15's database to the byte, the ECO stage
+  put in 16 buffers and read `clk` at 0.375 ns (3.511 to 3.887 ns). Revision
+  B failed electrical and slack: its repair step had put a buffer for a new
+  `nor2_1` in the 4.8 um gap between history SRAMs 6 and 7, the legaliser
+  moved it south of SRAM row B, and the held-wire route ran 1,353 um round
+  the middle channel (3.42 ns of slew, setup -1.713 ns at 16 endpoints).
+- Revision B's ECO now has a post-route repair (fea1743,
+  `flow/scripts/eco_post.tcl`): each new net over a slew or load limit on
+  the routed ECO's extraction gets an `sg13g2_buf_8` at its driver, routed
+  with every other wire held. Trial T18, `make revb` at fea1743 on R36's
+  build, buffered that one net; sign-off's slack, electrical and parasitics
+  groups then passed on revision B (setup +0.153 ns, hold +0.044 ns)
+  (runs/r36_release_candidate.rst).
+
 ## Release 1.2 (revision B)
 
 Release 1.2 is revision B, run R27: `make signoff THREADS=8
@@ -362,24 +396,23 @@ now has a tool proof that the lanes read the same samples for any start
 
 Beyond the rows above:
 
-- The power recovery is not released. R31 met its power goals but missed
-  one capture-mode setup path and the 0.40 ns `clk` skew target. The
-  capture-mode miss is gone from R34 and R35, but R34's flow (a529edf) puts
-  its full global route after the antenna repair, so that the diodes that
-  follow break the fanout limit and the ECO stage's reroute opens 76 trunk
-  nets, and `clk` still spreads over 0.488 ns on the routed database: the
-  route stage's balance is judged on global routes that are then replaced,
-  and its offsets came from R31's tree (runs/r32_capture_skew.rst). The ECO
-  stage still routes with the installed router, which breaks trunk nets,
-  where the held-wire routing of revision B's ECO would keep them.
+- The power recovery is not released yet (see its section above for the
+  latest run). R31 met its power goals but missed one capture-mode setup
+  path and the 0.40 ns `clk` skew target; R34 and R35 broke trunk nets in
+  the ECO stage's reroute. Since 68a1a11 the ECO stage closes the skew on
+  sign-off's extraction and routes with every other wire held, and R36's
+  base and trial T17 pass `make clock-check` at 0.375 and 0.380 ns, within
+  0.025 ns of the target.
 - The power recovery did not try clustering per clock gate, gated registers
   placed near their gate or a tree with fewer levels, and it did not size
   logic down on the global routes. Its leaner tree arrives about 0.8 ns later
   than R27's and takes more hold cells, not fewer (runs/c20_clock_power.rst).
-- Revision B's ECO has no post-route repair on sign-off's extraction: in a
-  trial on an earlier ECO database, `repair_timing` with the new cells alone
-  free stopped with a segmentation fault in its first move. Long new nets
-  are buffered before routing instead (runs/b1_revision_b_eco.rst).
+- Revision B's post-route repair (`flow/scripts/eco_post.tcl`) only buffers
+  new nets over a slew or load limit, at their driver; it does not run the
+  resizer's setup repair, which stopped with a segmentation fault in its
+  first move on an earlier ECO database with the new cells alone free
+  (runs/b1_revision_b_eco.rst). A setup miss without a slew or load miss
+  would be left to sign-off.
 - Revision B's `DROPPED` and `REPORTS_DROPPED` reach 0xFFFF only in the
   unit benches, since the top-level bench would need 1.6 million stimulus
   words, and `MALFORMED` and `TRUNCATED` only in `reset_chip`'s capture-mode
@@ -392,16 +425,16 @@ Beyond the rows above:
   row.
 
 - The post-route ECO stage (`make eco`, flow/scripts/eco.tcl, the block's
-  settings in flow/tympanum/eco.tcl) repairs on sign-off's extraction only
-  what sign-off would fail, and on R22 and R25 it found nothing and passed the
-  routed database on unchanged. Its setup repair only resized, since a pin
-  swap stopped it with a segmentation fault on R23's database, and on R28's
-  database the resizing crashed too, so the stage now reports a setup miss
-  and leaves it to sign-off. Where it does change cells, it routes them, and the
-  installed router then breaks trunk clock nets: on R16's routed database it
-  routed its five changed nets with 0 router markers and left 72 trunk nets
-  open (73 with the trunk rule taken off while it routed), which sign-off's
-  LVS and routing checks found (runs/r16_signoff.rst).
+  settings in flow/tympanum/eco.tcl) balances `clk` and repairs on sign-off's
+  extraction only what sign-off would fail. Its setup repair only resizes,
+  since a pin swap stopped it with a segmentation fault on R23's database,
+  and on R28's database the resizing crashed too, so the stage reports a
+  setup miss and leaves it to sign-off. Since 68a1a11 it routes its changes
+  with every other wire held (revision B's routing step), where the
+  installed router had left 72 trunk nets open on R16 and 76 on R34
+  (runs/r16_signoff.rst, runs/r32_capture_skew.rst). The held-wire step
+  stops when a held clock net lies over a new pin; neither T17 nor R36 met
+  one.
 - The capture-mode output budget is a two-period path that rests on the test
   program strobing outputs only after the last capture pulse. The scan
   simulation's tester asserts it (`make scan-sim`, with the one-period strobe
