@@ -52,3 +52,26 @@ routed.
 ``signoff run signoff/tympanum_revb.toml --only slack,electrical,parasitics``
 on T18's revision B passed all three: setup +0.153 ns and hold +0.044 ns at
 worst, 0 pins over a slew, load or fanout limit.
+The full ``signoff run signoff/tympanum_revb.toml`` on T18, without
+``--record``, then passed 30 groups, frozen (7 of 7) and goals (9 of 9)
+among them, with ``routing`` open on the ``top_layer`` tool row and
+``record`` failed as a trial's must (32.745 mW against R27's 37.236 mW).
+Every project script passed on T18's revision B, ``revb-wire-check``
+(1,127 trunk nets unchanged) among them.
+
+R37: release 1.3, a clean clone at fea1743
+------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone at
+fea1743 beside the locked limits, with an empty build folder and an empty
+HOME, started 20:33 and ended after 2 h 35 min (runs/reports/r37_signoff.txt).
+Its base stages gave R36's results: the same ``6_final.odb`` (sha256 7878398d...9183dd01) and the same sign-off figures. Revision B's post-route
+repair buffered the same net as in trial T18 (``eco_revb_520``), and
+revision B's sign-off figures equal T18's: the same ``6_final.odb`` and GDS to the byte.
+
+Both verdicts are SIGNOFF OPEN with the ``top_layer`` tool row alone open:
+29 groups passed on the base and 30 on revision B, frozen (7 of 7) and goals
+(9 of 9) among them; the record group was not applicable, since
+``--record`` wrote the run's figures. Every project script passed on both,
+``revb-wire-check`` on revision B. GDS to tape out:
+``build/revb/6_final.gds``, sha256 2e1c011b...07c4ea24 (from ``build/revb/6_final.odb``, sha256 79739706...9b94cc69).

@@ -84,3 +84,4 @@ T16,2026-12-25,"a529edf (copy as T15, each balance pass on a full global route, 
 T17,2026-12-25,"68a1a11 (copy; ECO and final stages by hand on T15's 5_2_route.odb)",sign-off (base),,805260,,0.228,,,,,0.045,,0,"ECO stage balance on the extraction: 13 buffers, 26 changed nets plus 10 held signal nets routed with every other wire held after eco_clear.py moved 2 buffers off held trunk wires (without it 4 markers stayed); clock-check passes, clk 0.380 ns (3.498 to 3.879), trunk spacing clean; sign-off on the base: all groups pass but record (trial) and the top_layer tool row; power 32.723 mW, clock group 9.878 mW; runs/t17_post_route_balance.rst"
 R36,2026-12-25,68a1a11,sign-off (revision B failed; its run stopped),,,,,,,,,,0,0,"release run from a clean clone; route stage gave T15's 5_2_route.odb to the byte; ECO stage balance 16 buffers, 38 nets routed with every other wire held, clk 0.375 ns after it (3.511 to 3.887); revision B failed electrical and slack: a repair buffer legalised south of SRAM row B left a 1,353 um held-wire route from a new nor2_1 (3.42 ns slew, setup -1.713 ns at 16 endpoints); revision B's sign-off stopped in DRC; runs/r36_release_candidate.rst"
 T18,2026-12-25,"fea1743 (make revb on a copy of R36's build)",sign-off (revision B),,,,0.153,,,,,0.044,,,"revision B's post-route repair: one sg13g2_buf_8 at eco_revb_520, 2 nets routed in one held-wire pass; sign-off's slack, electrical and parasitics groups pass; runs/r36_release_candidate.rst"
+R37,2026-12-25,fea1743,sign-off (release 1.3),45784,808283,,0.153,,,0.153,,0.044,0,0,"release 1.3: make signoff --record from a clean clone, 2 h 35 min; base equals R36 and revision B equals T18 to the byte; both SIGNOFF OPEN on the top_layer tool row alone (29 and 30 groups pass); every project script passes on both; revision B 32.745 mW (clock group 9.900 mW), base 32.730 mW; clk 0.375 ns; runs/r36_release_candidate.rst"

@@ -16,21 +16,99 @@ The picture is the output of `make picture-revb` for revision B's final
 database of run R27, release 1.2: core 2,524.8 x 1,073.5 um in a 3,245 x
 1,797 um die, the history SRAMs in two rows with the 640 um lane band between
 them, the coefficient and report memories in the south band. The placed view
-of run P9 is `doc/placed.png`. `doc/clock_tree_r27.png` and
-`doc/clock_tree_r31.png` draw `clk`'s tree by level over the floorplan in
-release 1.2 and in the power recovery's run R31 (`make picture-clock`).
+of run P9 is `doc/placed.png`. `doc/clock_tree_r27.png`,
+`doc/clock_tree_r31.png` and `doc/clock_tree_r37.png` draw `clk`'s tree by
+level over the floorplan on revision B of release 1.2, of the power
+recovery's run R31 and of release 1.3 (`make picture-clock`).
 
-## Power recovery (runs R31 to R35, not released)
+## Release 1.3 (revision B, power recovery)
+
+Release 1.3 is revision B, run R37: `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from a clean clone at fea1743 beside the locked
+limits, with an empty build folder and an empty HOME (2 h 35 min). It has
+release 1.2's RTL, function, floorplan, pins and limits, and a leaner clock
+network: no dummy loads, `sg13g2_buf_2` leaf buffers, and `clk`'s skew
+closed after detailed routing on sign-off's extraction
+(runs/r36_release_candidate.rst, runs/t17_post_route_balance.rst).
+
+**GDS to tape out: `build/revb/6_final.gds` of R37** (sha256 2e1c011b...07c4ea24,
+from `build/revb/6_final.odb`, sha256 79739706...9b94cc69). The GDS writer stores no
+write time, and trial T18's build of revision B on R36's base gave the same
+two checksums.
+
+Both verdicts of R37 are **SIGNOFF OPEN**, each with sign-off's `top_layer`
+item alone open, the `tool:` row of signoff/pending. **Neither is signed
+off**, since only SIGNOFF PASS is.
+
+- Base: 29 groups pass, lock (3 of 3), DRC, LVS (26 of 26), antenna, slack
+  (57 of 57), electrical, clocks, IR, goals (5 of 5) and faults (11 of 11)
+  among them.
+- Revision B: 30 groups pass, frozen (7 of 7), goals (9 of 9), equiv, rtl,
+  bench, gate simulation, coverage and mutants on revision B's sources, DRC,
+  LVS (26 of 26) and faults among them.
+- The goals of signoff/tympanum_common.toml are met on both: revision B draws
+  32.75 mW at the workload at the typical corner (at most 33.5, R27 37.24)
+  and 9.90 mW in the clock group (at most 10.4, R27 14.18); the base 32.73
+  and 9.88 mW.
+- Every project script passes on both: `reset-sim`, `scan-sim`,
+  `clock-check`, `em-check`, `layer-check`, `check-floorplan`, `pad-check`,
+  `cell-kinds`, and on revision B `revb-wire-check` (every one of the 1,127
+  trunk nets wired as on the base, shape for shape).
+- The record group was not applicable, since `--record` wrote R37's figures
+  to the clone's runs/signoff.csv; those rows are now the project's.
+- Revision B's `[frozen]` table and ECO size goals are the output of `make
+  revb-frozen` on R37's netlist step, by release 1.2's rule (221 removed
+  cells; at most 575 cells added and 962 nets rerouted): 565 cells added,
+  221 removed, 0 moved, 925 nets rerouted.
+
+| Figure | R27, revision B (release 1.2) | R37, revision B (release 1.3) |
+|---|---|---|
+| Power at the workload, typical (mW) | 37.24 | 32.75 |
+| &nbsp;&nbsp;clock group (mW) | 14.18 | 9.90 |
+| &nbsp;&nbsp;sequential group (mW) | 14.81 | 14.58 |
+| &nbsp;&nbsp;combinational group (mW) | 4.38 | 4.40 |
+| &nbsp;&nbsp;macro group (mW) | 1.19 | 1.19 |
+| &nbsp;&nbsp;pad group (mW) | 2.68 | 2.68 |
+| clock tree, builder's other buffers | 1,329 | 1,329 |
+| clock tree, builder's leaf buffers | 814 | 813 |
+| clock tree, builder's dummy loads | 592 | 0 |
+| clk delay balance | 171 | 303 |
+| clock leaf buffers for cut-off sinks | 6 | 7 |
+| rx_clk register subtree balance | 4 | 5 |
+| hold and delay cells | 2,411 | 2,782 |
+| placed cells | 45,812 | 45,784 |
+| `clk` arrival, slow, `make clock-check` (ns) | 2.912 to 3.281 | 3.511 to 3.887 |
+| `clk` skew, slow (ns) | 0.369 | 0.375 |
+| `clk` mean arrival, sign-off, slow func (ns) | 3.284 | 3.870 |
+| Setup, func, slow / typical / fast (ns) | +0.115 / +1.699 / +2.399 | +0.153 / +1.579 / +2.326 |
+| Setup, capture, slow / typical / fast (ns) | +0.115 / +1.617 / +1.895 | +0.153 / +1.579 / +2.192 |
+| Setup, shift, slow / typical / fast (ns) | +2.905 / +4.644 / +5.661 | +5.828 / +6.436 / +6.805 |
+| Hold, func, slow / typical / fast (ns) | +0.232 / +0.110 / +0.023 | +0.172 / +0.094 / +0.044 |
+| Hold, capture, slow / typical / fast (ns) | +0.116 / +0.064 / +0.022 | +0.172 / +0.094 / +0.044 |
+| Hold, shift, slow / typical / fast (ns) | +0.116 / +0.064 / +0.022 | +0.172 / +0.094 / +0.044 |
+| Clock slew, typical (ps) | 113.1 | 116.0 |
+| Port skew, capture, slow (ns) | 0.350 | 0.220 |
+| Static IR drop, VDD (mV) | 2.61 (0.217%) | 2.14 (0.178%) |
+| EM, worst at 1.25 times (`make em-check`) | 19.63% | 18.11% |
+| Wire length (m) | 2.917 | 2.933 |
+| Cell area (um2) | 818,287 | 808,283 |
+
+The clock network's cells are `make cell-kinds`'s (by kind below), `clk`'s
+arrival and skew `make clock-check`'s, and the EM figure `make
+em-check`'s, each on R37's final databases; the rest are sign-off's.
+The hold and delay cells are more than R27's, not fewer, and `clk` arrives
+about 0.6 ns later than in R27 (Open items).
+
+## Power recovery: runs R31 to R37
 
 The next release is to draw less power, with release 1.2's RTL, function,
 floorplan, pins and limits. Its goals stand in signoff/tympanum_common.toml
 for both configurations: at most 33.5 mW at the workload at the typical
 corner, 10% under R27's 37.24 mW, and at most 10.4 mW in the clock group,
 which is what that leaves the clock network with every other group at R27's
-figure (runs/c20_clock_power.rst). **Run R31 meets both goals but misses
+figure (runs/c20_clock_power.rst). Run R31 met both goals but missed
 one setup path in capture mode and the project's 0.40 ns `clk` skew
-target, so it is not released, and release 1.2 stays the GDS to tape
-out.**
+target, so it was not released.
 
 R31 is `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone at
 f4b6d8b beside the locked limits, with an empty build folder and an empty
@@ -107,7 +185,7 @@ sessions, whose view of them is sign-off's, and the route stage's last step
 relieves hold cells on capture-mode paths under its setup margin. The route
 stage's balance takes each register's delay less its offset from R31's
 extraction (`make clock-offsets`), with its chains at their loads. **No run
-since R31 is releasable, and release 1.2 stays the GDS to tape out.**
+from R31 to R35 was releasable.**
 
 - R32 (384c0c4) and R33 (897f13c), clean clones, were stopped: R32 by a
   machine restart after its balance ended at 0.538 ns on the global routes,
@@ -134,7 +212,7 @@ since R31 is releasable, and release 1.2 stays the GDS to tape out.**
   on global routes; the skew has to be mended after detailed routing, with
   its buffers routed while every other wire is held.
 
-### After R35: trials T17 and T18, run R36
+### After R35: trials T17 and T18, runs R36 and R37
 
 The ECO stage now closes `clk`'s skew on sign-off's extraction, after
 detailed routing, and routes what it changes with every other wire held
@@ -167,6 +245,9 @@ comes right after its balance, ahead of the antenna repair.
   build, buffered that one net; sign-off's slack, electrical and parasitics
   groups then passed on revision B (setup +0.153 ns, hold +0.044 ns)
   (runs/r36_release_candidate.rst).
+- R37, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone at
+  fea1743, is release 1.3 (above): its base equals R36's and its revision B
+  T18's, figure for figure.
 
 ## Release 1.2 (revision B)
 
@@ -175,7 +256,7 @@ SIGNOFF_ARGS=--record` from a clean clone at 583a48f with an empty build
 folder and an empty HOME. It took 2 h 28 min. Commits after 583a48f change
 only documents and records.
 
-**GDS to tape out: `build/revb/6_final.gds` of R27** (sha256 6853bda4...6a32ee2,
+GDS of release 1.2: `build/revb/6_final.gds` of R27 (sha256 6853bda4...6a32ee2,
 from `build/revb/6_final.odb`, sha256 8ce0f68e...9a3f100e). `make revb`
 at 583a48f rebuilds the database to the digit, and `make handoff RUN=R27`
 builds its views (doc/integration.rst). That commit's GDS writer stored the
@@ -275,37 +356,37 @@ sign-off's extraction and passed the routed database on unchanged.
 
 ## Targets and results
 
-Figures are sign-off's on revision B, the release, in run R27 (commit
-583a48f) unless the row names one of the project's checks. Release 1.1's
-figures on R25 and R27 are in the table above and in runs/runs.csv.
+Figures are sign-off's on revision B, the release, in run R37 (commit
+fea1743) unless the row names one of the project's checks. Release 1.2's
+figures on R27 are in its table above and in runs/runs.csv.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput, `correlator_cycles` at L = 512 | at most 3,328 | 2,080 | sign-off bench, R27 |
-| Setup, func | no negative slack | +0.115 / +1.699 / +2.399 ns (slow / typical / fast) | R27 |
-| Setup, shift | no negative slack | +2.905 / +4.644 / +5.661 ns (slow / typical / fast). The worst path runs from the reset pin `rst_n` to a detector's `RESET_B` under the pin's 7.512 ns bound, arriving at 4.285 ns through placement buffers. | R27 |
-| Setup, capture | no negative slack | +0.115 / +1.617 / +1.895 ns (slow / typical / fast) | R27 |
-| Hold, func | no negative slack | +0.232 / +0.110 / +0.023 ns (slow / typical / fast) | R27 |
-| Hold, shift and capture | no negative slack | +0.116 / +0.064 / +0.022 ns (slow / typical / fast) | R27 |
-| Recovery and removal | no negative slack | met | R27 |
-| Slew, load and fanout | within Liberty's limits | met | R27 |
-| Clock slew | at most 0.150 ns at the typical corner | 113 ps worst | R27 |
-| Port skew | at most 0.5 ns (capture, slow corner) | 0.350 ns (sign-off's port skew figure) | R27 |
-| Antennas | no violation | none | R27 |
-| DRC (kit's decks) | clean | clean: 0 markers from the kit's decks and density; the GDS matches the database | R27 |
-| LVS | clean | 26 of 26 items, SRAM and pad cells as black boxes | R27 |
-| Power at the workload | first estimate 60 mW | 37.2 mW (clock 14.2 mW, pads 2.7 mW, SRAMs 1.2 mW) at the typical corner | R27 |
-| Static IR drop per rail at the workload | at most 1.6% (2% at 1.25 times) | VDD 2.61 mV (0.22%), VSS 2.35 mV (0.20%); 0.27% and 0.25% at 1.25 times, scaled from the workload's | R27 |
-| Supply wires and vias at 1.25 x workload current | at most half the LEF DC limit | worst 19.63% of the LEF limit (a VSS Metal1 followpin); `make em-check` passes | R27, `make em-check` |
-| Clock root and trunk nets | twice minimum width and spacing | 1,031 trunk nets carry the rule; 0 of 10,646 trunk segments narrower or closer than twice the LEF minimum away from pins | R27, `make clock-check` |
-| Clock skew at the slow corner | at most 0.40 ns a clock | `clk` 0.369 ns (2.912 to 3.281 ns), `rx_clk` 0.142 ns, `clk_div8` 0.031 ns, `clk_div8_ready` 0.056 ns | R27, `make clock-check` |
-| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (`make layer-check`); sign-off's item counts the bond pads' TopMetal2 | R27 |
-| Outline at RTL freeze | 52%, die 5.77 to 5.84 mm2 | core 2,524.8 x 1,073.5 um, die 3,245 x 1,797 um (5.831 mm2); utilization is judged on release 1.1's placed database | R27 |
-| Cells | 40,000 planned as placed (ABC's buffers and fill left out), 62,000 ceiling | 45,812 placed, 34,348 of them logic (sign-off's `logic_cells`); release 1.1 has 45,466, by kind below; cell area 818,287 um2, 56.4% of the core with the SRAMs | R27 |
-| Scan chains | 8, balanced, lock-up latches between trees | 8 chains, `make scan-sim` passes on the final database: 6,767 bits through 8 chains, 40 strobed outputs in 4 captures | R27 |
-| Bench, gate level | the same reports from random and all-ones starts | 12 tests from three seeds and all-ones, on revision B's synthesized netlist and the ECO's final netlist | R27 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; the 20 mutants of the saturation are caught by eco/revb/mutants.py | R27 |
-| Line and branch coverage | 90% | 99.7% of lines, 99.65% of branches | R27 |
+| Throughput, `correlator_cycles` at L = 512 | at most 3,328 | 2,080 | sign-off bench, R37 |
+| Setup, func | no negative slack | +0.153 / +1.579 / +2.326 ns (slow / typical / fast) | R37 |
+| Setup, shift | no negative slack | +5.828 / +6.436 / +6.805 ns (slow / typical / fast), the worst from the reset pin `rst_n` under its 7.512 ns bound | R37 |
+| Setup, capture | no negative slack | +0.153 / +1.579 / +2.192 ns (slow / typical / fast) | R37 |
+| Hold, func | no negative slack | +0.172 / +0.094 / +0.044 ns (slow / typical / fast) | R37 |
+| Hold, shift and capture | no negative slack | +0.172 / +0.094 / +0.044 ns (slow / typical / fast) | R37 |
+| Recovery and removal | no negative slack | met | R37 |
+| Slew, load and fanout | within Liberty's limits | met | R37 |
+| Clock slew | at most 0.150 ns at the typical corner | 116 ps worst | R37 |
+| Port skew | at most 0.5 ns (capture, slow corner) | 0.220 ns (sign-off's port skew figure) | R37 |
+| Antennas | no violation | none | R37 |
+| DRC (kit's decks) | clean | clean: 0 markers from the kit's decks and density; the GDS matches the database | R37 |
+| LVS | clean | 26 of 26 items, SRAM and pad cells as black boxes | R37 |
+| Power at the workload | first estimate 60 mW | 32.7 mW (clock 9.9 mW, pads 2.7 mW, SRAMs 1.2 mW) at the typical corner; release 1.2 drew 37.2 mW | R37 |
+| Static IR drop per rail at the workload | at most 1.6% (2% at 1.25 times) | VDD 2.14 mV (0.18%), VSS 2.10 mV (0.17%); 0.22% each at 1.25 times, scaled from the workload's | R37 |
+| Supply wires and vias at 1.25 x workload current | at most half the LEF DC limit | worst 18.11% of the LEF limit (a VDD Metal1 followpin); `make em-check` passes | R37, `make em-check` |
+| Clock root and trunk nets | twice minimum width and spacing | 1,127 trunk nets carry the rule; 0 of 12,580 trunk segments narrower or closer than twice the LEF minimum away from pins | R37, `make clock-check` |
+| Clock skew at the slow corner | at most 0.40 ns a clock | `clk` 0.375 ns (3.511 to 3.887 ns), `rx_clk` 0.137 ns, `clk_div8` 0.041 ns, `clk_div8_ready` 0.039 ns | R37, `make clock-check` |
+| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (`make layer-check`); sign-off's item counts the bond pads' TopMetal2 | R37 |
+| Outline at RTL freeze | 52%, die 5.77 to 5.84 mm2 | core 2,524.8 x 1,073.5 um, die 3,245 x 1,797 um (5.831 mm2); utilization is judged on the base's placed database | R37 |
+| Cells | 40,000 planned as placed (ABC's buffers and fill left out), 62,000 ceiling | 45,784 placed, 34,348 of them logic (sign-off's `logic_cells`); the base has 45,438, by kind below; cell area 808,283 um2 | R37 |
+| Scan chains | 8, balanced, lock-up latches between trees | 8 chains, `make scan-sim` passes on the final database: 6,767 bits through 8 chains, 40 strobed outputs in 4 captures | R37 |
+| Bench, gate level | the same reports from random and all-ones starts | 12 tests from three seeds and all-ones, on revision B's synthesized netlist and the ECO's final netlist | R37 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; the 20 mutants of the saturation are caught by eco/revb/mutants.py | R37 |
+| Line and branch coverage | 90% | 99.7% of lines, 99.65% of branches | R37 |
 
 ### Cells by kind
 
@@ -316,35 +397,35 @@ up to sign-off's `placed_cells`, from a report made on that same database,
 and the logic to its `logic_cells` on the base or the ECO's kinds to its
 `cells_added` on revision B. `make signoff` runs it on both final databases.
 R27's columns come from the script run on R27's databases after the run, and
-R31's from R31's own `make signoff`:
+R31's and R37's from those runs' own `make signoff`:
 
-| Kind | R27 base | R27 revision B | R31 base | R31 revision B |
-|---|---:|---:|---:|---:|
-| Logic from synthesis | 34,219 | 34,000 | 34,219 | 34,000 |
-| Scan enable tree | 938 | 938 | 938 | 938 |
-| Scan lock-up latches | 62 | 62 | 62 | 62 |
-| Tie cells | 1,262 | 1,262 | 1,262 | 1,262 |
-| SRAM input buffers | 68 | 68 | 68 | 68 |
-| Repair buffers, timing-driven placement | 3,199 | 3,197 | 3,199 | 3,197 |
-| Clock tree, builder's other buffers | 1,329 | 1,329 | 1,329 | 1,329 |
-| Clock tree, builder's leaf buffers | 814 | 814 | 813 | 813 |
-| Clock tree, builder's dummy loads | 592 | 592 | 0 | 0 |
-| Clock leaf buffers for cut-off sinks | 6 | 6 | 7 | 7 |
-| Rx_clk register subtree balance | 4 | 4 | 5 | 5 |
-| Clk delay balance | 171 | 171 | 427 | 427 |
-| Hold and delay cells | 2,411 | 2,411 | 3,018 | 3,018 |
-| Repair buffers, repair_design and repair_timing | 254 | 254 | 249 | 249 |
-| Antenna diodes | 137 | 137 | 172 | 172 |
-| Revision B ECO, new cone gates | 0 | 421 | 0 | 421 |
-| Revision B ECO, tie cells | 0 | 0 | 0 | 0 |
-| Revision B ECO, isolation buffers | 0 | 102 | 0 | 102 |
-| Revision B ECO, repair buffers | 0 | 44 | 0 | 49 |
-| **Placed cells** | **45,466** | **45,812** | **45,768** | **46,119** |
-| Fill | 96,300 | 96,260 | 97,061 | 96,997 |
-| Decap | 0 | 0 | 0 | 0 |
-| Taps | 0 | 0 | 0 | 0 |
-| SRAMs | 10 | 10 | 10 | 10 |
-| Pad ring (pads, corners, fillers, bond pads) | 282 | 282 | 282 | 282 |
+| Kind | R27 base | R27 revision B | R31 base | R31 revision B | R37 base | R37 revision B |
+|---|---:|---:|---:|---:|---:|---:|
+| Logic from synthesis | 34,219 | 34,000 | 34,219 | 34,000 | 34,219 | 34,000 |
+| Scan enable tree | 938 | 938 | 938 | 938 | 938 | 938 |
+| Scan lock-up latches | 62 | 62 | 62 | 62 | 62 | 62 |
+| Tie cells | 1,262 | 1,262 | 1,262 | 1,262 | 1,262 | 1,262 |
+| SRAM input buffers | 68 | 68 | 68 | 68 | 68 | 68 |
+| Repair buffers, timing-driven placement | 3,199 | 3,197 | 3,199 | 3,197 | 3,199 | 3,197 |
+| Clock tree, builder's other buffers | 1,329 | 1,329 | 1,329 | 1,329 | 1,329 | 1,329 |
+| Clock tree, builder's leaf buffers | 814 | 814 | 813 | 813 | 813 | 813 |
+| Clock tree, builder's dummy loads | 592 | 592 | 0 | 0 | 0 | 0 |
+| Clock leaf buffers for cut-off sinks | 6 | 6 | 7 | 7 | 7 | 7 |
+| Rx_clk register subtree balance | 4 | 4 | 5 | 5 | 5 | 5 |
+| Clk delay balance | 171 | 171 | 427 | 427 | 303 | 303 |
+| Hold and delay cells | 2,411 | 2,411 | 3,018 | 3,018 | 2,782 | 2,782 |
+| Repair buffers, repair_design and repair_timing | 254 | 254 | 249 | 249 | 255 | 255 |
+| Antenna diodes | 137 | 137 | 172 | 172 | 196 | 198 |
+| Revision B ECO, new cone gates | 0 | 421 | 0 | 421 | 0 | 421 |
+| Revision B ECO, tie cells | 0 | 0 | 0 | 0 | 0 | 0 |
+| Revision B ECO, isolation buffers | 0 | 102 | 0 | 102 | 0 | 102 |
+| Revision B ECO, repair buffers | 0 | 44 | 0 | 49 | 0 | 42 |
+| **Placed cells** | **45,466** | **45,812** | **45,768** | **46,119** | **45,438** | **45,784** |
+| Fill | 96,300 | 96,260 | 97,061 | 96,997 | 97,483 | 97,411 |
+| Decap | 0 | 0 | 0 | 0 | 0 | 0 |
+| Taps | 0 | 0 | 0 | 0 | 0 | 0 |
+| SRAMs | 10 | 10 | 10 | 10 | 10 | 10 |
+| Pad ring (pads, corners, fillers, bond pads) | 282 | 282 | 282 | 282 | 282 | 282 |
 
 Sign-off's `placed_cells` counts every row cell with a signal pin, so the
 antenna diodes are in it and fill, decap and taps are not. The flow places no
@@ -396,17 +477,17 @@ now has a tool proof that the lanes read the same samples for any start
 
 Beyond the rows above:
 
-- The power recovery is not released yet (see its section above for the
-  latest run). R31 met its power goals but missed one capture-mode setup
-  path and the 0.40 ns `clk` skew target; R34 and R35 broke trunk nets in
-  the ECO stage's reroute. Since 68a1a11 the ECO stage closes the skew on
-  sign-off's extraction and routes with every other wire held, and R36's
-  base and trial T17 pass `make clock-check` at 0.375 and 0.380 ns, within
-  0.025 ns of the target.
+- Release 1.3 closes `clk` at 0.375 ns against the 0.40 ns target, 0.025
+  ns in hand, on a balance after detailed routing (a 0.36 ns window: the
+  balance read 0.351 ns on its estimates and the routed database 0.375 ns in
+  R36 and R37; trial T17 read 0.364 and 0.380 ns).
+- Release 1.3 has 2,782 hold and delay cells, 371 more than release 1.2, and
+  `clk` arrives about 0.6 ns later at the slow corner (3.870 ns mean against
+  3.284). The goal of fewer hold cells is not met; the hold cells were not
+  analysed further after runs/c20_clock_power.rst.
 - The power recovery did not try clustering per clock gate, gated registers
   placed near their gate or a tree with fewer levels, and it did not size
-  logic down on the global routes. Its leaner tree arrives about 0.8 ns later
-  than R27's and takes more hold cells, not fewer (runs/c20_clock_power.rst).
+  logic down on the global routes (runs/c20_clock_power.rst).
 - Revision B's post-route repair (`flow/scripts/eco_post.tcl`) only buffers
   new nets over a slew or load limit, at their driver; it does not run the
   resizer's setup repair, which stopped with a segmentation fault in its
@@ -420,7 +501,7 @@ Beyond the rows above:
 - The ECO size goals are written with the `[frozen]` table from each build's
   netlist step, by the rule that R27's goals came from (575 cells and 962
   nets on R27's base), because R28's base removed one cell more than R27's.
-- `signoff run --release` was not run on R27. On R25 it gave SIGNOFF FAIL
+- `signoff run --release` was not run on R27 or R37. On R25 it gave SIGNOFF FAIL
   on the same `top_layer` item alone, since the release bars allow no open
   row.
 
