@@ -155,7 +155,7 @@ $(REVB_REPORTS)/routed.png: $(REVB_DIR)/6_final.odb flow/scripts/picture.tcl
 CTS_CORNER := env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/cts_corner.tcl
 
 $(STAMP_DIR)/cts.hash: $(RESULT_DIR)/4_2_placed.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/cts.tcl flow/scripts/cts_corner.tcl flow/scripts/clock_taps.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_arrival.tcl flow/scripts/corner_views.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(WIRE_RC) $(BLOCK_SETUP))
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/cts.tcl flow/scripts/cts_corner.tcl flow/scripts/clock_taps.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl flow/scripts/clock_arrival.tcl flow/scripts/corner_views.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(WIRE_RC) $(BLOCK_SETUP))
 
 $(RESULT_DIR)/5_1_cts.odb: $(STAMP_DIR)/cts.hash
 	$(call run,5_1_cts,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/cts.tcl)
@@ -166,14 +166,14 @@ $(RESULT_DIR)/5_1_cts.odb: $(STAMP_DIR)/cts.hash
 
 # global route, repair, antennas and detailed route
 $(STAMP_DIR)/route.hash: $(RESULT_DIR)/5_1_cts.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/route.tcl $(BLOCK_DIR)/clock_offsets.tcl flow/scripts/capture_setup.tcl flow/scripts/clock_taps.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_arrival.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(WIRE_RC) $(BLOCK_SETUP))
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/route.tcl $(BLOCK_DIR)/clock_offsets.tcl flow/scripts/capture_setup.tcl flow/scripts/clock_taps.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl flow/scripts/clock_arrival.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(WIRE_RC) $(BLOCK_SETUP))
 
 $(RESULT_DIR)/5_2_route.odb: $(STAMP_DIR)/route.hash
 	$(call run,5_2_route,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/route.tcl)
 
 # post-route ECO on sign-off's extraction, routing only the nets that it changes
 $(STAMP_DIR)/eco.hash: $(RESULT_DIR)/5_2_route.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_check.tcl flow/scripts/eco_clear.py flow/scripts/eco_route.py flow/scripts/eco_wires.py flow/scripts/clock_balance.tcl flow/scripts/clock_arrival.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/eco.tcl $(WIRE_RC) $(BLOCK_SETUP))
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_check.tcl flow/scripts/eco_clear.py flow/scripts/eco_route.py flow/scripts/eco_wires.py flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl flow/scripts/clock_arrival.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/eco.tcl $(WIRE_RC) $(BLOCK_SETUP))
 
 $(RESULT_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.hash
 	$(call run,5_3_eco_extract,$(OPENROAD_RUN) flow/scripts/eco_extract.tcl)

@@ -56,6 +56,14 @@ command = "make clock-check CLOCK_ITEMS=trunk/rule"
 says = "FAIL trunk/rule"
 needs = ["build/tympanum/6_final.odb"]
 
+# deliberate test bug: the net into the first clock gate's clock pin loses its non-default rule
+[[fault]]
+name = "gate_clock_net_without_rule"
+build = "openroad -no_init -no_splash -exit tests/faults/damage_gate_clock_net.tcl"
+command = "make clock-check CLOCK_ITEMS=trunk/rule"
+says = "FAIL trunk/rule"
+needs = ["build/tympanum/6_final.odb"]
+
 # deliberate test bug: a signal wire 0.30 um from the longest clock trunk wire
 [[fault]]
 name = "signal_wire_beside_trunk"

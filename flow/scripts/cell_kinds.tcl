@@ -17,8 +17,9 @@ set block [ord::get_db_block]
 # buffers and the placement replaces the synthesis ties, so one under a synthesis
 # name falls in no kind. The tree builder names only its leaf clusters' buffers
 # clkbuf_leaf_, and some of its other buffers drive registers as well, so tree_leaf
-# is not every clock buffer next to a register. Revision B's cone gates and ties
-# share a name pattern and are told apart by the master.
+# is not every clock buffer next to a register. The clock gates stay under logic by
+# their synthesis names, and their clones have a kind of their own. Revision B's cone
+# gates and ties share a name pattern and are told apart by the master.
 set kinds {
   logic        placed {^(_[0-9]+_|u_.*)$}                          {^CORE sg13g2_(?!buf_|dlygate|tie|fill_|decap_|antenna)}
   scan_enable  placed {^scan_enable_[0-9]+_[0-9]+_buffer$}         {^CORE sg13g2_buf_[0-9]+$}
@@ -29,6 +30,7 @@ set kinds {
   tree         placed {^clkbuf_(?!skew_|balance_|cut_|leaf_)}      {^CORE sg13g2_buf_[0-9]+$}
   tree_leaf    placed {^clkbuf_leaf_}                              {^CORE sg13g2_buf_[0-9]+$}
   dummy_load   placed {^clkload[0-9]+$}                            {^CORE sg13g2_(buf|inv)_[0-9]+$}
+  gate_clone   placed {^clkgate_clone_[0-9]+$}                     {^CORE sg13g2_slgcp_1$}
   cut_leaf     placed {^clkbuf_cut_}                               {^CORE sg13g2_buf_[0-9]+$}
   rx_balance   placed {^clkbuf_balance_}                           {^CORE sg13g2_buf_[0-9]+$}
   clk_balance  placed {^clkbuf_skew_}                              {^CORE sg13g2_buf_[0-9]+$}
@@ -55,6 +57,7 @@ set labels {
   tree         "clock tree, builder's other buffers"
   tree_leaf    "clock tree, builder's leaf buffers"
   dummy_load   "clock tree, builder's dummy loads"
+  gate_clone   "clock gate clones"
   cut_leaf     "clock leaf buffers for cut-off sinks"
   rx_balance   "rx_clk register subtree balance"
   clk_balance  "clk delay balance"

@@ -135,37 +135,26 @@ proc clock_sink_pins {} {
 }
 
 # trunk rule on former leaves
-# A tree net counts as a leaf while it reaches a clock pin of a register, a clock gate
-# or an SRAM (cts.tcl). A net whose last such pin moved or went behind a new buffer is
-# trunk now and takes the trunk rule; on run R20, 14 such nets were routed without it.
+# A tree net is trunk once it reaches no clock pin of a register or an SRAM, or once it
+# feeds a clock gate's clock pin (clock_nets.tcl). A net whose last such pin moved or
+# went behind a new buffer, or that now feeds a gate, takes the trunk rule; on run R20,
+# 14 such nets were routed without it.
+source flow/scripts/clock_nets.tcl
+
 proc rule_former_leaves {} {
   set rule [[ord::get_db_block] findNonDefaultRule $::clock_trunk_rule]
   # The clock stage's own session makes the rule once its tree is final.
   if { $rule eq "NULL" } {
     return
   }
-  set sinks [dict create]
-  foreach pin [clock_sink_pins] {
-    dict set sinks [sta::sta_to_db_pin $pin] 1
-  }
   set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [$net getNonDefaultRule] ne "NULL" } {
+  foreach net [dict get [clock_network_nets] trunk] {
+    if { [$net getNonDefaultRule] ne "NULL" } {
       continue
     }
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if { [dict exists $sinks $iterm] } {
-        set leaf 1
-        break
-      }
-    }
-    if { !$leaf } {
-      $net setNonDefaultRule $rule
-      incr count
-      utl::info FLW 85 "[$net getName] reaches no clock sink now and takes the trunk rule"
-    }
+    $net setNonDefaultRule $rule
+    incr count
+    utl::info FLW 85 "[$net getName] is a trunk net now and takes the trunk rule"
   }
   utl::info FLW 86 "$count former leaf nets take the trunk rule"
 }

@@ -60,77 +60,14 @@ source flow/scripts/wire_rc.tcl
 read_sdc $::env(SDC_FILE)
 
 # clock network
-# From each clock's source, the network runs through buffers, inverters, muxes, pads
-# and clock gates. It ends at registers and SRAMs, whose clock pins are its sinks. The
-# tree builder inserts only buffers, while the inverters come from the RTL.
-set register_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-  dict set register_pins [sta::sta_to_db_pin $pin] 1
-}
-set registers [dict create]
-foreach inst [get_cells [all_registers]] {
-  dict set registers [sta::sta_to_db_inst $inst] 1
-}
-
-set pending {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    if { [get_property $source is_port] } {
-      lappend pending [[$block findBTerm [get_full_name $source]] getNet]
-    } else {
-      lappend pending [[sta::sta_to_db_pin $source] getNet]
-    }
-  }
-}
-
-set visited [dict create]
-set clock_mux_inputs {}
-set leaf_nets {}
-set trunk_nets {}
-set tree_buffers 0
-while { [llength $pending] } {
-  set pending [lassign $pending net]
-  if { $net eq "NULL" || [dict exists $visited $net] } {
-    continue
-  }
-  dict set visited $net 1
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if { [dict exists $register_pins $iterm] || [$master isBlock] } {
-      set leaf 1
-      continue
-    }
-    if { [dict exists $registers $inst] } {
-      continue
-    }
-    if { [string match sg13g2_*lgcp* [$master getName]] } {
-      set leaf 1
-    } elseif { [string match sg13g2_buf_* [$master getName]] } {
-      incr tree_buffers
-    } elseif { [string match sg13g2_mux* [$master getName]] } {
-      lappend clock_mux_inputs $iterm
-    }
-    foreach output [$inst getITerms] {
-      if { [$output isOutputSignal] } {
-        lappend pending [$output getNet]
-      }
-    }
-  }
-  # The pads' outer nets lie outside the core.
-  if { [llength [$net getBTerms]] } {
-    continue
-  }
-  if { $leaf } {
-    lappend leaf_nets $net
-  } else {
-    lappend trunk_nets $net
-  }
-}
+# Trunk and leaf nets as the clock stage classes them
+source $::env(BLOCK_DIR)/clock.tcl
+source flow/scripts/clock_nets.tcl
+set clock_network [clock_network_nets]
+set trunk_nets [dict get $clock_network trunk]
+set leaf_nets [dict get $clock_network leaf]
+set tree_buffers [dict get $clock_network buffers]
+set clock_mux_inputs [dict get $clock_network mux_inputs]
 puts "clock network: [llength $trunk_nets] root and trunk nets, [llength $leaf_nets] leaf nets, $tree_buffers buffers"
 if { $tree_buffers == 0 } {
   puts "CLOCK FAIL: no clock tree is built in $database"

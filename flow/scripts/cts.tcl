@@ -351,68 +351,18 @@ global_connect
 check_placement -verbose
 
 # clock trunk rule
-# A clock net is a leaf net when it reaches a clock pin of a register, a clock gate or
-# an SRAM. Every other net of the clock network from the pad's core side on is trunk,
-# the forwarded clock's net into its output pad too.
+# Trunk and leaf nets as make clock-check classes them (clock_nets.tcl)
 set block [ord::get_db_block]
 set trunk_layers [string map {- :} $signal_layers]
 create_ndr -name $clock_trunk_rule -width [list $trunk_layers $clock_trunk_width] -spacing [list $trunk_layers $clock_trunk_spacing]
 set trunk_rule [$block findNonDefaultRule $clock_trunk_rule]
 
-set sinks [dict create]
-foreach pin [all_registers -clock_pins] {
-  dict set sinks [sta::sta_to_db_pin $pin] register
+source flow/scripts/clock_nets.tcl
+set clock_network [clock_network_nets]
+foreach net [dict get $clock_network trunk] {
+  $net setNonDefaultRule $trunk_rule
 }
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] in $clock_gate_cells } {
-    dict set sinks [$inst findITerm CLK] gate
-  }
-}
-
-set pending {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    if { [get_property $source is_port] } {
-      lappend pending [[$block findBTerm [get_full_name $source]] getNet]
-    } else {
-      lappend pending [[sta::sta_to_db_pin $source] getNet]
-    }
-  }
-}
-set visited [dict create]
-set trunk_count 0
-set leaf_count 0
-while { [llength $pending] > 0 } {
-  set pending [lassign $pending net]
-  if { [dict exists $visited $net] } {
-    continue
-  }
-  dict set visited $net 1
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    if { [dict exists $sinks $iterm] } {
-      set leaf 1
-      if { [dict get $sinks $iterm] eq "register" } {
-        continue
-      }
-    }
-    foreach output [[$iterm getInst] getITerms] {
-      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-        lappend pending [$output getNet]
-      }
-    }
-  }
-  if { $leaf } {
-    incr leaf_count
-  } elseif { [llength [$net getBTerms]] == 0 } {
-    $net setNonDefaultRule $trunk_rule
-    incr trunk_count
-  }
-}
-utl::info FLW 50 "clock trunk rule on $trunk_count nets, $leaf_count leaf nets"
+utl::info FLW 50 "clock trunk rule on [llength [dict get $clock_network trunk]] nets, [llength [dict get $clock_network leaf]] leaf nets"
 
 estimate_parasitics -placement
 report_clock_skew
