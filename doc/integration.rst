@@ -21,7 +21,7 @@ passed in 20 s and wrote 367 MB to ``build/revb/handoff``, with the
 manifest naming the database (sha256 8ce0f68e...9a3f100e), the GDS
 (6853bda4...6a32ee2) and sign-off's OPEN verdict on them. Revision B
 changes no pin, pad, supply or clock tree cell (sign-off's frozen check),
-and its own figures at the pins are in the README: ``clk`` reaches its
+and its own figures at the pins are in doc/releases.rst (release 1.2): ``clk`` reaches its
 registers 2.912 to 3.281 ns after the pad at the slow corner, and R27's
 port skew is 0.350 ns. The other R25 figures below were not taken again
 on revision B.
