@@ -533,6 +533,29 @@ clock-analysis:
 	  || { tail -n 5 $(CHECK_DIR)/clock_analysis.log; exit 1; }
 	@grep -q '^ANALYSIS DONE' $(CHECK_DIR)/clock_analysis.txt
 
+# hold and delay cells by the hold path that each serves, in every mode at the slow and
+# the fast corner, on the same final database and sign-off run. Each mode and corner
+# takes a session of its own, since one corner's views must not reach another's timing.
+HOLD_MODES ?= $(MODES)
+HOLD_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+HOLD_DIR = $(CHECK_DIR)/hold_analysis
+
+.PHONY: hold-analysis
+
+hold-analysis:
+	@mkdir -p $(HOLD_DIR)
+	@set -e; for mode in $(HOLD_MODES); do for corner in $(HOLD_CORNERS); do \
+	  echo "hold analysis, $$mode at $$corner"; \
+	  env ANALYSIS_DB=$(ANALYSIS_DB) ANALYSIS_SIGNOFF=$(ANALYSIS_SIGNOFF) HOLD_MODE=$$mode HOLD_CORNER=$$corner \
+	    HOLD_TABLE=$(HOLD_DIR)/$${mode}_$$corner.tsv /usr/bin/time -f "$$mode $$corner: %e s elapsed, %M KB peak" \
+	    -o $(HOLD_DIR)/$${mode}_$$corner.time $(OPENROAD) -no_init -no_splash -threads 4 -exit flow/scripts/hold_analysis.tcl \
+	    > $(HOLD_DIR)/$${mode}_$$corner.log 2>&1 || { tail -n 5 $(HOLD_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  cat $(HOLD_DIR)/$${mode}_$$corner.time; \
+	done; done
+	python3 flow/scripts/hold_analysis.py $(CHECK_DIR)/hold_analysis.txt \
+	  $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(HOLD_DIR)/$(mode)_$(corner).tsv))
+	@grep -q '^HOLD ANALYSIS DONE' $(CHECK_DIR)/hold_analysis.txt
+
 # clk's register delay offsets between the global routes and the extraction, from a
 # build that has run through its final database (OFFSET_BUILD, OFFSET_RUN names it),
 # written to the table that the route stage's balance reads

@@ -130,3 +130,15 @@ max = 33.5
 [[goal]]
 figure = "clock_power_mw"
 max = 10.4
+
+# clock tree by structure
+# Release 1.3 (R37) drew 32.75 mW at the workload on revision B, 9.90 mW of it in the
+# clock group. The tree built by structure must not draw more
+# (runs/c30_clock_structure.rst).
+[[goal]]
+figure = "power_mw"
+max = 32.75
+
+[[goal]]
+figure = "clock_power_mw"
+max = 9.90

@@ -27,7 +27,10 @@ set kinds {
   tie          placed {^tie_tie(hi|lo)_[0-9]+$}                    {^CORE sg13g2_tie(hi|lo)$}
   sram_input   placed {^sram_input_[0-9]+$}                        {^CORE sg13g2_buf_[0-9]+$}
   place_repair placed {^place[0-9]+$}                              {^CORE sg13g2_buf_[0-9]+$}
-  tree         placed {^clkbuf_(?!skew_|balance_|cut_|leaf_)}      {^CORE sg13g2_buf_[0-9]+$}
+  tree         placed {^clkbuf_(?!skew_|balance_|cut_|leaf_|trunk_|root$|group_|head_)} {^CORE sg13g2_buf_[0-9]+$}
+  trunk        placed {^clkbuf_(trunk_[0-9]+_[0-9]+|root)$}         {^CORE sg13g2_buf_[0-9]+$}
+  group        placed {^clkbuf_group_[0-9]+$}                      {^CORE sg13g2_buf_[0-9]+$}
+  head         placed {^clkbuf_head_[0-9]+$}                       {^CORE sg13g2_buf_[0-9]+$}
   tree_leaf    placed {^clkbuf_leaf_}                              {^CORE sg13g2_buf_[0-9]+$}
   dummy_load   placed {^clkload[0-9]+$}                            {^CORE sg13g2_(buf|inv)_[0-9]+$}
   gate_clone   placed {^clkgate_clone_[0-9]+$}                     {^CORE sg13g2_slgcp_1$}
@@ -55,6 +58,9 @@ set labels {
   sram_input   "SRAM input buffers"
   place_repair "repair buffers, timing-driven placement"
   tree         "clock tree, builder's other buffers"
+  trunk        "clk trunk buffers"
+  group        "clk group buffers"
+  head         "clk group heads, ungated"
   tree_leaf    "clock tree, builder's leaf buffers"
   dummy_load   "clock tree, builder's dummy loads"
   gate_clone   "clock gate clones"
@@ -173,6 +179,18 @@ if { $report_file ne "" } {
     } else {
       set compared "as sign-off's placed_cells and logic_cells"
     }
+  }
+}
+
+# goals of clk's tree by structure
+# The delay-balance count takes every clkbuf_skew_ buffer, the post-route ECO's and
+# those ahead of the bypass muxes among them.
+source $::env(BLOCK_DIR)/clock.tcl
+foreach {kind goal} [list clk_balance $clock_balance_goal hold $hold_cell_goal] {
+  set count [dict get $counts $kind]
+  puts [format "%s: %s, goal at most %s" [dict get $labels $kind] [thousands $count] [thousands $goal]]
+  if { $count > $goal } {
+    lappend failures "[dict get $labels $kind] $count over the goal of $goal"
   }
 }
 

@@ -305,6 +305,15 @@ foreach stage {pad mux trunk branch gate subtree leaf total} {
 set signoff_times {}
 set nested_gates 0
 set gate_registers [dict create]
+set ungated_registers {}
+set micron [$block getDbUnitsPerMicron]
+proc pin_location { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    fail "no location for [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+  }
+  return [list [expr {double($x) / $::micron}] [expr {double($y) / $::micron}]]
+}
 foreach entry $clk_registers {
   lassign $entry iterm transition cells gate_cells
   set register_pin [dict get $register_pins $iterm]
@@ -370,9 +379,18 @@ foreach entry $clk_registers {
   if { [llength $gate_cells] > 1 } {
     incr nested_gates
   }
+  # Levels count the cells from the gate to the register, the gate included.
+  set location [pin_location $iterm]
+  set tree_instances [lmap cell $cells {lindex $cell 0}]
   foreach gate $gate_cells {
     set gated_clock [arrival [sta_pin [$gate findITerm GCLK]] $transition]
-    dict lappend gate_registers $gate [list $total [expr {$total - $gated_clock}]]
+    set gate_clock [arrival [sta_pin [$gate findITerm CLK]] $transition]
+    set levels [expr {[llength $cells] - [lsearch -exact $tree_instances $gate]}]
+    dict lappend gate_registers $gate [list $total [expr {$total - $gated_clock}] [expr {$total - $gate_clock}] \
+      $levels {*}$location]
+  }
+  if { ![llength $gate_cells] } {
+    lappend ungated_registers [list $total [llength $cells] {*}$location [[[$iterm getInst] getMaster] isBlock]]
   }
 }
 
@@ -452,6 +470,14 @@ proc driver_arrival { net } {
   return [arrival [sta_pin [$net getFirstOutput]] rise]
 }
 
+# bounding box and centroid of a list of x y locations
+proc register_spread { locations } {
+  set xs [lmap location $locations {lindex $location 0}]
+  set ys [lmap location $locations {lindex $location 1}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::max {*}$ys] [expr {[sum $xs] / [llength $xs]}] [expr {[sum $ys] / [llength $ys]}]]
+}
+
 set gate_rows {}
 set other_gate_count 0
 foreach gate $gates {
@@ -523,9 +549,18 @@ foreach gate $gates {
     }
   }
 
+  # placement and depth
+  if { ![string match sg13g2_IOPad* [[[lindex $cells 0 0] getMaster] getName]] } {
+    fail "clk's path to [plain [$gate getName]]/CLK does not begin at a pad"
+  }
+  set insertion [lmap entry $entries {lindex $entry 2}]
+  set placement [list {*}[pin_location $clock_pin] {*}[register_spread [lmap entry $entries {lrange $entry 4 5}]] \
+    [tcl::mathfunc::min {*}$insertion] [tcl::mathfunc::max {*}$insertion] \
+    [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 3}]] [llength $cells]]
+
   lappend gate_rows [list [plain [$gate getName]] [llength $entries] $level $clock_arrival \
     [tcl::mathfunc::min {*}$subtree] [tcl::mathfunc::max {*}$subtree] $slack [llength $up] [llength $down] \
-    $up_change $down_change $gate_delay $latest $chain_delay]
+    $up_change $down_change $gate_delay $latest $chain_delay $placement]
 }
 if { ![llength $gate_rows] } {
   fail "no clock gate of clk's registers in $database"
@@ -547,6 +582,43 @@ foreach row [lsort -real -index 3 $gate_rows] {
   out 4 [format "%9d %5d %8.3f %10.3f %10.3f %9.3f %3d %4d %10s %10s  %s" $registers $level $clock_arrival \
     $subtree_min $subtree_max $slack $up $down $up_change $down_change $name]
 }
+
+# placement and depth of the gates
+out 4 ""
+out 4 "The same gates by place and depth. Locations are clock pins' in um: the gate's own, and"
+out 4 "the box and centroid of its registers'. Insertion runs from the gate's clock pin to its"
+out 4 "earliest and latest register. Levels count the cells from the gate's clock pin to its"
+out 4 "deepest register, the gate included, and above counts the cells from the clk pad to the"
+out 4 "gate's clock pin, the pad included."
+out 4 ""
+set placement_format "%8s %8s %8s %8s %8s %8s %10s %10s %9s %9s %6s %5s  %s"
+out 4 [format $placement_format gate_x gate_y box_x0 box_y0 box_x1 box_y1 centroid_x centroid_y \
+  first_ns last_ns levels above gate]
+foreach row [lsort -real -index 3 $gate_rows] {
+  lassign [lindex $row 14] x y box_x0 box_y0 box_x1 box_y1 centroid_x centroid_y first last levels above
+  out 4 [format "%8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %10.1f %10.1f %9.3f %9.3f %6d %5d  %s" $x $y \
+    $box_x0 $box_y0 $box_x1 $box_y1 $centroid_x $centroid_y $first $last $levels $above [lindex $row 0]]
+}
+
+# clk's registers without a gate
+if { ![llength $ungated_registers] } {
+  fail "every clk register in $database sits behind a clock gate"
+}
+set ungated_times [lmap entry $ungated_registers {lindex $entry 0}]
+set ungated_srams [sum [lmap entry $ungated_registers {lindex $entry 4}]]
+lassign [register_spread [lmap entry $ungated_registers {lrange $entry 2 3}]] \
+  box_x0 box_y0 box_x1 box_y1 centroid_x centroid_y
+out 4 ""
+out 4 "clk's registers without a clock gate above them, SRAMs included. Their insertion runs"
+out 4 "from the clk edge at the port, as in section 3, and levels count the cells from the clk"
+out 4 "pad to the deepest register, the pad included."
+out 4 ""
+out 4 [format "%9s %5s %8s %8s %8s %8s %10s %10s %9s %9s %6s" registers srams box_x0 box_y0 box_x1 box_y1 \
+  centroid_x centroid_y first_ns last_ns levels]
+out 4 [format "%9d %5d %8.1f %8.1f %8.1f %8.1f %10.1f %10.1f %9.3f %9.3f %6d" [llength $ungated_registers] \
+  [expr {int($ungated_srams)}] $box_x0 $box_y0 $box_x1 $box_y1 $centroid_x $centroid_y \
+  [tcl::mathfunc::min {*}$ungated_times] [tcl::mathfunc::max {*}$ungated_times] \
+  [tcl::mathfunc::max {*}[lmap entry $ungated_registers {lindex $entry 1}]]]
 
 # insertion floor
 # A gate hung at the root's net would see its clock at the pad's core-side pin, so the

@@ -501,6 +501,142 @@ foreach name [lsort -unique [concat {clk rx_clk clk_div8} [dict keys $delays]]] 
     [format "%.3f ns from %.3f to %.3f ns over %d registers, target %.2f ns" [expr {$high - $low}] $low $high [llength $values] $skew_target]
 }
 
+# clk's latest register and its depth
+# The depth counts the cells from the clk pad to each register clock pin, the clock
+# gates and the delay-balance chains among them. A register that clk reaches only in
+# test mode is counted through its bypass mux's clk input, so the buffers ahead of
+# the mux count too.
+if { [dict exists $delays clk] } {
+  set values [lsort -real [lmap entry [dict get $delays clk] {lindex $entry 1}]]
+  result latest/clk [expr {[lindex $values end] <= $clock_latest_goal}] \
+    [format "%.3f ns, goal %.2f ns" [lindex $values end] $clock_latest_goal]
+}
+proc level_rise { pin } {
+  get_property $pin arrival_max_rise
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if { $path eq "NULL" } {
+    return 0.0
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc level_kind { inst } {
+  set master [[$inst getMaster] getName]
+  if { $master in $::clock_gate_cells } {
+    return [expr {[string match clkgate_clone_* [$inst getName]] ? "clone" : "gate"}]
+  }
+  foreach {pattern kind} {clkbuf_root root clkbuf_trunk_* trunk clkbuf_head_* head clkbuf_group_* group
+                          clkbuf_leaf_* leaf clkbuf_skew_* balance clkbuf_cut_* cut} {
+    if { [string match $pattern [$inst getName]] } {
+      return "$kind [string map {sg13g2_ {}} $master]"
+    }
+  }
+  return "other [string map {sg13g2_ {}} $master]"
+}
+
+if { [wanted levels] } {
+  set pad_inst [$block findInst $clock_structure_pad]
+  set clk_pins [dict create]
+  set clk_paths {}
+  if { $timed } {
+    foreach pin [all_registers -rise_clock clk -clock_pins] {
+      dict set clk_pins $pin 1
+    }
+  }
+  set depths [dict create]
+  set deepest {}
+  set broken {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set cells 0
+    set path {}
+    set net [$iterm getNet]
+    set reached 0
+    while { $net ne "NULL" && $cells < 100 } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set inst [$driver getInst]
+      if { $inst eq $pad_inst } {
+        set reached 1
+        break
+      }
+      set master [[$inst getMaster] getName]
+      if { [string match sg13g2_mux2* $master] } {
+        set input [$inst findITerm A1]
+      } elseif { $master in $clock_gate_cells } {
+        set input [$inst findITerm CLK]
+      } elseif { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] } {
+        set input [$inst findITerm A]
+      } else {
+        break
+      }
+      incr cells
+      lappend path [[$input getMTerm] getName] $inst
+      set net [$input getNet]
+    }
+    if { !$reached } {
+      lappend broken [get_full_name $pin]
+      continue
+    }
+    dict incr depths $cells
+    if { $deepest eq {} || $cells > [lindex $deepest 0] } {
+      set deepest [list $cells [get_full_name $pin]]
+    }
+    if { $timed && [dict exists $clk_pins $pin] && ![string match *mux2* [lmap {name inst} $path {[$inst getMaster] getName}]] } {
+      lappend clk_paths [lreverse $path]
+    }
+  }
+  puts [format "%-9s %9s" cells registers]
+  foreach cells [lsort -integer [dict keys $depths]] {
+    puts [format "%-9d %9d" $cells [dict get $depths $cells]]
+  }
+
+  # delay by cell from the pad, over clk's rising-edge registers
+  # Each cell's delay runs from its clock input to its output, and the wire before it
+  # from the previous cell's output. Registers behind a bypass mux are left out, since
+  # clk reaches them only in test mode.
+  if { $timed } {
+    set stage_cells [dict create]
+    set stage_delays [dict create]
+    set stage_wires [dict create]
+    set stage_kinds [dict create]
+    foreach path $clk_paths {
+      set previous [level_rise [get_pins $clock_structure_pad/p2c]]
+      set index 0
+      foreach {inst input} $path {
+        incr index
+        set name [$inst getName]
+        set output [expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]
+        set arrival_in [level_rise [get_pins [string map {[ \[ ] \]} $name]/$input]]
+        set arrival_out [level_rise [get_pins [string map {[ \[ ] \]} $name]/$output]]
+        if { ![dict exists $stage_cells $index $name] } {
+          dict set stage_cells $index $name 1
+          dict lappend stage_delays $index [expr {$arrival_out - $arrival_in}]
+          dict lappend stage_wires $index [expr {$arrival_in - $previous}]
+          dict set stage_kinds $index [level_kind $inst] 1
+        }
+        set previous $arrival_out
+      }
+    }
+    puts [format "%-5s %6s %9s %9s %9s %9s  %s" cell count cell_mean cell_max wire_mean wire_max kinds]
+    foreach index [lsort -integer [dict keys $stage_cells]] {
+      set cell_values [dict get $stage_delays $index]
+      set wire_values [dict get $stage_wires $index]
+      puts [format "%-5d %6d %9.3f %9.3f %9.3f %9.3f  %s" $index [llength $cell_values] \
+        [expr {[tcl::mathop::+ {*}$cell_values] / [llength $cell_values]}] [tcl::mathfunc::max {*}$cell_values] \
+        [expr {[tcl::mathop::+ {*}$wire_values] / [llength $wire_values]}] [tcl::mathfunc::max {*}$wire_values] \
+        [join [dict keys [dict get $stage_kinds $index]] {, }]]
+    }
+  }
+  # Registers of another clock with no path to the clk pad, such as the divider's own
+  # register, are listed and not judged.
+  puts "[llength $broken] register clock pins without a path of buffers, gates and bypass muxes to the clk pad[expr {[llength $broken] ? ", [lrange $broken 0 4]" : ""}]"
+  result levels/clk [expr {$deepest ne {} && [lindex $deepest 0] <= $clock_level_goal}] \
+    [expr {$deepest eq {} ? "no register reaches the clk pad" : "[lindex $deepest 0] cells from the clk pad to [lindex $deepest 1], goal $clock_level_goal"}]
+}
+
 # early and late sinks of clk
 # Each register of clk is put in one group: an SRAM, a lock-up latch, a register behind
 # a clock gate, or a plain register leaf. The clk inputs of the bypass muxes are sinks

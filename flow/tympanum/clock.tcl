@@ -127,3 +127,10 @@ set clock_slew_margin 0.030
 # clock (cts_corner.tcl): twice the clusters' diameter, in um
 set clock_leaf_reach 100
 set clock_leaf_buffer sg13g2_buf_8
+
+# goals of clk's tree by structure, judged by make clock-check on the ECO stage's
+# extraction and the final database (runs/c30_clock_structure.rst)
+set clock_latest_goal 2.6
+set clock_level_goal 12
+set clock_balance_goal 80
+set hold_cell_goal 1600
