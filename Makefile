@@ -155,7 +155,7 @@ $(REVB_REPORTS)/routed.png: $(REVB_DIR)/6_final.odb flow/scripts/picture.tcl
 CTS_CORNER := env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/cts_corner.tcl
 
 $(STAMP_DIR)/cts.hash: $(RESULT_DIR)/4_2_placed.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/cts.tcl flow/scripts/cts_corner.tcl flow/scripts/clock_taps.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl flow/scripts/clock_arrival.tcl flow/scripts/corner_views.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(WIRE_RC) $(BLOCK_SETUP))
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/cts.tcl flow/scripts/clock_structure.tcl flow/scripts/cts_corner.tcl flow/scripts/clock_taps.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl flow/scripts/clock_arrival.tcl flow/scripts/corner_views.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(WIRE_RC) $(BLOCK_SETUP))
 
 $(RESULT_DIR)/5_1_cts.odb: $(STAMP_DIR)/cts.hash
 	$(call run,5_1_cts,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/cts.tcl)
@@ -166,7 +166,7 @@ $(RESULT_DIR)/5_1_cts.odb: $(STAMP_DIR)/cts.hash
 
 # global route, repair, antennas and detailed route
 $(STAMP_DIR)/route.hash: $(RESULT_DIR)/5_1_cts.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/route.tcl $(BLOCK_DIR)/clock_offsets.tcl flow/scripts/capture_setup.tcl flow/scripts/clock_taps.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl flow/scripts/clock_arrival.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(WIRE_RC) $(BLOCK_SETUP))
+	$(call stamp,$< $(FLOW_SDC) $(SDC_SHARED) flow/scripts/route.tcl flow/scripts/capture_setup.tcl flow/scripts/clock_taps.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl flow/scripts/clock_arrival.tcl flow/scripts/corners.tcl $(BLOCK_DIR)/clock.tcl $(WIRE_RC) $(BLOCK_SETUP))
 
 $(RESULT_DIR)/5_2_route.odb: $(STAMP_DIR)/route.hash
 	$(call run,5_2_route,env SDC_FILE=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/route.tcl)
@@ -555,25 +555,6 @@ hold-analysis:
 	python3 flow/scripts/hold_analysis.py $(CHECK_DIR)/hold_analysis.txt \
 	  $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(HOLD_DIR)/$(mode)_$(corner).tsv))
 	@grep -q '^HOLD ANALYSIS DONE' $(CHECK_DIR)/hold_analysis.txt
-
-# clk's register delay offsets between the global routes and the extraction, from a
-# build that has run through its final database (OFFSET_BUILD, OFFSET_RUN names it),
-# written to the table that the route stage's balance reads
-OFFSET_BUILD ?= $(RESULT_DIR)
-OFFSET_RUN ?= this build
-OFFSET_DIR := $(CHECK_DIR)/clock_offsets
-
-.PHONY: clock-offsets
-
-clock-offsets:
-	@mkdir -p $(OFFSET_DIR)
-	env OFFSET_STAGE=route OFFSET_BUILD=$(OFFSET_BUILD) OFFSET_FILE=$(OFFSET_DIR)/route.tsv SDC_FILE=$(FLOW_SDC) \
-	  RESULT_DIR=$(OFFSET_DIR) $(OPENROAD_RUN) flow/scripts/clock_offsets.tcl > $(OFFSET_DIR)/route.log 2>&1 \
-	  || { tail -n 5 $(OFFSET_DIR)/route.log; exit 1; }
-	env OFFSET_STAGE=final OFFSET_BUILD=$(OFFSET_BUILD) OFFSET_FILE=$(OFFSET_DIR)/final.tsv SDC_FILE=$(FLOW_SDC) \
-	  RESULT_DIR=$(OFFSET_DIR) $(OPENROAD_RUN) flow/scripts/clock_offsets.tcl > $(OFFSET_DIR)/final.log 2>&1 \
-	  || { tail -n 5 $(OFFSET_DIR)/final.log; exit 1; }
-	python3 flow/scripts/clock_offsets.py $(OFFSET_DIR)/route.tsv $(OFFSET_DIR)/final.tsv "$(OFFSET_RUN)" $(BLOCK_DIR)/clock_offsets.tcl
 
 # clk's tree over the floorplan, by level, on each final database
 # A comma in a run's argument would end it, so the titles write $(comma).

@@ -44,28 +44,13 @@ proc balance_estimate {} {
   }
 }
 
-# On the global routes each register's delay is taken less its offset from the
-# extraction of an earlier run (clock_offsets.tcl, flow/tympanum/clock_offsets.tcl): the
-# estimate put R31's registers 0.010 to 0.371 ns after the extraction (median 0.158
-# ns), and the balance's 0.318 ns on the global routes came out as 0.533 ns on the
-# routed database. A register that the table doesn't name keeps its delay.
-proc balance_offset_entries { entries } {
-  if { $::balance_parasitics ne "-global_routing" || ![info exists ::clock_balance_offsets] } {
-    return $entries
+
+proc balance_buffer_masters {} {
+  set masters [concat $::clock_buffers $::clock_root_buffer $::clock_balance_buffer $::clock_skew_buffer]
+  if { [info exists ::clock_structure_head_buffer] } {
+    lappend masters $::clock_structure_head_buffer
   }
-  set shifted {}
-  set count 0
-  foreach entry $entries {
-    lassign $entry pin delay
-    set name [get_full_name $pin]
-    if { [dict exists $::clock_balance_offsets $name] } {
-      set delay [expr {$delay - [dict get $::clock_balance_offsets $name]}]
-      incr count
-    }
-    lappend shifted [list $pin $delay]
-  }
-  utl::info FLW 113 "$count of [llength $entries] register delays shifted by the global routes' offsets"
-  return $shifted
+  return $masters
 }
 
 # the tree below a net, through the clk pad, tree buffers and clock gates
@@ -74,7 +59,7 @@ proc balance_children { iterm } {
   set master [[$inst getMaster] getName]
   if { [string match sg13g2_IOPad* $master] } {
     set output [$inst findITerm p2c]
-  } elseif { $master in [concat $::clock_buffers $::clock_root_buffer $::clock_balance_buffer $::clock_skew_buffer] } {
+  } elseif { $master in [balance_buffer_masters] } {
     set output [$inst findITerm X]
   } elseif { $master in $::clock_gate_cells } {
     set output [$inst findITerm GCLK]
@@ -214,11 +199,18 @@ proc balance_pin_name { iterm } {
 
 # One pass: times the tree, plans the chains and inserts them. Returns the number of
 # buffers inserted.
+# drive of a buffer master by its size suffix, 0 for other cells
+proc balance_buffer_size { master } {
+  if { [regexp {^sg13g2_buf_([0-9]+)$} $master -> size] } {
+    return $size
+  }
+  return 0
+}
+
 proc balance_pass { clock_name } {
   balance_estimate
   set clock [get_clocks $clock_name]
   lassign [clock_delays $clock] entries unmatched
-  set entries [balance_offset_entries $entries]
   set ::balance_sinks [dict create]
   foreach entry $entries {
     lassign $entry pin delay
@@ -286,6 +278,16 @@ proc balance_pass { clock_name } {
       lassign [[lindex $loads 0] getAvgXY] found x y
     }
     set pins [lmap load $loads {get_pins [balance_pin_name $load]}]
+    # A chain ahead of a trunk net's loads takes the trunk buffer's size: on trial T19's
+    # clock stage, sg13g2_buf_4 chains ahead of the structure's 0.3 to 0.45 pF trunk nets
+    # took far more than the planned stage and raised clk's latest sink each pass.
+    set master $::clock_skew_buffer
+    if { $driver ne "NULL" } {
+      set driver_master [[[$driver getInst] getMaster] getName]
+      if { [balance_buffer_size $driver_master] > [balance_buffer_size $master] } {
+        set master $driver_master
+      }
+    }
     for {set i 0} {$i < $count} {incr i} {
       incr ::balance_count
       # The resizer appends a number to the names and takes no -net with one load pin
@@ -294,7 +296,7 @@ proc balance_pass { clock_name } {
       if { [llength $pins] > 1 } {
         set net_args [list -net [get_nets [string map {[ \[ ] \]} [$net getName]]]]
       }
-      set buffer [insert_buffer -buffer_cell $::clock_skew_buffer {*}$net_args -load_pins $pins \
+      set buffer [insert_buffer -buffer_cell $master {*}$net_args -load_pins $pins \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name clkbuf_skew_$::balance_count -net_name clknet_skew_$::balance_count]
       if { [catch {$buffer getMaster}] } {
@@ -328,7 +330,6 @@ proc balance_clock { clock_name passes } {
   }
   balance_estimate
   lassign [clock_delays [get_clocks $clock_name]] entries unmatched
-  set entries [balance_offset_entries $entries]
   set values [lsort -real [lmap entry $entries {lindex $entry 1}]]
   utl::info FLW 92 [format "%s balanced: %.3f to %.3f ns, skew %.3f ns" \
     $clock_name [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]

@@ -7,10 +7,18 @@ set_dont_use $dont_use_cells
 source $::env(BLOCK_DIR)/clock.tcl
 source flow/scripts/clock_taps.tcl
 
+# clk by structure
+# The builder then takes the other clocks' roots alone, and the gated nets below them.
+set tree_options {}
+if { $clock_structure } {
+  source flow/scripts/clock_structure.tcl
+  build_clock_structure
+  lappend tree_options -clk_nets [join [structure_other_nets] " "]
+}
+
 # clock tree
 # The tree is built without non-default rules, since repair_timing can stop on them
 # (ODB-0445). The trunk gets its rule once the cells are final.
-set tree_options {}
 if { !$clock_dummy_loads } {
   lappend tree_options -dont_use_dummy_load
 }
@@ -93,7 +101,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+  if { $clock_structure || ![[$inst getMaster] isBlock] } {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -85,13 +85,10 @@ global_connect
 # After the first repair, so that the enables' slack is that of repaired paths, and
 # after a detailed placement in this session, without which insert_buffer stopped on a
 # floating-point exception in the placer's legal position check. The repairs after
-# rerouting take up the new skew.
-# Each register's delay is taken less its offset between the global routes and the
-# extraction of an earlier run (clock_offsets.tcl), so that the window holds on the
-# routed database.
+# rerouting take up the new skew. With clk's tree by structure the block sets no
+# passes here, and the ECO stage balances on sign-off's extraction instead.
 set balance_parasitics -global_routing
 set clock_balance_window $clock_route_balance_window
-source $::env(BLOCK_DIR)/clock_offsets.tcl
 source flow/scripts/clock_balance.tcl
 foreach clock_name $clock_balanced_clocks {
   balance_clock $clock_name $clock_route_balance_passes

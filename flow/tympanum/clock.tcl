@@ -65,14 +65,13 @@ set clock_balance_enable_margin 0.30
 set clock_balance_outlier_share 0.005
 set clock_balance_outlier_gap 0.10
 
-# The route stage's balance on the global routes takes each register's delay less its
-# offset from an earlier run's extraction (clock_offsets.tcl), so its window keeps
-# 0.06 ns, not 0.10, for what the offsets miss. On R31's routed database a window of
-# 0.30 ns would have taken 576 registers below it, 0.34 ns 134. On the global routes
-# the balance takes six passes: trial T12 (window 0.30 ns) ended its four at 0.394 ns,
-# after the top rose by 0.34 ns in its third.
+# The route stage's balance on the global routes missed sign-off's extraction by up to
+# 0.37 ns a register on R31's tree, and a table of each register's offset from an
+# earlier run's extraction closed the gap only for that tree. With clk's tree by
+# structure the route stage does not balance, and the ECO stage balances on the
+# extraction itself (eco.tcl).
 set clock_route_balance_window 0.34
-set clock_route_balance_passes 6
+set clock_route_balance_passes 0
 
 # SRAM clock pins moved from the tree of SRAMs and clock gates onto register leaves
 set clock_sram_pins {A_CLK B_CLK}
@@ -127,6 +126,32 @@ set clock_slew_margin 0.030
 # clock (cts_corner.tcl): twice the clusters' diameter, in um
 set clock_leaf_reach 100
 set clock_leaf_buffer sg13g2_buf_8
+
+# clk's tree by structure (clock_structure.tcl)
+set clock_structure 1
+set clock_structure_pad u_pad_clk
+set clock_structure_pad_pin p2c
+set clock_structure_other_roots {u_core.rx_clock u_core.clk_div8 u_core.clk_div8_ready}
+set clock_structure_macro_halo 6.0
+set clock_structure_leaf_diameter 200
+set clock_structure_group_size 8
+set clock_structure_group_diameter 600
+set clock_structure_head_buffer sg13g2_buf_1
+set clock_structure_root_offset 60
+set clock_structure_fanout 8
+set clock_structure_leaf_sizes {sg13g2_buf_2 45 sg13g2_buf_4 90 sg13g2_buf_8 180}
+set clock_structure_group_sizes {sg13g2_buf_4 90 sg13g2_buf_8 180 sg13g2_buf_16 300}
+set clock_structure_trunk_sizes {sg13g2_buf_8 220 sg13g2_buf_16 450}
+set clock_structure_steiner 1.0
+set clock_structure_wire_capacitance 0.2
+
+# The balance hangs a gate late when its enable keeps less than the enable margin, but
+# with clk's tree by structure the clock stage balances before the clones' enables are
+# buffered (-8.9 ns on trial T19's first session), and the rule then took clk from
+# 0.373 ns of skew to 1.147 ns. The enables are repaired after the balance instead.
+if { $clock_structure } {
+  set clock_balance_enable_margin -inf
+}
 
 # goals of clk's tree by structure, judged by make clock-check on the ECO stage's
 # extraction and the final database (runs/c30_clock_structure.rst)
