@@ -278,17 +278,20 @@ proc balance_pass { clock_name } {
       lassign [[lindex $loads 0] getAvgXY] found x y
     }
     set pins [lmap load $loads {get_pins [balance_pin_name $load]}]
-    # A chain ahead of a trunk net's loads takes the trunk buffer's size: on trial T19's
-    # clock stage, sg13g2_buf_4 chains ahead of the structure's 0.3 to 0.45 pF trunk nets
-    # took far more than the planned stage and raised clk's latest sink each pass.
-    set master $::clock_skew_buffer
+    # The chain's buffer at the loads takes the net driver's size where that is larger:
+    # on trial T19's clock stage, sg13g2_buf_4 chains ahead of the structure's 0.3 to
+    # 0.45 pF trunk nets took far more than the planned stage and raised clk's latest
+    # sink each pass. Each new buffer goes in at the loads, so the last one drives them
+    # and the others drive one buffer input each.
+    set load_master $::clock_skew_buffer
     if { $driver ne "NULL" } {
       set driver_master [[[$driver getInst] getMaster] getName]
-      if { [balance_buffer_size $driver_master] > [balance_buffer_size $master] } {
-        set master $driver_master
+      if { [balance_buffer_size $driver_master] > [balance_buffer_size $load_master] } {
+        set load_master $driver_master
       }
     }
     for {set i 0} {$i < $count} {incr i} {
+      set master [expr {$i == $count - 1 ? $load_master : $::clock_skew_buffer}]
       incr ::balance_count
       # The resizer appends a number to the names and takes no -net with one load pin
       # (RSZ-0069), so the chain continues from the buffer that it returns.

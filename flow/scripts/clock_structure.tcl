@@ -46,20 +46,53 @@ proc structure_split { items parts } {
 }
 
 # parts of at most size points, each within diameter (half perimeter, um) and, driven
-# from its centre, within load (fF)
-proc structure_clusters { items size diameter load } {
+# from its centre, within load (fF). With cuts set, the points that an SRAM cuts off
+# from the part's centre form parts of their own.
+proc structure_clusters { items size diameter load {cuts 0} } {
   set clusters {}
   foreach part [structure_split $items [expr {int(ceil([llength $items] / double($size)))}]] {
     lassign [structure_centroid $part] x y
-    if { [llength $part] > 1 && ([structure_half_perimeter $part] > $diameter || [structure_load $x $y $part] > $load) } {
+    set far {}
+    if { $cuts && [llength $part] > 1 } {
+      lassign [structure_free_point $x $y] free_x free_y
+      set near {}
+      foreach item $part {
+        if { [structure_cut $free_x $free_y [lindex $item 0] [lindex $item 1]] } {
+          lappend far $item
+        } else {
+          lappend near $item
+        }
+      }
+    }
+    if { [llength $far] > 0 && [llength $far] < [llength $part] } {
+      lappend clusters {*}[structure_clusters $near $size $diameter $load $cuts]
+      lappend clusters {*}[structure_clusters $far $size $diameter $load $cuts]
+    } elseif { [llength $part] > 1 && ([structure_half_perimeter $part] > $diameter || [structure_load $x $y $part] > $load) } {
       foreach half [structure_split $part 2] {
-        lappend clusters {*}[structure_clusters $half $size $diameter $load]
+        lappend clusters {*}[structure_clusters $half $size $diameter $load $cuts]
       }
     } else {
       lappend clusters $part
     }
   }
   return $clusters
+}
+
+# An SRAM cuts two points apart when it spans their whole width and lies between them
+# in height, or the other way round, so that a wire between them must go round it.
+proc structure_cut { x1 y1 x2 y2 } {
+  set xlo [expr {min($x1, $x2)}]
+  set xhi [expr {max($x1, $x2)}]
+  set ylo [expr {min($y1, $y2)}]
+  set yhi [expr {max($y1, $y2)}]
+  foreach box $::structure_macro_boxes {
+    lassign $box bxlo bylo bxhi byhi
+    if { ($bxlo <= $xlo && $bxhi >= $xhi && $bylo > $ylo && $byhi < $yhi)
+         || ($bylo <= $ylo && $byhi >= $yhi && $bxlo > $xlo && $bxhi < $xhi) } {
+      return 1
+    }
+  }
+  return 0
 }
 
 # A point inside an SRAM's halo moves to the nearest point outside it, within the core.
@@ -217,7 +250,9 @@ proc build_clock_structure {} {
   }
 
   # leaf buffers, group buffers and their heads
-  # Leaves take at most clock_cluster_size sinks within their diameter, and a group
+  # Leaves take at most clock_cluster_size sinks within their diameter, on one side of
+  # every SRAM: trial T19's leaf above SRAM row B took a register below it, whose cut-off
+  # buffer made it clk's latest sink by 0.11 ns after routing. A group
   # buffer at most clock_structure_group_size leaves within its own. A group's head
   # stands beside its buffer, since a clock gate drives about as much as a
   # sg13g2_buf_1: the gate for the first group of a gate's registers, a clone of the
@@ -230,7 +265,7 @@ proc build_clock_structure {} {
   foreach {owner sinks} $groups {
     set leaves {}
     foreach cluster [structure_clusters $sinks $::clock_cluster_size $::clock_structure_leaf_diameter \
-      [lindex $::clock_structure_leaf_sizes end]] {
+      [lindex $::clock_structure_leaf_sizes end] 1] {
       incr leaf_count
       lappend leaves [structure_drive $cluster $::clock_structure_leaf_sizes \
         clkbuf_leaf_${leaf_count}_clk_in_regs clknet_leaf_${leaf_count}_clk_in_regs]

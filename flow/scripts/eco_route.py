@@ -14,7 +14,10 @@
 # The router picks a pin's access point before it looks at obstructions, so a pin
 # whose every access lies under a held wire ends in a short. Each such short names the
 # held signal net over the pin, and the next pass routes that net again as well. A
-# clock net is never taken: the step stops instead.
+# clock trunk net is never taken: the step stops instead. A leaf net of the clock,
+# which carries no rule, is taken like a signal net, and the ECO's last step times the
+# tree on the new wires: on trial T19 two leaf nets lay under the shorts of the
+# balance's chains.
 
 import json
 import os
@@ -88,7 +91,7 @@ def route_pass(nets_file, pass_dir, iterations):
             continue
         wire = net.getWire()
         if wire is not None:
-            clock = net.getNonDefaultRule() is not None or net.getSigType() == "CLOCK"
+            clock = net.getNonDefaultRule() is not None
             for layer, x0, y0, x1, y1 in wire_shapes(wire):
                 grow = layer.getSpacing() if net.getNonDefaultRule() is not None and layer.getType() == "ROUTING" else 0
                 odb.dbObstruction.create(block, layer, x0 - grow, y0 - grow, x1 + grow, y1 + grow)
