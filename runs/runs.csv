@@ -85,3 +85,4 @@ T17,2026-12-25,"68a1a11 (copy; ECO and final stages by hand on T15's 5_2_route.o
 R36,2026-12-25,68a1a11,sign-off (revision B failed; its run stopped),,,,,,,,,,0,0,"release run from a clean clone; route stage gave T15's 5_2_route.odb to the byte; ECO stage balance 16 buffers, 38 nets routed with every other wire held, clk 0.375 ns after it (3.511 to 3.887); revision B failed electrical and slack: a repair buffer legalised south of SRAM row B left a 1,353 um held-wire route from a new nor2_1 (3.42 ns slew, setup -1.713 ns at 16 endpoints); revision B's sign-off stopped in DRC; runs/r36_release_candidate.rst"
 T18,2026-12-25,"fea1743 (make revb on a copy of R36's build)",sign-off (revision B),,,,0.153,,,,,0.044,,,"revision B's post-route repair: one sg13g2_buf_8 at eco_revb_520, 2 nets routed in one held-wire pass; sign-off's slack, electrical and parasitics groups pass; runs/r36_release_candidate.rst"
 R37,2026-12-25,fea1743,sign-off (release 1.3),45784,808283,,0.153,,,0.153,,0.044,0,0,"release 1.3: make signoff --record from a clean clone, 2 h 35 min; base equals R36 and revision B equals T18 to the byte; both SIGNOFF OPEN on the top_layer tool row alone (29 and 30 groups pass); every project script passes on both; revision B 32.745 mW (clock group 9.900 mW), base 32.730 mW; clk 0.375 ns; runs/r36_release_candidate.rst"
+T19,2026-12-26,"6965b54 (R37's placed database; clock, route and ECO stages)",ECO (stopped in its routing),43509,,,,,,,,,0,0,"clk's tree by structure: 1,224 leaves, 235 groups, 156 gate clones, 4 trunk levels and the root, 8 to 11 cells from the pad; clock stage 1.764 to 2.062 ns, 21 balance buffers, 1,128 hold cells, 31.68 mW estimated (R37 32.29); two earlier clock-stage sessions stopped (enable rule, 0.819 ns skew); route 42 min, no violations; ECO balance 1.640 to 2.390 ns before (one register behind a cut-off buffer), 1.920 to 2.278 after with 42 buffers; held-wire routing stopped on two clock leaf nets, then on 2 spacing markers of the rerouted top trunk net at the rx bypass mux; 63 balance buffers, 1,296 hold cells before its routing; runs/t19_structured_tree.rst"
