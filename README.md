@@ -142,12 +142,12 @@ configuration. Each script has a deliberate fault under `[[fault]]`.
 |---|---|
 | `make reset-sim` | four-state reset in Icarus: no control output unknown after reset |
 | `make scan-sim` | a shift through all eight chains on the placed netlist, and capture pulses with the test program's timing, whose assertions hold the capture constraints' two-period output path; on revision B, the copy's script (eco/revb/scan.patch) on the ECO's final database, whose chains hold the hold repair's delay cells |
-| `make clock-check` | insertion delay per clock and skew against 0.40 ns; the trunk's rule, its routed widths and its spacing to other nets (narrowing within 5 um of a pin counted as taper); `clk`'s sinks by group |
+| `make clock-check` | insertion delay per clock and skew against 0.40 ns; `clk`'s latest arrival against its goal, and the cells from the clk pad to every register against theirs, with each depth's cell and wire delays; the trunk's rule, its routed widths and its spacing to other nets (narrowing within 5 um of a pin counted as taper), a net into a clock gate's clock pin counting as trunk; `clk`'s sinks by group |
 | `make em-check` | every core supply wire and via at 1.25 times the workload current against half its LEF DC limit, from sign-off's per-segment currents |
 | `make layer-check` | no signal or clock wire or via above Metal5; port pins above it only on bond pads |
 | `make check-floorplan` | utilization (on the base's placed database), keep-outs, pin sides and order, macro orientation, chains, read registers, routing layers |
 | `make pad-check` | the built south row against the previous part's pin order, and two core supply pads a rail on the north, east and west |
-| `make cell-kinds` | every placed cell in exactly one kind, the kinds adding up to sign-off's `placed_cells` |
+| `make cell-kinds` | every placed cell in exactly one kind, the kinds adding up to sign-off's `placed_cells`; the delay-balance buffers and the hold and delay cells against their goals |
 | `make revb-wire-check` | revision B only: every net keeps the base's wires shape for shape, the router's patches included, unless the ECO routed it or removed its driver, and every clock trunk net keeps them (build/checks_revb/trunk_wires.txt) |
 
 The stages are `make synth`, `floorplan`, `power`, `place`, `cts`, `route`,
@@ -156,7 +156,10 @@ stage runs again only when its inputs change. From synthesis to GDS the flow
 took 57 minutes on 8 threads in R25, 42 of them in the route stage. After
 `make signoff`, `make handoff RUN=name` builds the hand-off views of
 doc/integration.rst, and `make picture-ir` and `make power-corners` the
-figures of doc/power_integrity.rst, on revision B by default.
+figures of doc/power_integrity.rst, on revision B by default. `make
+clock-analysis` and `make hold-analysis` break a final database's clock
+power, insertion and hold cells down from its sign-off run
+(runs/c30_clock_structure.rst), and `make picture-clock` draws `clk`'s tree.
 
 ## Tools
 
