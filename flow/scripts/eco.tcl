@@ -107,6 +107,41 @@ if { $core_violations > 0 } {
 } else {
   utl::info FLW 89 "no slew or load pin over its limit inside the pad ring"
 }
+
+# drivers still over a limit
+# On R38's routed database an sg13g2_inv_1 drove 1,240 um round SRAM row B to one
+# load, 0.31 pF against 0.30 on this extraction and 313 fF on sign-off's, and
+# repair_design reported the pin and left it (RSZ-0036, nothing resized or
+# buffered on it). Such a driver gets a buffer beside it that takes the long wire.
+with_output_to_variable electrical_violations {
+  report_check_types -max_slew -max_capacitance -violators
+}
+set long_nets [dict create]
+foreach line [split $electrical_violations "\n"] {
+  if { [regexp {^(\S+)\s.*VIOLATED} $line -> pin_name] && ![regexp {/pad$} $pin_name] } {
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    if { $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
+      dict set long_nets [$net getName] [$net getFirstOutput]
+    }
+  }
+}
+set number 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^max_cap([0-9]+)$} [$inst getName] -> index] && $index >= $number } {
+    set number [expr {$index + 1}]
+  }
+}
+dict for {name driver} $long_nets {
+  lassign [$driver getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell $eco_long_net_buffer -net [get_nets [string map {[ \[ ] \]} $name]] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_long_net]
+  if { [catch {$buffer getMaster}] } {
+    set buffer [sta::sta_to_db_inst $buffer]
+  }
+  $buffer rename max_cap$number
+  utl::info FLW 97 "$name: max_cap$number ($eco_long_net_buffer) beside its driver [[$driver getInst] getName]"
+  incr number
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_false_path -setup -to [get_clocks $eco_skipped_clocks]
 # Pin swaps and gate clones reconnect pins, which in a session read from a database

@@ -9,6 +9,9 @@ set eco_hold_margin 0.0
 set eco_slew_margin 0
 set eco_cap_margin 0
 
+# buffer for a net that repair_design leaves over a slew or load limit
+set eco_long_net_buffer sg13g2_buf_8
+
 # Clocks whose captures the ECO's setup repair leaves to sign-off: the divided clocks
 # and the forwarded clock. With both corners loaded their latency mixes the corners:
 # R15's session read tx_clk's outputs at -0.31 ns and the divided clocks' recovery at
