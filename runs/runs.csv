@@ -87,3 +87,5 @@ T18,2026-12-25,"fea1743 (make revb on a copy of R36's build)",sign-off (revision
 R37,2026-12-25,fea1743,sign-off (release 1.3),45784,808283,,0.153,,,0.153,,0.044,0,0,"release 1.3: make signoff --record from a clean clone, 2 h 35 min; base equals R36 and revision B equals T18 to the byte; both SIGNOFF OPEN on the top_layer tool row alone (29 and 30 groups pass); every project script passes on both; revision B 32.745 mW (clock group 9.900 mW), base 32.730 mW; clk 0.375 ns; runs/r36_release_candidate.rst"
 T19,2026-12-26,"6965b54 (R37's placed database; clock, route and ECO stages)",ECO (stopped in its routing),43509,,,,,,,,,0,0,"clk's tree by structure: 1,224 leaves, 235 groups, 156 gate clones, 4 trunk levels and the root, 8 to 11 cells from the pad; clock stage 1.764 to 2.062 ns, 21 balance buffers, 1,128 hold cells, 31.68 mW estimated (R37 32.29); two earlier clock-stage sessions stopped (enable rule, 0.819 ns skew); route 42 min, no violations; ECO balance 1.640 to 2.390 ns before (one register behind a cut-off buffer), 1.920 to 2.278 after with 42 buffers; held-wire routing stopped on two clock leaf nets, then on 2 spacing markers of the rerouted top trunk net at the rx bypass mux; 63 balance buffers, 1,296 hold cells before its routing; runs/t19_structured_tree.rst"
 T20,2026-12-26,"8dd1fbe (R37's placed database; clock to final stages and revision B)",final (base and revision B),43298,,,,,,,,,0,0,"clk's tree by structure with T19's fixes: 1,205 leaves, 232 groups, 156 gate clones, no cut-off buffers, 7 balance buffers, none in the ECO; clk 1.452 to 1.806 ns (skew 0.354) on the base and 1.452 to 1.809 (0.357) on revision B by make clock-check, 8 to 11 cells from the pad; 1,191 hold cells; clock-check, cell-kinds and revb-wire-check (566 trunk nets unchanged) pass; power estimate 31.41 mW at the clock stage; base final database equals R38's to the byte; runs/t20_structured_tree.rst"
+R38,2026-12-26,8dd1fbe,sign-off (stopped in DRC after electrical failed),,,,,,,,,,0,0,"release run from a clean clone beside T20; base and revision B final databases equal T20's; sign-off failed electrical on both, one pin: _55837_/Y (inv_1, 1,240 um round SRAM row B) 313.2 fF on the base and 322.1 fF on revision B against 300, which the ECO's repair_design had reported and left; every other group that reported passed but the top_layer tool row; power 31.426 mW (base) and 31.438 mW (revision B); stopped in DRC; runs/r38_release_candidate.rst"
+T21,2026-12-26,"3ee61fc (ECO stage on R38's 5_2_route.odb)",ECO,,,,,,,,,,,0,"the ECO buffers a driver that repair_design leaves over a limit: max_cap16866 (buf_8) beside _55837_, two held-wire passes, 89 fF of wire on the ECO's extraction and no core pin over a slew or load limit; runs/r38_release_candidate.rst"
