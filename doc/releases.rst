@@ -1,7 +1,7 @@
 Tympanum-CDA releases
 =====================
 
-Tympanum-CDA has had four releases. Each is one run of ``make signoff
+Tympanum-CDA has had five releases. Each is one run of ``make signoff
 THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone, with an empty build
 folder and an empty HOME, at the commit named below, which is the commit to
 build that release from. None is signed off: sign-off's verdict on each is
@@ -14,6 +14,7 @@ their own records in runs/.
 ======= ==================================== === ========== =========== ==================================================================
 Release Configuration                        Run Built from Recorded in Verdicts
 ======= ==================================== === ========== =========== ==================================================================
+1.4     revision B, clock tree by structure  R39 3ee61fc    (records)   SIGNOFF OPEN on both configurations, ``top_layer`` row alone
 1.3     revision B on a leaner clock network R37 fea1743    f237147     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
 1.2     revision B on release 1.1's database R27 583a48f    1bf52a4     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
 1.1     revision A                           R25 015c083    696f23b     SIGNOFF OPEN, ``top_layer`` row alone
@@ -24,13 +25,80 @@ The commit a release is built from is the one that its run's row in
 runs/runs.csv gives. The "Recorded in" commit is the one that wrote the
 run's figures into the README, the records and runs/signoff.csv.
 
+Release 1.4 (revision B, clock tree by structure)
+-------------------------------------------------
+
+Release 1.4 is revision B, run R39, from a clean clone at 3ee61fc. Its
+verdicts, GDS checksums and targets are in the README. It has release 1.3's
+RTL, function, floorplan, pins, outline and limits, and ``clk``'s tree built
+by structure. The analysis behind it is runs/c30_clock_structure.rst, and
+the runs that led to it are trials T19 to T21 and run R38
+(runs/t19_structured_tree.rst, runs/t20_structured_tree.rst,
+runs/r38_release_candidate.rst).
+
+- Leaves take at most eight sinks within 200 um on one side of every SRAM,
+  a group buffer at most eight leaves within 600 um, and each group has a
+  head beside its buffer: the gate for a gate's first group, a clone of the
+  gate with the same enable and test override for each further one, and an
+  ``sg13g2_buf_1`` for registers without a gate. The trunk halves the heads
+  at most eight loads and 0.45 pF a buffer, from a root at the pad.
+- Nets into a clock gate's clock pin are trunk nets, in the clock stage and
+  in ``make clock-check`` from one walk (flow/scripts/clock_nets.tcl).
+- The route stage no longer balances on the global routes, and the table of
+  per-register offsets from R31's extraction is retired. The ECO stage's
+  balance on sign-off's extraction added no buffer on R39.
+- ``make clock-check`` judges ``clk``'s latest arrival (goal 2.6 ns) and the
+  cells from the pad to every register (goal 12), ``make cell-kinds`` the
+  delay-balance buffers (goal 80) and the hold and delay cells (goal
+  1,600), and sign-off's goals hold the power at R37's 32.75 and 9.90 mW.
+- The ECO stage buffers a driver that ``repair_design`` leaves over a slew or
+  load limit on the extraction (R38's one failing pin).
+
+R39 took 2 h 39 min. Both verdicts are SIGNOFF OPEN with the ``top_layer``
+tool row alone open: 29 groups pass on the base (goals 7 of 7, faults 12 of
+12) and 30 on revision B (frozen 7 of 7, goals 11 of 11). Every project
+script passes on both. Revision B draws 31.44 mW at the workload (clock
+group 8.50 mW), the base 31.43 mW (8.49 mW). Revision B's ECO added 567
+cells, removed 221 and rerouted 922 nets, within the goals of ``make
+revb-frozen`` (575, 221 and 962).
+
+``doc/clock_tree_r37.png`` and ``doc/clock_tree_r39.png`` draw ``clk``'s tree
+before and after on revision B (``make picture-clock``).
+
 Release 1.3 (revision B, power recovery)
 ----------------------------------------
 
-Release 1.3 is revision B, run R37, from a clean clone at fea1743. Its
-verdicts, GDS checksums and targets are in the README. It has release 1.2's
-RTL, function, floorplan, pins and limits and a leaner clock network, and
-the runs that led to it are below (Power recovery: runs R31 to R37).
+Release 1.3 is revision B, run R37: ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` from a clean clone at fea1743 beside the locked
+limits, with an empty build folder and an empty HOME (2 h 35 min). It has
+release 1.2's RTL, function, floorplan, pins and limits and a leaner clock
+network: no dummy loads, ``sg13g2_buf_2`` leaf buffers, and ``clk``'s skew
+closed after detailed routing on sign-off's extraction. The runs that led to
+it are below (Power recovery: runs R31 to R37).
+
+Its GDS is ``build/revb/6_final.gds`` of R37 (sha256 2e1c011b...07c4ea24,
+from ``build/revb/6_final.odb``, sha256 79739706...9b94cc69). Trial T18's
+build of revision B on R36's base gave the same two checksums.
+
+- Both verdicts are SIGNOFF OPEN, each with sign-off's ``top_layer`` item
+  alone open.
+- Base: 29 groups pass, lock (3 of 3), DRC, LVS (26 of 26), antenna, slack
+  (57 of 57), electrical, clocks, IR, goals (5 of 5) and faults (11 of 11)
+  among them.
+- Revision B: 30 groups pass, frozen (7 of 7), goals (9 of 9), equiv, rtl,
+  bench, gate simulation, coverage and mutants on revision B's sources, DRC,
+  LVS (26 of 26) and faults among them.
+- Revision B draws 32.75 mW at the workload at the typical corner and 9.90
+  mW in the clock group, the base 32.73 and 9.88 mW.
+- Every project script of fea1743 passed on both: ``reset-sim``,
+  ``scan-sim``, ``clock-check``, ``em-check``, ``layer-check``,
+  ``check-floorplan``, ``pad-check``, ``cell-kinds``, and on revision B
+  ``revb-wire-check`` (all 1,127 trunk nets wired as on the base). The
+  scripts of the next release fail R37's databases: ``clock-check`` on the 36
+  nets into clock gates' clock pins, which it now classes as trunk, on the
+  depth (28 cells against 12) and on ``clk``'s latest arrival (3.887 ns
+  against 2.6), and ``cell-kinds`` on 303 delay-balance and 2,782 hold and
+  delay cells (runs/c30_clock_structure.rst).
 
 - The record group was not applicable, since ``--record`` wrote R37's figures
   to the clone's runs/signoff.csv. Those rows are now the project's.
@@ -42,7 +110,7 @@ the runs that led to it are below (Power recovery: runs R31 to R37).
 ``doc/clock_tree_r27.png``, ``doc/clock_tree_r31.png`` and
 ``doc/clock_tree_r37.png`` draw ``clk``'s tree by level over the floorplan on
 revision B of release 1.2, of the power recovery's run R31 and of release 1.3
-(``make picture-clock``). The README's routed picture is revision B of R27, and
+(``make picture-clock``). The README's routed picture is now revision B of R39, and
 the placed view of run P9 is ``doc/placed.png``. The table compares release 1.3
 with release 1.2.
 

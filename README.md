@@ -10,47 +10,58 @@ arrival times with a time-scale seed back to the host on a second byte-wide
 port. It is one flat block in IHP SG13G2 with a 49-pad ring, ten SRAMs and
 about 45,000 standard cells as routed, clocked at 133.12 MHz.
 
-![Routed layout of revision B in run R27, release 1.2](doc/routed.png)
+![Routed layout of revision B in run R39, release 1.4](doc/routed.png)
 
-The picture is revision B's final database in run R27, release 1.2 (`make
-picture-revb`), whose floorplan release 1.3 keeps: core 2,524.8 x 1,073.5 um
+The picture is revision B's final database in run R39, release 1.4 (`make
+picture-revb`), on the floorplan of every release: core 2,524.8 x 1,073.5 um
 in a 3,245 x 1,797 um die, the history SRAMs in two rows with the 640 um lane
 band between them, the coefficient and report memories in the south band.
 Earlier releases and their runs are in [doc/releases.rst](doc/releases.rst).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is revision B, run R37: `make signoff THREADS=8
-SIGNOFF_ARGS=--record` from a clean clone at fea1743 beside the locked
-limits, with an empty build folder and an empty HOME (2 h 35 min). It has
-release 1.2's RTL, function, floorplan, pins and limits, and a leaner clock
-network: no dummy loads, `sg13g2_buf_2` leaf buffers, and `clk`'s skew
-closed after detailed routing on sign-off's extraction
-(runs/r36_release_candidate.rst, runs/t17_post_route_balance.rst).
+Release 1.4 is revision B, run R39: `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from a clean clone at 3ee61fc beside the locked
+limits, with an empty build folder and an empty HOME (2 h 39 min). It has release
+1.3's RTL, function, floorplan, pins, outline and limits. `clk`'s tree is
+built by structure (flow/scripts/clock_structure.tcl): every register sits
+eight cells below the pad by structure, behind the root, four trunk levels, a
+group's head (its clock gate, one of 156 clones of a gate, or a buffer for registers
+without a gate), a group buffer and a leaf buffer
+(runs/c30_clock_structure.rst, runs/t20_structured_tree.rst,
+runs/r38_release_candidate.rst).
 
-**GDS to tape out: `build/revb/6_final.gds` of R37** (sha256 2e1c011b...07c4ea24,
-from `build/revb/6_final.odb`, sha256 79739706...9b94cc69). The GDS writer
-stores no write time, and trial T18's build of revision B on R36's base gave
-the same two checksums.
+**GDS to tape out: `build/revb/6_final.gds` of R39** (sha256 c42e5c49...5890a06,
+from `build/revb/6_final.odb`, sha256 c6d874b0...783fca36). The GDS writer stores no
+write time.
 
-Both verdicts of R37 are **SIGNOFF OPEN**, each with sign-off's `top_layer`
+Both verdicts of R39 are **SIGNOFF OPEN**, each with sign-off's `top_layer`
 item alone open, the `tool:` row of signoff/pending (Tools, below).
 **Neither is signed off**, since only SIGNOFF PASS is.
 
-- Base: 29 groups pass, lock (3 of 3), DRC, LVS (26 of 26), antenna, slack
-  (57 of 57), electrical, clocks, IR, goals (5 of 5) and faults (11 of 11)
-  among them.
-- Revision B: 30 groups pass, frozen (7 of 7), goals (9 of 9), equiv, rtl,
+- Base: 29 groups pass, lock (3 of 3), DRC, LVS (26 of 26), antenna,
+  electrical (28 of 28), slack (57 of 57), clocks, IR, goals (7 of 7) and
+  faults (12 of 12) among them.
+- Revision B: 30 groups pass, frozen (7 of 7), goals (11 of 11), equiv, rtl,
   bench, gate simulation, coverage and mutants on revision B's sources, DRC,
   LVS (26 of 26) and faults among them.
 - The goals of signoff/tympanum_common.toml are met on both: revision B draws
-  32.75 mW at the workload at the typical corner (at most 33.5, R27 37.24)
-  and 9.90 mW in the clock group (at most 10.4, R27 14.18); the base 32.73
-  and 9.88 mW.
+  31.44 mW at the workload at the typical corner (at most 32.75, release 1.3
+  32.75) and 8.50 mW in the clock group (at most 9.90, release 1.3 9.90);
+  the base 31.43 and 8.49 mW.
 - Every project script passes on both: `reset-sim`, `scan-sim`,
   `clock-check`, `em-check`, `layer-check`, `check-floorplan`, `pad-check`,
-  `cell-kinds`, and on revision B `revb-wire-check` (every one of the 1,127
-  trunk nets wired as on the base, shape for shape).
+  `cell-kinds`, and on revision B `revb-wire-check` (every one of the 566
+  trunk nets wired as on the base, shape for shape). `clk` arrives 1.452 to
+  1.810 ns after the pad at the slow corner on revision B (0.358 ns of skew),
+  every register 8 to 11 cells below the pad, with 7 delay-balance buffers
+  and 1,191 hold and delay cells.
+- The record group was not applicable, since `--record` wrote R39's figures
+  to the clone's runs/signoff.csv; those rows are now the project's.
+- Revision B's `[frozen]` table and ECO size goals are the output of `make
+  revb-frozen` on R39's netlist step, by release 1.2's rule (221 removed
+  cells; at most 575 cells added and 962 nets rerouted): 567 cells added,
+  221 removed, 0 moved, 922 nets rerouted.
 
 Revision B makes the status report's four error counters hold at 0xFFFF
 where the base lets them wrap (doc/interface.rst, Status report). It is an
@@ -58,52 +69,119 @@ ECO on the base's routed database, which the frozen RTL and scripts still
 build, with its sources as patches in eco/revb. It leaves every pin, the
 clock tree and every kept cell where they were (runs/b1_revision_b_eco.rst).
 
+Release 1.4 against release 1.3, both revision B, sign-off's figures unless
+a row names a project script:
+
+| Figure | R37, revision B (release 1.3) | R39, revision B (release 1.4) |
+|---|---|---|
+| Power at the workload, typical (mW) | 32.75 | 31.44 |
+| &nbsp;&nbsp;clock group (mW) | 9.90 | 8.50 |
+| &nbsp;&nbsp;sequential group (mW) | 14.58 | 14.71 |
+| &nbsp;&nbsp;combinational group (mW) | 4.40 | 4.37 |
+| &nbsp;&nbsp;macro group (mW) | 1.19 | 1.19 |
+| &nbsp;&nbsp;pad group (mW) | 2.68 | 2.67 |
+| `clk` arrival, slow, `make clock-check` (ns) | 3.511 to 3.887 | 1.452 to 1.810 |
+| `clk` skew, slow, `make clock-check` (ns) | 0.375 | 0.358 |
+| cells from the clk pad to a register | 23 to 28 | 8 to 11 |
+| clock trunk nets (with the rule) | 1,127 | 566 |
+| Setup, func (ns, slow / typical / fast) | +0.153 / +1.579 / +2.326 | +0.248 / +1.891 / +2.521 |
+| Setup, shift | +2.963 / +4.686 / +5.690 | +2.841 / +4.603 / +5.631 |
+| Setup, capture | +0.153 / +1.579 / +2.192 | +0.248 / +1.541 / +1.497 |
+| Hold, func | +0.172 / +0.094 / +0.044 | +0.171 / +0.117 / +0.068 |
+| Hold, shift | +0.172 / +0.094 / +0.044 | +0.171 / +0.117 / +0.068 |
+| Hold, capture | +0.172 / +0.094 / +0.044 | +0.171 / +0.117 / +0.068 |
+| Port skew, capture, slow (ns) | 0.220 | 0.397 |
+| Clock slew, typical (ps) | 116 | 103 |
+| Static IR drop, VDD (%) | 0.178 | 0.163 |
+| Supply EM, worst of the LEF limit, `make em-check` (%) | 18.11 | 18.99 |
+| Wire length (m) | 2.933 | 2.887 |
+| Cell area (um2) | 808,283 | 768,779 |
+| Placed cells | 45,784 | 43,645 |
+| hold and delay cells (`make cell-kinds`) | 2,782 | 1,191 |
+| delay-balance buffers (`make cell-kinds`) | 303 | 7 |
+
+Cells by kind (`make cell-kinds`), with the gate clones a kind of their own:
+
+| Kind | R37 base | R37 revision B | R39 base | R39 revision B |
+|---|---|---|---|---|
+| logic from synthesis | 34,219 | 34,000 | 34,219 | 34,000 |
+| scan enable tree | 938 | 938 | 938 | 938 |
+| scan lock-up latches | 62 | 62 | 62 | 62 |
+| tie cells | 1,262 | 1,262 | 1,262 | 1,262 |
+| SRAM input buffers | 68 | 68 | 68 | 68 |
+| repair buffers, timing-driven placement | 3,199 | 3,197 | 3,199 | 3,197 |
+| clock tree, builder's other buffers | 1,329 | 1,329 | 65 | 65 |
+| clk trunk buffers | 0 | 0 | 38 | 38 |
+| clk group buffers | 0 | 0 | 232 | 232 |
+| clk group heads, ungated | 0 | 0 | 39 | 39 |
+| clock tree, builder's leaf buffers | 813 | 813 | 1,209 | 1,209 |
+| clock tree, builder's dummy loads | 0 | 0 | 0 | 0 |
+| clock gate clones | 0 | 0 | 156 | 156 |
+| clock leaf buffers for cut-off sinks | 7 | 7 | 0 | 0 |
+| rx_clk register subtree balance | 5 | 5 | 5 | 5 |
+| clk delay balance | 303 | 303 | 7 | 7 |
+| hold and delay cells | 2,782 | 2,782 | 1,191 | 1,191 |
+| repair buffers, repair_design and repair_timing | 255 | 255 | 350 | 350 |
+| antenna diodes | 196 | 198 | 259 | 259 |
+| revision B ECO, new cone gates | 0 | 421 | 0 | 421 |
+| revision B ECO, tie cells | 0 | 0 | 0 | 0 |
+| revision B ECO, isolation buffers | 0 | 102 | 0 | 102 |
+| revision B ECO, repair buffers | 0 | 42 | 0 | 44 |
+| placed cells | 45,438 | 45,784 | 43,299 | 43,645 |
+| fill | 97,483 | 97,411 | 100,073 | 100,067 |
+| decap | 0 | 0 | 0 | 0 |
+| taps | 0 | 0 | 0 | 0 |
+| SRAMs | 10 | 10 | 10 | 10 |
+| pad ring (pads, corners, fillers, bond pads) | 282 | 282 | 282 | 282 |
+
 ## Targets and results
 
-Figures are sign-off's on revision B, the release, in run R37 (commit
-fea1743) unless the row names one of the project's checks. Release 1.3
-against release 1.2, row by row, and the earlier releases' figures are in
-doc/releases.rst and runs/runs.csv.
+Figures are sign-off's on revision B, the release, in run R39 (commit
+3ee61fc) unless the row names one of the project's checks. The earlier
+releases' figures are in doc/releases.rst and runs/runs.csv.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput, `correlator_cycles` at L = 512 | at most 3,328 | 2,080 | sign-off bench, R37 |
-| Setup, func | no negative slack | +0.153 / +1.579 / +2.326 ns (slow / typical / fast) | R37 |
-| Setup, shift | no negative slack | +5.828 / +6.436 / +6.805 ns (slow / typical / fast), the worst from the reset pin `rst_n` under its 7.512 ns bound | R37 |
-| Setup, capture | no negative slack | +0.153 / +1.579 / +2.192 ns (slow / typical / fast) | R37 |
-| Hold, func | no negative slack | +0.172 / +0.094 / +0.044 ns (slow / typical / fast) | R37 |
-| Hold, shift and capture | no negative slack | +0.172 / +0.094 / +0.044 ns (slow / typical / fast) | R37 |
-| Recovery and removal | no negative slack | met | R37 |
-| Slew, load and fanout | within Liberty's limits | met | R37 |
-| Clock slew | at most 0.150 ns at the typical corner | 116 ps worst | R37 |
-| Port skew | at most 0.5 ns (capture, slow corner) | 0.220 ns (sign-off's port skew figure) | R37 |
-| Antennas | no violation | none | R37 |
-| DRC (kit's decks) | clean | clean: 0 markers from the kit's decks and density; the GDS matches the database | R37 |
-| LVS | clean | 26 of 26 items, SRAM and pad cells as black boxes | R37 |
-| Power at the workload | first estimate 60 mW | 32.7 mW (clock 9.9 mW, pads 2.7 mW, SRAMs 1.2 mW) at the typical corner; release 1.2 drew 37.2 mW | R37 |
-| Static IR drop per rail at the workload | at most 1.6% (2% at 1.25 times) | VDD 2.14 mV (0.18%), VSS 2.10 mV (0.17%); 0.22% each at 1.25 times, scaled from the workload's | R37 |
-| Supply wires and vias at 1.25 x workload current | at most half the LEF DC limit | worst 18.11% of the LEF limit (a VDD Metal1 followpin); `make em-check` passes | R37, `make em-check` |
-| Clock root and trunk nets | twice minimum width and spacing | 1,127 trunk nets carry the rule; 0 of 12,580 trunk segments narrower or closer than twice the LEF minimum away from pins | R37, `make clock-check` |
-| Clock skew at the slow corner | at most 0.40 ns a clock | `clk` 0.375 ns (3.511 to 3.887 ns), `rx_clk` 0.137 ns, `clk_div8` 0.041 ns, `clk_div8_ready` 0.039 ns | R37, `make clock-check` |
-| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (`make layer-check`); sign-off's item counts the bond pads' TopMetal2 | R37 |
-| Outline at RTL freeze | 52%, die 5.77 to 5.84 mm2 | core 2,524.8 x 1,073.5 um, die 3,245 x 1,797 um (5.831 mm2); utilization is judged on the base's placed database | R37 |
-| Cells | 40,000 planned as placed (ABC's buffers and fill left out), 62,000 ceiling | 45,784 placed, 34,348 of them logic (sign-off's `logic_cells`); the base has 45,438, by kind in doc/releases.rst; cell area 808,283 um2 | R37 |
-| Scan chains | 8, balanced, lock-up latches between trees | 8 chains, `make scan-sim` passes on the final database: 6,767 bits through 8 chains, 40 strobed outputs in 4 captures | R37 |
-| Bench, gate level | the same reports from random and all-ones starts | 12 tests from three seeds and all-ones, on revision B's synthesized netlist and the ECO's final netlist | R37 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; the 20 mutants of the saturation are caught by eco/revb/mutants.py | R37 |
-| Line and branch coverage | 90% | 99.7% of lines, 99.65% of branches | R37 |
+| Throughput, `correlator_cycles` at L = 512 | at most 3,328 | 2080 | sign-off bench, R39 |
+| Setup, func | no negative slack | +0.248 / +1.891 / +2.521 ns (slow / typical / fast) | R39 |
+| Setup, shift | no negative slack | +2.841 / +4.603 / +5.631 ns (slow / typical / fast) | R39 |
+| Setup, capture | no negative slack | +0.248 / +1.541 / +1.497 ns (slow / typical / fast) | R39 |
+| Hold, func | no negative slack | +0.171 / +0.117 / +0.068 ns (slow / typical / fast) | R39 |
+| Hold, shift and capture | no negative slack | +0.171 / +0.117 / +0.068 / +0.171 / +0.117 / +0.068 ns (shift, then capture; slow / typical / fast) | R39 |
+| Recovery and removal | no negative slack | met | R39 |
+| Slew, load and fanout | within Liberty's limits | met | R39 |
+| Clock slew | at most 0.150 ns at the typical corner | 103 ps worst | R39 |
+| Port skew | at most 0.5 ns (capture, slow corner) | 0.397 ns (sign-off's port skew figure) | R39 |
+| Antennas | no violation | none | R39 |
+| DRC (kit's decks) | clean | clean: 0 markers from the kit's decks and density; the GDS matches the database | R39 |
+| LVS | clean | 26 of 26 items, SRAM and pad cells as black boxes | R39 |
+| Power at the workload | first estimate 60 mW | 31.4 mW (clock 8.5 mW, pads 2.7 mW, SRAMs 1.2 mW) at the typical corner; release 1.3 drew 32.7 mW | R39 |
+| Static IR drop per rail at the workload | at most 1.6% (2% at 1.25 times) | VDD 1.95 mV (0.16%) at the workload | R39 |
+| Supply wires and vias at 1.25 x workload current | at most half the LEF DC limit | worst 18.99% of the LEF limit (VSS Metal1); `make em-check` passes | R39, `make em-check` |
+| Clock root and trunk nets | twice minimum width and spacing | 566 trunk nets carry the rule, nets into clock gates' clock pins among them; 0 of 10618 trunk segments narrower or closer than twice the LEF minimum away from pins | R39, `make clock-check` |
+| Clock skew at the slow corner | at most 0.40 ns a clock | `clk` 0.358 ns (1.452 to 1.810 ns), `rx_clk` 0.146 ns, `clk_div8` 0.033 ns, `clk_div8_ready` 0.052 ns | R39, `make clock-check` |
+| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (`make layer-check`); sign-off's item counts the bond pads' TopMetal2 | R39 |
+| Outline at RTL freeze | 52%, die 5.77 to 5.84 mm2 | core 2,524.8 x 1,073.5 um, die 3,245 x 1,797 um (5.831 mm2); utilization is judged on the base's placed database | R39 |
+| Cells | 40,000 planned as placed (ABC's buffers and fill left out), 62,000 ceiling | 43,645 placed, 34,348 of them logic (sign-off's `logic_cells`); the base has 43,299; cell area 768,779 um2 | R39 |
+| Scan chains | 8, balanced, lock-up latches between trees | 8 chains, `make scan-sim` passes on the final database: 6,767 bits through 8 chains, 40 strobed outputs in 4 captures | R39 |
+| Bench, gate level | the same reports from random and all-ones starts | 12 tests from three seeds and all-ones, on revision B's synthesized netlist and the ECO's final netlist | R39 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; the 20 mutants of the saturation are caught by eco/revb/mutants.py | R39 |
+| Line and branch coverage | 90% | 99.7% of lines, 99.65% of branches | R39 |
 
 ## Open items
 
-- `signoff run --release` was not run on R27 or R37. On R25 it failed on the
+- `signoff run --release` was not run on R39. On R25 it failed on the
   `top_layer` item alone, since the release bars allow no open row.
-- `clk` closes at 0.375 ns against the 0.40 ns target, 0.025 ns in hand, on a
-  balance after detailed routing (a 0.36 ns window: the balance read 0.351
-  ns on its estimates and the routed database 0.375 ns in R36 and R37; trial
-  T17 read 0.364 and 0.380 ns).
-- Release 1.3 has 2,782 hold and delay cells, 371 more than release 1.2, and
-  `clk` arrives about 0.6 ns later at the slow corner (3.870 ns mean against
-  3.284). The goal of fewer hold cells is not met.
+- The capture-mode port skew is 0.397 ns on revision B against a limit of
+  0.5 ns (R37: 0.220 ns), since the test-mode clocks' port registers no
+  longer share the depth of `clk`'s tree.
+- The hold repair is the resizer's at every corner and mode, as before. The
+  fall from 2,782 to 1,191 hold and delay cells comes from the tree's
+  shallower unshared insertion; `make hold-analysis` was not run on R39's
+  databases, so the classes are R37's (runs/c30_clock_structure.rst).
+- The ECO's held-wire routing stops when a trunk net lies in the way, and a
+  balance chain on the top trunk net stopped trial T19's ECO there. R39's
+  ECO balance added no buffer.
 - The ECO stage leaves a setup miss on sign-off's extraction to sign-off,
   since its resizing crashed, and revision B's post-route repair only buffers
   new nets over a slew or load limit (doc/releases.rst).
