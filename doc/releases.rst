@@ -14,7 +14,7 @@ their own records in runs/.
 ======= ==================================== === ========== =========== ==================================================================
 Release Configuration                        Run Built from Recorded in Verdicts
 ======= ==================================== === ========== =========== ==================================================================
-1.4     revision B, clock tree by structure  R39 3ee61fc    (records)   SIGNOFF OPEN on both configurations, ``top_layer`` row alone
+1.4     revision B, clock tree by structure  R39 3ee61fc    cfeca81     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
 1.3     revision B on a leaner clock network R37 fea1743    f237147     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
 1.2     revision B on release 1.1's database R27 583a48f    1bf52a4     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
 1.1     revision A                           R25 015c083    696f23b     SIGNOFF OPEN, ``top_layer`` row alone
