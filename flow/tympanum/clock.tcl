@@ -127,7 +127,13 @@ set clock_slew_margin 0.030
 set clock_leaf_reach 100
 set clock_leaf_buffer sg13g2_buf_8
 
-# clk's tree by structure (clock_structure.tcl)
+# clk's tree by structure (clock_structure.tcl, runs/c30_clock_structure.rst)
+# Leaves of 8 sinks within 200 um keep a leaf net under a buf_8's 180 fF. A group
+# buffer spans 8 leaves within 600 um, since the gates' registers are spread over
+# boxes up to 1,943 um wide and a gate drives about a buf_1: the head stands beside
+# its group buffer and drives that one input. The trunk halves the heads at most 8
+# loads a buffer and at most 0.45 pF on a buf_16 (0.24 ns at the slow corner), with
+# no spacing rule of its own: on R37 the 100 um repeaters made the tree 28 cells deep.
 set clock_structure 1
 set clock_structure_pad u_pad_clk
 set clock_structure_pad_pin p2c
