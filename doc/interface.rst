@@ -18,7 +18,7 @@ Pin             Dir   Function
 =============== ===== ========================================================
 ``clk``         in    core clock, 133.12 MHz
 ``rst_n``       in    chip reset, active low, asynchronous assertion
-``rx_clk``      in    input port clock from the host, 26 MHz, free running
+``rx_clk``      in    input port clock from the host, 26 MHz, may stop between bytes
 ``rx_valid``    in    input byte valid, sampled on the rising edge of ``rx_clk``
 ``rx_sop``      in    first byte of a packet, qualified by ``rx_valid``
 ``rx_data[7:0]`` in   input byte; bit ``i`` is also scan input ``i``
@@ -90,6 +90,8 @@ Reference load
 
 Status request
   Asks for a status report (see Output reports).
+  A status request is written within 16 ``clk`` cycles of its action, or
+  after the report step in progress.
   A request that arrives while an earlier one is still waiting to be written
   gives no extra report.
 
@@ -117,7 +119,7 @@ What a counter does at 0xFFFF depends on the revision (see Status report).
 Sample sets
 -----------
 
-Sample sets are taken only while ``CONTROL.ENABLE`` is 1.
+Sample set packets are accepted only while ``CONTROL.ENABLE`` is 1.
 A sample set packet that completes while ``CONTROL.ENABLE`` is 0 is discarded
 and not counted.
 
@@ -125,8 +127,8 @@ The chip holds at most two complete sample sets: the one being correlated and
 one waiting.
 A set that completes while another is already waiting is dropped whole and
 counted in ``DROPPED``, and the waiting set is kept.
-The correlator takes the waiting set as soon as it has finished the previous
-set and the report step of that set has ended.
+The correlator takes the waiting set within 4 ``clk`` cycles of the end of the
+previous set and of its report step.
 A set takes exactly ``4L + 32`` core cycles in the correlator (2,080 at
 ``L`` = 512, of the 3,328 between samples at 40 kS/s), so a set waits only
 behind a reference load, a report step, a long register burst or a host that
@@ -306,7 +308,9 @@ after a rising edge of ``tx_clk`` receives at most one more byte.
 ``tx_ready`` may change up to 24 ns after a rising edge of ``tx_clk``.
 
 A report goes out as consecutive bytes, the first with ``tx_sop`` at 1.
-Gaps appear only where ``tx_ready`` was 0.
+A written report's first byte is launched within two ``tx_clk`` periods while
+``tx_ready`` is 1.
+Reports leave back to back, and gaps appear only where ``tx_ready`` was 0.
 Reports leave in the order in which they were written.
 
 Output reports
@@ -316,8 +320,8 @@ Reports wait in a 64-word report memory, two words per report, so it holds
 32 reports.
 A report, arrival or status, that finds fewer than two free words is dropped
 whole and counted in ``REPORTS_DROPPED``.
-A report's two words are freed in the core cycle that launches its last byte
-towards the port.
+A report's two words are freed when the output port chooses its last byte,
+two ``clk`` cycles before ``tx_clk`` falls to launch it.
 A report is written whole in one step, so a reset never leaves half a report.
 
 Arrival report (12 bytes)
@@ -414,12 +418,14 @@ takes a set, so a write during a set applies from the next set on.
 The detectors read ``THRESHOLD`` at each magnitude update, so a write during
 a set applies to that set's rounds that end after it: which of the set's
 detectors see the new value is free.
-The report step reads ``NOMINAL`` and ``TOLERANCE`` when it runs.
+The report step reads ``NOMINAL`` and ``TOLERANCE`` once, when it starts.
 Writing ``CONTROL.ENABLE`` to 0 stops taking new sets. A set in progress and
 a set already waiting are still correlated and can still close a window.
 
 ``irq`` is 1 while ``CONTROL.IRQ_ENABLE`` is 1 and the report memory holds a
 report whose first byte has not yet been sent.
+``irq`` follows its condition within two ``clk`` cycles, and a first byte
+counts as sent when the output port chooses it.
 
 Resets
 ------
@@ -442,10 +448,12 @@ Acquisition reset packet
   detectors, the held up-chirp arrivals, the timestamp, the history write
   position, ``correlator_cycles`` and the count of sets taken, and drops a
   report step in progress together with the reports it has not yet written.
+  A status request waiting behind that step is still written.
   It leaves alone the receiver with its waiting set, its counters and both
   FIFOs, the reports already in the report memory, the output port, the
   registers and both references.
-  The waiting set, if any, is taken next, as the first set after the clear.
+  The waiting set, if any, is taken next, as the first set after the clear,
+  also with ``CONTROL.ENABLE`` at 0.
 
 ``rx_clk`` stopped
   The receiver simply waits. A packet cut by the stop is truncated by the
