@@ -22,9 +22,6 @@ set_timing_derate -late 1.05
 # Test pins
 # Test mode puts clk on both clock muxes and rst_n straight onto every flop.
 set_case_analysis 1 [get_ports test_mode]
-# Capture takes the functional data pins, and the clock gates follow their
-# functional enables.
-set_case_analysis 0 [get_ports scan_en]
 
 # Board
 source [file join [file dirname [info script]] board.tcl]
@@ -37,6 +34,13 @@ set tester_inputs [get_ports {rx_data[*] rx_valid rx_sop tx_ready}]
 set_input_delay -clock clk -max 6.0 $tester_inputs
 set_input_delay -clock clk -min 4.0 $tester_inputs
 
+# scan_en
+# The tester moves scan_en at least 1 ns after a clk edge and at least 5 ns before
+# the next one, so its fall reaches every scan flop and clock gate before the
+# capture pulse.
+set_input_delay -clock clk -max 2.512 [get_ports scan_en]
+set_input_delay -clock clk -min 1.0 [get_ports scan_en]
+
 # Output pins
 set tester_outputs [get_ports {tx_data[*] tx_valid tx_sop}]
 set_output_delay -clock clk -max 5.0 $tester_outputs
@@ -48,6 +52,13 @@ set_output_delay -clock clk -min 0.0 $tester_outputs
 set_multicycle_path 2 -setup -to $tester_outputs
 # The hold check stays on the launching edge.
 set_multicycle_path 1 -hold -to $tester_outputs
+# scan_en falls at least 5 ns before the capture edge, a period before the edge
+# that the functional data leave on, so its path through the scan output
+# multiplexers has a third period. The scan simulation's tester asserts the window
+# and the strobe (make scan-sim).
+set_multicycle_path 3 -setup -from [get_ports scan_en] -to $tester_outputs
+# Its hold check stays on the launching edge.
+set_multicycle_path 2 -hold -from [get_ports scan_en] -to $tester_outputs
 
 # Asynchronous pins
 source [file join [file dirname [info script]] asynchronous.tcl]

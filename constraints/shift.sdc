@@ -21,9 +21,6 @@ set_timing_derate -late 1.05
 # Test pins
 # Test mode puts clk on both clock muxes and rst_n straight onto every flop.
 set_case_analysis 1 [get_ports test_mode]
-# Shift moves the chains, so every scan flop takes its scan input and every
-# clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
 
 # Board
 source [file join [file dirname [info script]] board.tcl]
@@ -33,10 +30,23 @@ set tester_inputs [get_ports {rx_data[*] rx_valid rx_sop tx_ready}]
 set_input_delay -clock clk -max 15.0 $tester_inputs
 set_input_delay -clock clk -min 5.0 $tester_inputs
 
+# scan_en
+# The tester moves scan_en at least 1 ns after a clk edge and at least 10 ns before
+# the next one, so its rise after a capture pulse reaches every scan flop and clock
+# gate before the first shift edge.
+set_input_delay -clock clk -max 30.0 [get_ports scan_en]
+set_input_delay -clock clk -min 1.0 [get_ports scan_en]
+
 # Scan outputs and other output pins
 set tester_outputs [get_ports {tx_data[*] tx_valid tx_sop}]
 set_output_delay -clock clk -max 20.0 $tester_outputs
 set_output_delay -clock clk -min 0.0 $tester_outputs
+# scan_en rises at least 10 ns before a shift edge, and the outputs are strobed 20 ns
+# after that edge, so its path through the scan output multiplexers has a second
+# period. The scan simulation's tester asserts the window (make scan-sim).
+set_multicycle_path 2 -setup -from [get_ports scan_en] -to $tester_outputs
+# Its hold check stays on the launching edge.
+set_multicycle_path 1 -hold -from [get_ports scan_en] -to $tester_outputs
 
 # Asynchronous pins
 source [file join [file dirname [info script]] asynchronous.tcl]

@@ -154,6 +154,14 @@ Mode        ``clk``    ``scan_en``  Inputs change  Outputs strobed
                                                    next ``clk`` edge at least 20 ns later
 =========== ========== ============ ============== ============================================
 
+``scan_en`` falls before each capture pulse and rises after the strobe. Each
+edge of ``scan_en`` must come at least 1 ns after a ``clk`` edge and at least
+5 ns before a capture edge or 10 ns before a shift edge, because the shift and
+capture constraints time the ``scan_en`` tree to every scan flop and clock gate
+in that window. For example, ``scan_en`` falls 20 ns before the capture edge
+and rises 27.5 ns after it, with the first shift edge 40 ns after the capture
+edge.
+
 The inputs are ``rx_data``, ``rx_valid``, ``rx_sop`` and ``tx_ready``, and
 the strobed outputs ``tx_data``, ``tx_valid`` and ``tx_sop``. Times count
 from the ``clk`` edge at its pin, and the edge that ``tx_ready`` is timed

@@ -843,3 +843,13 @@ for the test program. The scan simulation's tester follows it, and its
 assertions fail the run on a strobe less than two periods after a capture
 edge or a next edge less than 20 ns after one. ``tx_clk`` carries ``clk`` inverted in both test modes and is
 not strobed.
+
+``scan_en`` is timed as a tester input in both test modes, from the pad
+through its buffer tree to the scan enable of every scan flop, the test
+enable of every clock gate and the scan output multiplexers. The tester moves
+it at least 1 ns after a ``clk`` edge, so the input delay is at least 1 ns in
+both modes. Its fall must reach every pin before the capture edge, and the
+tester gives it at least 5 ns before that edge, which is an input delay of at
+most 2.512 ns in ``capture``. Its rise comes after the strobe and must reach
+every pin before the first shift edge, and the tester gives it at least 10 ns,
+an input delay of at most 30 ns in ``shift``.

@@ -162,7 +162,12 @@ constraints give ``tx_data``, ``tx_valid`` and ``tx_sop`` two ``clk`` periods,
 so the bench asserts the test program's side of that exception. The run fails
 with a ``SCAN FAIL`` line when a strobe comes less than two periods (15.024 ns)
 after the capture edge or after any other edge, and when the next ``clk``
-edge comes less than 20 ns after a capture edge.
+edge comes less than 20 ns after a capture edge. It also asserts the window
+in which the shift and capture constraints time ``scan_en``: the tester moves
+it at least 1 ns after a ``clk`` edge and at least 10 ns before a shift edge or
+5 ns before a capture edge. The bench drops it 20 ns before the capture edge
+and raises it 27.512 ns after, 12.488 ns before the next shift edge, which
+comes one shift period after the capture edge.
 
 Each strobed output is compared with the bit that its port register unloads.
 The script traces every tester output from its pad to its register in the

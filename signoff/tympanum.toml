@@ -96,6 +96,14 @@ command = "make scan-sim"
 says = "SCAN FAIL outputs strobed 7.512 ns"
 needs = ["build/tympanum/4_2_placed.odb", "build/tympanum/reports/scan_chains.txt"]
 
+# deliberate test bug: the scan bench's tester raises scan_en 2.488 ns before the first shift edge
+[[fault]]
+name = "late_scan_en_rise"
+build = "bash tests/faults/late_scan_en_rise.sh"
+command = "make scan-sim"
+says = "SCAN FAIL scan_en moved 2.488 ns before a shift edge"
+needs = ["build/tympanum/4_2_placed.odb", "build/tympanum/reports/scan_chains.txt"]
+
 # deliberate test bug: the tx_clk pad and the east edge's first VDD pad trade places
 [[fault]]
 name = "tx_clk_pad_on_the_east"

@@ -65,6 +65,17 @@ name = ["tx_data*", "tx_valid", "tx_sop"]
 modes = ["capture"]
 output_ns = [0.0, 5.0]
 
+# scan_en from the tester, in shift 10 ns and in capture 5 ns before the next clk edge
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [1.0, 30.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [1.0, 2.512]
+
 # Every output, irq too, uses the 30 mA pad
 [[timing.macro_pin]]
 name = ["u_pad_tx_*/pad", "u_pad_irq/pad"]

@@ -89,7 +89,10 @@ set scan_in_pad_format u_pad_rx_data_%d
 set scan_out_mux_format u_scan_mux_%d.u_mux
 set scan_enable_pad u_pad_scan_en
 set scan_enable_fanout 8
-set scan_enable_buffers {sg13g2_buf_1 sg13g2_buf_4}
+# The shift and capture constraints time the tree, and in capture it has about 5 ns
+# from the pad at the slow corner. Leaves of sg13g2_buf_1 took 1.8 ns into 0.34 pF
+# with 2.1 ns of slew on trial T22's placement.
+set scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_4}
 set scan_head_clock_source u_core.u_clock_reset.u_rx_clock_mux.u_mux
 set scan_lockup_cell sg13g2_dllrq_1
 set scan_synchronizer_first_stages {*.u_sync.stage_q*}

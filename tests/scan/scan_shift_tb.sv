@@ -8,6 +8,9 @@ module scan_shift_tb;
   localparam real SHIFT_PERIOD_NS = 40.0;
   localparam real CAPTURE_PERIOD_NS = 7.512;
   localparam real NEXT_EDGE_MIN_NS = 20.0;
+  localparam real SCAN_EN_AFTER_EDGE_NS = 1.0;
+  localparam real SCAN_EN_BEFORE_CAPTURE_NS = 5.0;
+  localparam real SCAN_EN_BEFORE_SHIFT_NS = 10.0;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
@@ -71,6 +74,15 @@ module scan_shift_tb;
   task automatic shift_cycle(input bit record_stream);
     clk = 1'b1;
     #(SHIFT_PERIOD_NS / 4);
+
+    // The shift constraints give scan_en's path to the outputs a second period, so no
+    // output is read before a clk edge has followed scan_en's last change.
+    assert (scan_en_change_ns < last_edge_ns)
+    else begin
+      failures++;
+      $display("SCAN FAIL outputs read %0.3f ns after scan_en moved, with no clk edge between",
+               $realtime - scan_en_change_ns);
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (record_stream) begin
         received[chain].push_back(tx_data[chain]);
@@ -112,7 +124,34 @@ module scan_shift_tb;
   realtime    last_edge_ns = -1.0;
   event       strobe;
 
+  // scan_en window
+  // The shift and capture constraints time scan_en from 1 ns after a clk edge to 10 ns
+  // before a shift edge and 5 ns before a capture edge, so the tester moves it only there.
+  realtime    scan_en_change_ns = -1.0;
+
+  // The simulator may count the initial value as a change at time 0.
+  always @(scan_en) begin
+    if ($realtime > 0.0) begin
+      scan_en_change_ns = $realtime;
+      assert (last_edge_ns < 0.0 || $realtime - last_edge_ns >= SCAN_EN_AFTER_EDGE_NS - 0.001)
+      else begin
+        failures++;
+        $display("SCAN FAIL scan_en moved %0.3f ns after a clk edge, %0.1f ns is the least",
+                 $realtime - last_edge_ns, SCAN_EN_AFTER_EDGE_NS);
+      end
+    end
+  end
+
   always @(posedge clk) begin
+    if (scan_en_change_ns > last_edge_ns) begin
+      assert ($realtime - scan_en_change_ns >= (scan_en ? SCAN_EN_BEFORE_SHIFT_NS : SCAN_EN_BEFORE_CAPTURE_NS) - 0.001)
+      else begin
+        failures++;
+        $display("SCAN FAIL scan_en moved %0.3f ns before a %0s edge, %0.1f ns is the least",
+                 $realtime - scan_en_change_ns, scan_en ? "shift" : "capture",
+                 scan_en ? SCAN_EN_BEFORE_SHIFT_NS : SCAN_EN_BEFORE_CAPTURE_NS);
+      end
+    end
     if (capture_edge_ns >= 0.0) begin
       assert ($realtime - capture_edge_ns >= NEXT_EDGE_MIN_NS - 0.001)
       else begin
@@ -136,6 +175,13 @@ module scan_shift_tb;
       failures++;
       $display("SCAN FAIL outputs strobed %0.3f ns after the capture edge, two clk periods are %0.3f ns",
                $realtime - capture_edge_ns, 2.0 * CAPTURE_PERIOD_NS);
+    end
+    // The capture constraints give scan_en's path to the outputs a third period.
+    assert (!scan_en && $realtime - scan_en_change_ns >= SCAN_EN_BEFORE_CAPTURE_NS + 2.0 * CAPTURE_PERIOD_NS - 0.001)
+    else begin
+      failures++;
+      $display("SCAN FAIL outputs strobed %0.3f ns after scan_en fell, %0.3f ns is the least",
+               $realtime - scan_en_change_ns, SCAN_EN_BEFORE_CAPTURE_NS + 2.0 * CAPTURE_PERIOD_NS);
     end
   end
 
@@ -162,7 +208,7 @@ module scan_shift_tb;
       strobe_ns = 2.0 * CAPTURE_PERIOD_NS;
     end
     if ($value$plusargs("next_edge_ns=%f", next_edge_ns) == 0) begin
-      next_edge_ns = NEXT_EDGE_MIN_NS;
+      next_edge_ns = SHIFT_PERIOD_NS;
     end
     if (strobe_ns <= CAPTURE_PERIOD_NS / 2 || strobe_ns + 1.0 >= next_edge_ns) begin
       $display("SCAN FAIL strobe at %0.3f ns must fall between the capture pulse and the next edge at %0.3f ns",
