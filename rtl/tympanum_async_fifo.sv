@@ -1,8 +1,11 @@
-// Asynchronous FIFO from the write clock into the read clock. The write
-// pointer crosses in Gray code through synchronizer cells, and the read side
-// pops one entry in every cycle in which the FIFO is not empty. There is no
-// full flag: the writer delivers at most one entry per write clock period,
-// and the read side drains several times faster, so the FIFO never fills.
+// Asynchronous FIFO from the write clock into the read clock. The write side
+// takes the input port's pins directly, so an entry and the write pointer are
+// written on the edge that samples the byte, and the byte crosses without any
+// later write clock edge. The write pointer crosses in Gray code through
+// synchronizer cells, and the read side pops one entry in every cycle in which
+// the FIFO is not empty. There is no full flag: the writer delivers at most one
+// entry per write clock period, and the read side drains several times faster,
+// so the FIFO never fills.
 module tympanum_async_fifo #(
   parameter int WIDTH = 9,
   parameter int DEPTH = 16

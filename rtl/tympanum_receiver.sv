@@ -1,4 +1,4 @@
-// Packet receiver: port registers, byte FIFO into clk, parser, set buffer and configuration
+// Packet receiver: byte FIFO from the input port into clk, parser, set buffer and configuration
 module tympanum_receiver (
   input  logic         clk,
   input  logic         reset_n,
@@ -45,8 +45,6 @@ module tympanum_receiver (
   logic [15:0] register_data;
 
   tympanum_rx_capture u_capture (
-    .rx_clock  (rx_clock),
-    .rx_reset_n(rx_reset_n),
     .rx_data   (rx_data),
     .rx_valid  (rx_valid),
     .rx_sop    (rx_sop),

@@ -1,7 +1,5 @@
-// Input port registers on rx_clock
+// Input port into the receiver FIFO
 module tympanum_rx_capture (
-  input  logic       rx_clock,
-  input  logic       rx_reset_n,
   input  logic [7:0] rx_data,
   input  logic       rx_valid,
   input  logic       rx_sop,
@@ -10,17 +8,11 @@ module tympanum_rx_capture (
   output logic       byte_sop
 );
 
-  always_ff @(posedge rx_clock or negedge rx_reset_n) begin
-    if (!rx_reset_n) begin
-      byte_valid <= 1'b0;
-    end else begin
-      byte_valid <= rx_valid;
-    end
-  end
-
-  always_ff @(posedge rx_clock) begin
-    byte_data <= rx_data;
-    byte_sop <= rx_sop;
-  end
+  // The pins go to the FIFO unregistered. Its entry and write pointer take a
+  // byte on the rx_clk edge that samples it, so the last byte before rx_clk
+  // stops still reaches clk without another edge.
+  assign byte_data = rx_data;
+  assign byte_valid = rx_valid;
+  assign byte_sop = rx_sop;
 
 endmodule
