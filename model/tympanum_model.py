@@ -13,6 +13,11 @@ RX_NS = 38.461
 TX_BYTE_NS = 60.096
 MARGIN_NS = 250.0
 
+# A packet acts at most this many clk cycles after the rx_clk edge that takes its
+# last byte, with no further rx_clk edge: two synchronizer stages behind a pointer
+# that can miss the first clk edge, the FIFO read, the parser and the action.
+PACKET_CYCLES = 7
+
 MAGNITUDE_LIMIT = (1 << 19) - 1
 REPORT_SLOTS = 32
 CHANNELS = 8
@@ -551,7 +556,6 @@ def bench_timeline(words, corner):
     """Times in ns of what the bench does, with the latency of each class of timing applied."""
     late = corner.rx > 0
     time = 0.0
-    edges = []
     bytes_seen = []
     timed = []
     port_ns = RX_NS
@@ -560,14 +564,13 @@ def bench_timeline(words, corner):
         nonlocal time
         for _ in range(cycles):
             time += port_ns
-            edges.append(time)
 
     for word in words:
         kind = word >> 28
         count = word & 0x0FFFFFFF
         if kind == 0x0:
             clock(1)
-            bytes_seen.append((len(edges) - 1, ByteEvent(time, word & 0xFF, bool(word & 0x100))))
+            bytes_seen.append(ByteEvent(time, word & 0xFF, bool(word & 0x100)))
         elif kind == 0x1:
             clock(count)
         elif kind == 0x2:
@@ -606,10 +609,9 @@ def bench_timeline(words, corner):
         else:
             raise ModelError(f"unknown stimulus word {word:08x}")
 
-    for index, event in bytes_seen:
+    for event in bytes_seen:
         if late:
-            third = edges[index + 3] if index + 3 < len(edges) else event.edge + 3 * RX_NS
-            when = third + 8 * CLK_NS + MARGIN_NS
+            when = event.edge + PACKET_CYCLES * CLK_NS + MARGIN_NS
         else:
             when = event.edge - MARGIN_NS
         timed.append((when, "byte", event))
