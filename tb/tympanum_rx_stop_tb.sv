@@ -16,13 +16,15 @@ module tympanum_rx_stop_tb;
   localparam realtime STATUS_SETTLE_NS = 3000.0;
   localparam realtime WINDOW_SETTLE_NS = 15000.0;
 
-  // A packet acts within 9 clk cycles of the rx_clk edge that takes its last
-  // byte, and a set is taken within 7 of it. The output port launches a
-  // report's first byte within 3 tx_clk periods of its writing, and the host
-  // samples it half a period later.
-  localparam int STATUS_CYCLES = 9;
-  localparam int TAKE_CYCLES = 7;
-  localparam int TX_LATENCY_PERIODS = 3;
+  // A packet acts within 7 clk cycles of the rx_clk edge that takes its last
+  // byte. A status request is written within 16 cycles of its action, and an
+  // idle correlator takes a set within 4. The output port launches a report's
+  // first byte within 2 tx_clk periods of its writing, and the host samples it
+  // half a period later.
+  localparam int PACKET_CYCLES = 7;
+  localparam int STATUS_CYCLES = PACKET_CYCLES + 16;
+  localparam int TAKE_CYCLES = PACKET_CYCLES + 4;
+  localparam int TX_LATENCY_PERIODS = 2;
   localparam int REPORT_STEP_CYCLES = 60;
 
   localparam int REF_LENGTH = 4;
