@@ -63,6 +63,8 @@ Header    Packet         Length  Payload
 
 A packet ends with its last byte.
 Its action takes place once that byte has been received, and no earlier.
+It takes place within 7 ``clk`` cycles of the rising edge of ``rx_clk`` that
+takes the last byte, with no further edge of ``rx_clk``.
 
 Sample set
   The payload carries one sample of each channel, channel 0 first.

@@ -38,7 +38,8 @@ one byte per ``tx_clk`` cycle.
      - ``tympanum_receiver``, ``tympanum_rx_capture``,
        ``tympanum_async_fifo``, ``tympanum_parser``,
        ``tympanum_set_buffer``, ``tympanum_config``
-     - registers the port on ``rx_clk``, crosses bytes into ``clk``, parses
+     - writes each byte into its FIFO entry on the ``rx_clk`` edge that
+       samples it, crosses bytes into ``clk``, parses
        packets, holds the set in progress and one waiting, writes reference
        taps and registers
      - south-west, set buffer in the lane band
@@ -354,8 +355,8 @@ uncertainty, about 21 ns before the ``rx_clk`` insertion delay adds to it.
 Hold is the tight side.
 The 2 ns minimum input delay must exceed the ``rx_clk`` insertion delay
 after its pad plus 0.05 ns, which leaves about 0.8 ns at an insertion delay
-of 1.1 ns. The capture registers must therefore sit close to the ``rx``
-pads, on a short ``rx_clk`` tree.
+of 1.1 ns. The FIFO entries and write pointer, which take the pins directly,
+must therefore sit close to the ``rx`` pads, on a short ``rx_clk`` tree.
 
 Output port, ``tx_data``, ``tx_valid`` and ``tx_sop`` against ``tx_clk``.
 The output registers launch on the rising edge of ``clk_div8`` and
@@ -527,7 +528,7 @@ report memory      south band         MX          north              south edge,
 3. Row B holds history 4 to 7 in the same pattern, pins facing north.
 4. The south band holds the coefficient memory in the middle with its
    ``read_data_q``, whose word climbs the channel into the lane band. The
-   receiver's port registers and FIFO sit in the west under the ``rx`` pads,
+   receiver's FIFO sits in the west under the ``rx`` pads,
    and the report memory, formatter, output port and divider in the east
    under the ``tx`` pads.
 
@@ -563,7 +564,7 @@ Clock tree
 branches east and west along the lane band and continues down into the
 south band. Root and trunk nets, from the pad to the last buffer level above
 the leaves, are routed at twice minimum width and spacing. The ``rx_clk``
-tree is local to the receiver's port registers and FIFO write side in the
+tree is local to the receiver's FIFO write side in the
 south-west, and the ``clk_div8`` tree is local to the output port in the
 south-east, with the ``tx_clk`` inverter beside the ``tx_clk`` pad. The
 ready clock's inverter and mux are placed beside ``tx_ready_q`` and the
@@ -606,8 +607,8 @@ loads. A leaf drives at most eight clock pins within 50 um, which a
 the missing dummy loads take about a quarter of the clock network's power
 (runs/c20_clock_power.rst). The price is about 0.6 ns more insertion. SRAM clock pins hang from the nearest
 register leaf with room. On the receiver's clock, buffers ahead of the
-register subtree delay the byte capture and write pointer registers by about
-0.4 ns, so that they arrive with the FIFO entries behind their clock gates.
+register subtree delay the write pointer registers by about 0.4 ns, so that
+they arrive with the FIFO entries behind their clock gates.
 Without them the capture-mode port registers spread over 0.5 ns around their
 mean, which is sign-off's limit.
 

@@ -21,7 +21,8 @@ reports dropped for want of room are predicted.
 
 Most outcomes do not depend on timing. Where one does, the model works in
 nanoseconds with the figures the specification gives: a set completes in the
-chip at most 8 ``clk`` cycles plus 3 ``rx_clk`` cycles after its last byte, a
+chip at most 7 ``clk`` cycles after the rising edge of ``rx_clk`` that takes its
+last byte, a
 set takes ``4L + 32`` cycles in the correlator, a report step takes at most 60
 cycles per report, and the output port sends one byte per 60.096 ns. The
 generator runs every case in sixteen timing corners, in which the input port,
