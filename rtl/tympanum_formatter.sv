@@ -2,7 +2,8 @@
 // reports on request into the report memory, two words per report, and
 // commits each report whole by advancing the write pointer after its second
 // word. Reads from the output port take the memory first, so a write waits
-// for them.
+// for them. A status report gives every field as it stands in the cycle its
+// first word is written.
 module tympanum_formatter (
   input  logic        clk,
   input  logic        reset_n,
@@ -47,6 +48,10 @@ module tympanum_formatter (
   logic        drop;
   logic        writing;
   logic        abandon;
+  logic [7:0]  truncated_low_q;
+  logic [15:0] malformed_q;
+  logic [2:0]  flags_q;
+  logic [15:0] next_timestamp_q;
   logic [63:0] status_first;
   logic [63:0] status_second;
 
@@ -114,6 +119,17 @@ module tympanum_formatter (
     end
   end
 
+  // Second word's fields, taken as the first word is written
+  // reports_dropped_q needs no copy, because it changes only in IDLE.
+  always_ff @(posedge clk) begin
+    if (status_kind_q && state_q == WRITE_FIRST && writing) begin
+      truncated_low_q  <= count_truncated[7:0];
+      malformed_q      <= count_malformed;
+      flags_q          <= {set_valid, status_active, cfg_enable};
+      next_timestamp_q <= status_next_timestamp;
+    end
+  end
+
   // Memory port
   assign status_first = {
     8'hc0,
@@ -123,14 +139,12 @@ module tympanum_formatter (
     count_truncated[15:8]
   };
   assign status_second = {
-    count_truncated[7:0],
-    count_malformed,
+    truncated_low_q,
+    malformed_q,
     reports_dropped_q,
     5'b0,
-    set_valid,
-    status_active,
-    cfg_enable,
-    status_next_timestamp
+    flags_q,
+    next_timestamp_q
   };
 
   assign ram_read = read_enable;
