@@ -3,7 +3,8 @@
 // commits each report whole by advancing the write pointer after its second
 // word. Reads from the output port take the memory first, so a write waits
 // for them. A status report gives every field as it stands in the cycle its
-// first word is written.
+// first word is written. An arrival report is dropped unwritten when the
+// report step withdraws arrival_valid before the report is committed.
 module tympanum_formatter (
   input  logic        clk,
   input  logic        reset_n,
@@ -61,9 +62,10 @@ module tympanum_formatter (
   assign drop = (arrival_start || status_start) && full;
   assign writing = (state_q != IDLE) && !read_enable;
 
-  // An arrival report not yet committed belongs to the report step, which the
-  // acquisition reset drops. A status report carries on.
-  assign abandon = (state_q != IDLE) && !status_kind_q && acquisition_reset;
+  // An arrival report not yet committed belongs to the report step. A detector
+  // clear or the acquisition reset ends the step, which withdraws arrival_valid,
+  // and the report is dropped. A status report carries on.
+  assign abandon = (state_q != IDLE) && !status_kind_q && (acquisition_reset || !arrival_valid);
 
   assign arrival_accept = (arrival_start && full)
                         || (state_q == WRITE_SECOND && writing && !status_kind_q && !abandon);

@@ -3,7 +3,8 @@
 // places each peak by a parabolic fit, and hands their arrival reports to the
 // formatter in time order, with a scale seed on the down-chirp report against
 // the channel's latest up-chirp arrival. Both divisions go through one
-// iterative divider.
+// iterative divider. A detector clear or the acquisition reset ends the step
+// at once, and the report it offers is withdrawn.
 module tympanum_interpolator (
   input  logic        clk,
   input  logic        reset_n,
@@ -58,6 +59,7 @@ module tympanum_interpolator (
   logic [23:0] held_arrival_q [8];
   logic [7:0]  held_valid_q;
   logic        held_load;
+  logic        step_end;
 
   logic        selected_valid;
   logic [19:0] side_difference;
@@ -83,8 +85,9 @@ module tympanum_interpolator (
 
   assign detector_select = {reference_q, channel_q};
   assign selected_valid = best_valid[detector_select];
+  assign step_end = acquisition_reset || detector_clear;
   assign report_busy = (state_q != IDLE);
-  assign arrival_valid = (state_q == EMIT);
+  assign arrival_valid = (state_q == EMIT) && !step_end;
   assign best_release = (state_q == RELEASE);
 
   // Parabola through A, P and B
@@ -149,7 +152,7 @@ module tympanum_interpolator (
       deviation_q    <= '0;
       seed_valid_q   <= 1'b0;
       seed_q         <= '0;
-    end else if (acquisition_reset) begin
+    end else if (step_end) begin
       state_q <= IDLE;
     end else begin
       case (state_q)
@@ -293,7 +296,7 @@ module tympanum_interpolator (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       held_valid_q <= '0;
-    end else if (detector_clear || acquisition_reset) begin
+    end else if (step_end) begin
       held_valid_q <= '0;
     end else if (held_load) begin
       held_valid_q[channel_q] <= 1'b1;

@@ -1,12 +1,14 @@
 `timescale 1ns / 1ps
 
-// Tympanum-CDA report timing testbench: status reports that meet a set being taken
+// Tympanum-CDA report timing testbench: status reports that meet a set being taken, and
+// detector clears that meet a report step
 module tympanum_report_tb;
 
   localparam realtime RX_HIGH_NS = 19.230;
   localparam realtime RX_LOW_NS = 19.231;
   localparam realtime RESET_NS = 200.0;
-  localparam realtime WATCHDOG_NS = 3.0e6;
+  localparam realtime RX_PERIOD_NS = RX_HIGH_NS + RX_LOW_NS;
+  localparam realtime WATCHDOG_NS = 6.0e6;
   localparam int PRINT_LIMIT = 12;
 
   // pins
@@ -125,6 +127,15 @@ module tympanum_report_tb;
 
   task automatic request_status();
     send_byte(1'b1, 8'h40);
+  endtask
+
+  // A reference whose only tap is 1 at tap index
+  task automatic load_reference(input logic reference, input int tap);
+    send_byte(1'b1, {7'b0011000, reference});
+    for (int k = 0; k < 512; k++) begin
+      send_byte(1'b0, (k == tap) ? 8'd1 : 8'd0);
+      send_byte(1'b0, 8'd0);
+    end
   endtask
 
   // Host: takes a byte at every rising edge of tx_clk with tx_valid, tx_ready held at 1
@@ -262,6 +273,327 @@ module tympanum_report_tb;
       fail("the request sweep did not cross the take of the waiting set");
   endtask
 
+
+  // Reference model of correlation, peak detection, interpolation and the scale seed,
+  // for sets whose samples have Q at 0 and references with real taps
+  int length = 512;
+  int window = 1024;
+  int threshold = 256;
+  int magnitude_shift = 10;
+  int nominal = 0;
+  int tolerance = 16;
+  int reference_taps [2][512];
+  int history [8][$];
+  int sets_taken = 0;
+  int sets_since_clear = 0;
+  int window_count = 0;
+  longint m1 [16];
+  longint m2 [16];
+  longint noise_floor [16];
+  bit holds [16];
+  longint peak [16];
+  longint left [16];
+  longint right [16];
+  longint peak_time [16];
+  longint peak_floor [16];
+  bit held_valid [8];
+  longint held_arrival [8];
+  logic [127:0] step_reports [$];
+
+  function automatic void model_clear();
+    for (int i = 0; i < 16; i++) begin
+      m1[i] = 0;
+      m2[i] = 0;
+      noise_floor[i] = 0;
+      holds[i] = 1'b0;
+    end
+    for (int c = 0; c < 8; c++)
+      held_valid[c] = 1'b0;
+    window_count = 0;
+    sets_since_clear = 0;
+  endfunction
+
+  function automatic longint signed24(input longint value);
+    longint wrapped;
+    wrapped = value & 64'hffffff;
+    return (wrapped >= 64'h800000) ? wrapped - 64'h1000000 : wrapped;
+  endfunction
+
+  function automatic longint model_arrival(input int i);
+    longint n;
+    longint d;
+    longint phi;
+    n = (left[i] > right[i]) ? left[i] - right[i] : right[i] - left[i];
+    d = 2 * peak[i] - left[i] - right[i];
+    phi = (128 * n) / d;
+    if (left[i] > right[i])
+      phi = -phi;
+    return (256 * peak_time[i] + phi) & 64'hffffff;
+  endfunction
+
+  function automatic void model_report(input int c, input int r, input longint tau, input bit seed_valid,
+                                       input longint sigma);
+    int i;
+    i = c + 8 * r;
+    step_reports.push_back({2'b10, 1'b0, seed_valid, 1'(r), 3'(c), 24'(tau), 24'(peak[i]),
+                            24'(peak_floor[i]), 16'(sigma), 32'b0});
+  endfunction
+
+  // Report step of a window close, into step_reports
+  function automatic void model_report_step();
+    longint tau_up;
+    longint tau_down;
+    longint e;
+    longint size;
+    longint sigma;
+    bit seed_valid;
+    bit down_first;
+    step_reports.delete();
+    for (int c = 0; c < 8; c++) begin
+      tau_up = holds[c] ? model_arrival(c) : 0;
+      tau_down = holds[c + 8] ? model_arrival(c + 8) : 0;
+      down_first = holds[c] && holds[c + 8] && signed24(tau_down - tau_up) < 0;
+      for (int turn = 0; turn < 2; turn++) begin
+        if ((turn == 0) == down_first && holds[c + 8]) begin
+          seed_valid = 1'b0;
+          sigma = 0;
+          if (held_valid[c] && nominal != 0) begin
+            e = signed24(tau_down - held_arrival[c]) - 256 * nominal;
+            size = (e < 0) ? -e : e;
+            if (size <= 256 * tolerance) begin
+              seed_valid = 1'b1;
+              sigma = (256 * size) / nominal;
+              if (sigma > 32767)
+                sigma = 32767;
+              if (e < 0)
+                sigma = -sigma;
+            end
+          end
+          model_report(c, 1, tau_down, seed_valid, sigma);
+        end
+        if ((turn == 0) != down_first && holds[c]) begin
+          model_report(c, 0, tau_up, 1'b0, 0);
+          held_arrival[c] = tau_up;
+          held_valid[c] = 1'b1;
+        end
+      end
+    end
+    for (int i = 0; i < 16; i++)
+      holds[i] = 1'b0;
+  endfunction
+
+  // One set taken, every channel c with sample I = samples[c] and Q = 0. Returns 1 when
+  // the set closes a window, with its reports in step_reports.
+  function automatic bit model_set(input int samples [8]);
+    longint tp;
+    longint m;
+    longint u;
+    longint difference;
+    int n;
+    bit close;
+    n = sets_taken;
+    for (int c = 0; c < 8; c++)
+      history[c].push_back(samples[c]);
+    tp = (n == 0) ? 0 : (n - 1) & 16'hffff;
+    sets_taken++;
+    sets_since_clear++;
+    if (sets_since_clear < length)
+      return 1'b0;
+
+    close = window_count >= window;
+    window_count = close ? 1 : window_count + 1;
+    for (int i = 0; i < 16; i++) begin
+      u = 0;
+      for (int k = 0; k < length; k++)
+        u += longint'(history[i % 8][n - length + 1 + k]) * reference_taps[i / 8][k];
+      m = (u < 0) ? -u : u;
+      m = m >> magnitude_shift;
+      if (m > 19'h7ffff)
+        m = 19'h7ffff;
+      if (m1[i] > m2[i] && m1[i] >= m && m1[i] > noise_floor[i] + threshold) begin
+        if (!holds[i] || m1[i] > peak[i]) begin
+          holds[i] = 1'b1;
+          peak[i] = m1[i];
+          left[i] = m2[i];
+          right[i] = m;
+          peak_time[i] = tp;
+          peak_floor[i] = noise_floor[i];
+        end
+      end
+      difference = m - noise_floor[i];
+      noise_floor[i] = noise_floor[i] + (difference >>> 6);
+      m2[i] = m1[i];
+      m1[i] = m;
+    end
+    if (close)
+      model_report_step();
+    return close;
+  endfunction
+
+  // Reports received against the reports expected, in order. The last step's reports
+  // may be cut short by a clear, but what comes out of it is its first reports as the
+  // step computed them before the clear.
+  logic [127:0] expected [$];
+  logic [127:0] cut_step [$];
+
+  task automatic check_reports(input string where, output int cut_written);
+    logic [127:0] report;
+    cut_written = 0;
+    while (received.size() != 0) begin
+      report = received.pop_front();
+      if (expected.size() != 0) begin
+        if (report !== expected[0])
+          fail($sformatf("%s: expected %024h received %024h", where, expected[0][127:32], report[127:32]));
+        void'(expected.pop_front());
+      end else if (cut_written < cut_step.size()) begin
+        if (report !== cut_step[cut_written])
+          fail($sformatf("%s: report %0d of the step that the clear ended: expected %024h received %024h",
+                         where, cut_written, cut_step[cut_written][127:32], report[127:32]));
+        cut_written++;
+      end else begin
+        fail($sformatf("%s: report %024h after the step that the clear ended", where, report[127:32]));
+      end
+    end
+    if (expected.size() != 0)
+      fail($sformatf("%s: %0d reports missing, the first %024h", where, expected.size(), expected[0][127:32]));
+    expected.delete();
+    cut_step.delete();
+  endtask
+
+  task automatic send_model_set(input int samples [8]);
+    send_byte(1'b1, 8'h10);
+    for (int channel = 0; channel < 8; channel++) begin
+      send_byte(1'b0, 8'(samples[channel] >> 4));
+      send_byte(1'b0, {4'(samples[channel]), 4'b0});
+      send_byte(1'b0, 8'h00);
+    end
+    if (model_set(samples))
+      foreach (step_reports[i])
+        expected.push_back(step_reports[i]);
+  endtask
+
+  // Clear at the end of a packet whose last byte comes last_byte_ns after the previous
+  // byte sent: a REF_LENGTH write of the same length, or CONTROL 0 and then 1.
+  task automatic clear_detectors(input bit by_control, input realtime last_byte_ns);
+    logic [7:0] bytes [$];
+    if (by_control)
+      bytes = '{8'h20, 8'h00, 8'h00, 8'h00, 8'h20, 8'h00, 8'h00, 8'h01};
+    else
+      bytes = '{8'h20, 8'h01, 8'h00, 8'(length)};
+    for (int i = 0; i < bytes.size() - 1; i++)
+      send_byte(i % 4 == 0, bytes[i]);
+    if (last_byte_ns > bytes.size() * RX_PERIOD_NS)
+      pause(last_byte_ns - bytes.size() * RX_PERIOD_NS);
+    send_byte(1'b0, bytes[bytes.size() - 1]);
+    idle(2);
+    model_clear();
+  endtask
+
+  task automatic configure(input int up_tap, input int down_tap, input int window_sets, input int spacing);
+    write_register(8'h00, 16'h0000);
+    idle(300);
+    length = 8;
+    window = window_sets;
+    threshold = 50;
+    magnitude_shift = 0;
+    nominal = spacing;
+    tolerance = 3;
+    for (int k = 0; k < 512; k++) begin
+      reference_taps[0][k] = (k == up_tap) ? 1 : 0;
+      reference_taps[1][k] = (k == down_tap) ? 1 : 0;
+    end
+    load_reference(1'b0, up_tap);
+    load_reference(1'b1, down_tap);
+    write_register(8'h01, 16'(length));
+    write_register(8'h02, 16'(window));
+    write_register(8'h03, 16'(threshold));
+    write_register(8'h06, 16'(magnitude_shift));
+    write_register(8'h04, 16'(nominal));
+    write_register(8'h05, 16'(tolerance));
+    write_register(8'h00, 16'h0001);
+    idle(4);
+    model_clear();
+  endtask
+
+  // Detector clear that lands in a report step. Nine quiet sets and five with a peak
+  // on every channel, so that the last set closes a window with a report per channel.
+  // The clear's last byte then moves across the step from one repetition to the next.
+  // Reports of the step that come out must be its first ones, as computed before the
+  // clear, and nothing may follow them.
+  localparam int SET_GAP = 10;
+  localparam realtime CUT_FIRST_NS = 300.0;
+  localparam realtime CUT_STEP_NS = 70.0;
+  localparam int CUT_STEPS = 16;
+  localparam int PEAK [5] = '{900, 1800, 900, 0, 0};
+
+  task automatic test_clear_in_step();
+    int samples [8];
+    int cut_written;
+    int cut_inside;
+    realtime last_byte_ns;
+    string where;
+
+    cut_inside = 0;
+    for (int form = 0; form < 2; form++) begin
+      // Form 1: the down-chirp peak NOMINAL sets after the up-chirp peak, in the next
+      // window. Form 2: the down-chirp peak two sets ahead, in the same window.
+      if (form == 0)
+        configure(7, 5, 2, 2);
+      else
+        configure(5, 7, 6, 4);
+      received.delete();
+      expected.delete();
+
+      for (int by_control = 0; by_control < 2; by_control++) begin
+        for (int step = 0; step < CUT_STEPS + 2; step++) begin
+          for (int s = 0; s < 14; s++) begin
+            for (int c = 0; c < 8; c++)
+              samples[c] = (s < 9) ? (3 * s + c) % 9 : PEAK[s - 9];
+            send_model_set(samples);
+            if (s < 13)
+              idle(SET_GAP);
+          end
+
+          // The last window's reports may be cut
+          if (step_reports.size() == 0 || expected.size() < step_reports.size())
+            fail("the last set closes no window");
+          repeat (step_reports.size())
+            cut_step.push_front(expected.pop_back());
+
+          if (step == 0)
+            last_byte_ns = 250.0;
+          else if (step == CUT_STEPS + 1)
+            last_byte_ns = 4000.0;
+          else
+            last_byte_ns = CUT_FIRST_NS + (step - 1) * CUT_STEP_NS;
+          clear_detectors(by_control, last_byte_ns);
+          idle(40);
+          wait_quiet(1000);
+
+          where = $sformatf("form %0d, %s, clear %0.0f ns after the last set", form + 1,
+                            by_control ? "CONTROL 0 then 1" : "REF_LENGTH write", last_byte_ns);
+          check_reports(where, cut_written);
+          $display("%s: %0d of %0d reports of the step", where, cut_written, step_reports.size());
+          if (cut_written > 0 && cut_written < step_reports.size())
+            cut_inside++;
+        end
+      end
+    end
+
+    if (cut_inside < 4)
+      fail($sformatf("only %0d clears landed inside a report step", cut_inside));
+
+    // Nothing dropped or malformed, and the model's count of sets
+    request_status();
+    idle(2);
+    begin
+      logic [127:0] status;
+      wait_status(status);
+      if (status_field(status, 3) != 16'(sets_taken) || status[127 - 8 * 5 -: 64] != '0)
+        fail($sformatf("status %032h after %0d sets", status, sets_taken));
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.512;
@@ -278,6 +610,7 @@ module tympanum_report_tb;
 
     case (test_name)
       "status_split": test_status_split();
+      "clear_in_step": test_clear_in_step();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
