@@ -274,6 +274,36 @@ module tympanum_report_tb;
   endtask
 
 
+  // Status requests while the host holds tx_ready at 0. The report memory takes 32
+  // reports, so the last two requests find it full and are dropped and counted.
+  task automatic test_status_full();
+    logic [127:0] status;
+    @(posedge tx_clk);
+    #4;
+    tx_ready = 1'b0;
+    for (int request = 0; request < 34; request++) begin
+      request_status();
+      idle(3);
+    end
+    idle(20);
+    @(posedge tx_clk);
+    #4;
+    tx_ready = 1'b1;
+    wait_quiet(500);
+    if (received.size() != 32)
+      fail($sformatf("%0d status reports from 34 requests with room for 32", received.size()));
+    while (received.size() != 0) begin
+      status = received.pop_front();
+      if (status[127:120] != 8'hC0 || status_field(status, 11) != 16'd0)
+        fail($sformatf("stored status %032h", status));
+    end
+    request_status();
+    idle(2);
+    wait_status(status);
+    if (status_field(status, 11) != 16'd2)
+      fail($sformatf("REPORTS_DROPPED %0d after two dropped status reports", status_field(status, 11)));
+  endtask
+
   // Reference model of correlation, peak detection, interpolation and the scale seed,
   // for sets whose samples have Q at 0 and references with real taps
   int length = 512;
@@ -611,6 +641,7 @@ module tympanum_report_tb;
     case (test_name)
       "status_split": test_status_split();
       "clear_in_step": test_clear_in_step();
+      "status_full": test_status_full();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
