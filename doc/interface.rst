@@ -195,6 +195,9 @@ after it is set number 1 since the clear.
 A clear that lands during a set or its report step also ends them for the
 detectors: the rest of that set's magnitudes are discarded, the set closes no
 window, and reports of the report step not yet written are dropped.
+A report step ends in the cycle that the clear acts. Its reports already
+written are sent as computed, and the rest, one being written among them,
+are dropped without being counted in ``REPORTS_DROPPED``.
 
 A set whose number since the last clear is below ``L`` is *idle*: its
 magnitudes are discarded and no detector state changes.
@@ -364,9 +367,10 @@ Bytes  Content
 ``correlator_cycles`` and the count of sets taken are cleared by ``rst_n``
 and by the acquisition reset. The count of sets taken wraps, and
 ``correlator_cycles`` saturates at 65,535.
-The report gives the values at the cycle it is written, so the flags and
-counters are predictable only when the host sends the request while no
-set is in progress or waiting.
+Every field of the report is taken in one core cycle, the one in which its
+first word is written into the report memory, so the flags and counters are
+predictable only when the host sends the request while no set is in
+progress or waiting.
 
 The four error counters are cleared by ``rst_n`` only, never by the
 acquisition reset.

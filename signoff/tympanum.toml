@@ -8,6 +8,18 @@ synth = "build/tympanum/1_synth.v"
 odb = "build/tympanum/6_final.odb"
 gds = "build/tympanum/6_final.gds"
 
+# chip benches beside the top-level bench, whose cases can't stop rx_clk right after a
+# byte or sweep a packet's arrival across a cycle
+[[extra_bench]]
+top = "tympanum_rx_stop_tb"
+files = ["tb/tympanum_rx_stop_tb.sv"]
+plusargs = ["+test=status_stop", "+test=window_stop"]
+
+[[extra_bench]]
+top = "tympanum_report_tb"
+files = ["tb/tympanum_report_tb.sv"]
+plusargs = ["+test=status_split", "+test=clear_in_step", "+test=status_full"]
+
 # faults of the project's own checks
 # deliberate test bugs: history SRAM 4 turned to R0, and the first two rx_data pads swapped
 [[fault]]

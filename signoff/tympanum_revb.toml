@@ -9,6 +9,17 @@ synth = "build/revb/1_synth.v"
 odb = "build/revb/6_final.odb"
 gds = "build/revb/6_final.gds"
 
+# chip benches beside the top-level bench, on revision B's sources
+[[extra_bench]]
+top = "tympanum_rx_stop_tb"
+files = ["build/revb/src/tb/tympanum_rx_stop_tb.sv"]
+plusargs = ["+test=status_stop", "+test=window_stop"]
+
+[[extra_bench]]
+top = "tympanum_report_tb"
+files = ["build/revb/src/tb/tympanum_report_tb.sv"]
+plusargs = ["+test=status_split", "+test=clear_in_step", "+test=status_full"]
+
 # ECO size
 # The goals stand in tympanum_revb_frozen.toml, which make revb-frozen writes from the
 # netlist step's count on the base that this build made (flow/scripts/eco_frozen.py),
