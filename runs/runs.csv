@@ -90,3 +90,4 @@ T20,2026-12-26,"8dd1fbe (R37's placed database; clock to final stages and revisi
 R38,2026-12-26,8dd1fbe,sign-off (stopped in DRC after electrical failed),,,,,,,,,,0,0,"release run from a clean clone beside T20; base and revision B final databases equal T20's; sign-off failed electrical on both, one pin: _55837_/Y (inv_1, 1,240 um round SRAM row B) 313.2 fF on the base and 322.1 fF on revision B against 300, which the ECO's repair_design had reported and left; every other group that reported passed but the top_layer tool row; power 31.426 mW (base) and 31.438 mW (revision B); stopped in DRC; runs/r38_release_candidate.rst"
 T21,2026-12-26,"3ee61fc (ECO stage on R38's 5_2_route.odb)",ECO,,,,,,,,,,,0,"the ECO buffers a driver that repair_design leaves over a limit: max_cap16866 (buf_8) beside _55837_, two held-wire passes, 89 fF of wire on the ECO's extraction and no core pin over a slew or load limit; runs/r38_release_candidate.rst"
 R39,2026-12-26,3ee61fc,sign-off (release 1.4),43645,768779,,0.248,,,0.248,,0.068,0,0,"release 1.4: make signoff --record from a clean clone, 2 h 39 min; routed database equals R38's, ECO buffers R38's failing net; both SIGNOFF OPEN on the top_layer tool row alone (29 and 30 groups pass, goals 7 of 7 and 11 of 11); every project script passes on both; revision B 31.438 mW (clock group 8.497 mW), base 31.426 mW; clk 1.452 to 1.810 ns (0.358 ns), 8 to 11 cells from the pad, 7 balance buffers, 1,191 hold cells; port skew 0.397 ns; runs/r39_release.rst"
+T22,2026-12-26,"8619374 with the constraints and scan enable leaves of c0eea62",placement,39823,712540,52.5,0.238,0.000,3.017,-0.162,-1.376,,,,"scan_en timed in shift and capture at placement with ideal clocks: buf_1 leaves -0.91 ns to a scan enable pin in capture, buf_4 leaves +0.31 ns; scan_en to the tester outputs -3.01 ns (capture) and -20.52 ns (shift) in one period, given a third and a second; capture WNS is the rx and tx_ready inputs with ideal clocks; runs/t22_scan_enable.rst"
