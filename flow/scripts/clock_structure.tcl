@@ -47,7 +47,8 @@ proc structure_split { items parts } {
 
 # parts of at most size points, each within diameter (half perimeter, um) and, driven
 # from its centre, within load (fF). With cuts set, the points that an SRAM cuts off
-# from the part's centre form parts of their own.
+# from the part's centre form parts of their own. An SRAM's clock pin lies inside the
+# SRAM, so each point is taken outside its halo first, on the side that its pin faces.
 proc structure_clusters { items size diameter load {cuts 0} } {
   set clusters {}
   foreach part [structure_split $items [expr {int(ceil([llength $items] / double($size)))}]] {
@@ -57,7 +58,8 @@ proc structure_clusters { items size diameter load {cuts 0} } {
       lassign [structure_free_point $x $y] free_x free_y
       set near {}
       foreach item $part {
-        if { [structure_cut $free_x $free_y [lindex $item 0] [lindex $item 1]] } {
+        lassign [structure_free_point [lindex $item 0] [lindex $item 1]] item_x item_y
+        if { [structure_cut $free_x $free_y $item_x $item_y] } {
           lappend far $item
         } else {
           lappend near $item
@@ -252,12 +254,14 @@ proc build_clock_structure {} {
   # leaf buffers, group buffers and their heads
   # Leaves take at most clock_cluster_size sinks within their diameter, on one side of
   # every SRAM: trial T19's leaf above SRAM row B took a register below it, whose cut-off
-  # buffer made it clk's latest sink by 0.11 ns after routing. A group
-  # buffer at most clock_structure_group_size leaves within its own. A group's head
-  # stands beside its buffer, since a clock gate drives about as much as a
-  # sg13g2_buf_1: the gate for the first group of a gate's registers, a clone of the
-  # gate with its enable and test override for each further group, and a buffer of
-  # about a gate's delay for registers without a gate.
+  # buffer made it clk's latest sink by 0.11 ns after routing. A group buffer takes at
+  # most clock_structure_group_size leaves within its own, on one side of every SRAM
+  # too: in run R40 a group net round history SRAM 7 was routed 1,182 um for 355 um
+  # of half perimeter, and a leaf below history SRAM 5 with that SRAM's clock pin
+  # 1,980 um for 188. A group's head stands beside its buffer, since a clock gate
+  # drives about as much as a sg13g2_buf_1: the gate for the first group of a gate's
+  # registers, a clone of the gate with its enable and test override for each further
+  # group, and a buffer of about a gate's delay for registers without a gate.
   set leaf_count 0
   set group_count 0
   set clone_count 0
@@ -271,7 +275,7 @@ proc build_clock_structure {} {
         clkbuf_leaf_${leaf_count}_clk_in_regs clknet_leaf_${leaf_count}_clk_in_regs]
     }
     set clusters [structure_clusters $leaves $::clock_structure_group_size $::clock_structure_group_diameter \
-      [lindex $::clock_structure_group_sizes end]]
+      [lindex $::clock_structure_group_sizes end] 1]
     foreach cluster $clusters {
       incr group_count
       set group [structure_drive $cluster $::clock_structure_group_sizes \
@@ -301,13 +305,14 @@ proc build_clock_structure {} {
 
   # trunk
   # Each level takes at most clock_structure_fanout loads a buffer, and fewer where the
-  # largest trunk buffer would see more than its load limit. The last buffer stands
-  # at the pad.
+  # largest trunk buffer would see more than its load limit. The first level keeps to
+  # one side of every SRAM, as the groups do, where run R40 had 9 heads cut off from
+  # their trunk buffer. The last buffer stands at the pad.
   set level 0
   set trunk_load [lindex $::clock_structure_trunk_sizes end]
   while { [llength $drivers] > 1 } {
     incr level
-    set parts [structure_clusters $drivers $::clock_structure_fanout inf $trunk_load]
+    set parts [structure_clusters $drivers $::clock_structure_fanout inf $trunk_load [expr {$level == 1}]]
     set next {}
     set index 0
     foreach part $parts {

@@ -41,6 +41,9 @@ THREADS = os.environ.get("THREADS", "8")
 PASSES = 10
 PASS_ITERATIONS = 3
 ANTENNA_MARGIN = 20
+# On trial T23 one net still broke its cumulative area ratio (238 against 200) after
+# the first round of diodes, so the diodes get up to three rounds.
+ANTENNA_ROUNDS = 3
 
 
 def fail(message):
@@ -120,13 +123,15 @@ def route_pass(nets_file, pass_dir, iterations):
     # Diodes go in only once the wires are clean, with every other cell locked, and the
     # router then connects them.
     antennas = antenna_count(design, pass_dir)
-    if antennas and not markers:
+    rounds = 0
+    while antennas and not markers and rounds < ANTENNA_ROUNDS:
         for inst in block.getInsts():
             inst.setPlacementStatus("LOCKED")
         design.evalTclString(f"repair_antennas sg13g2_antennanp -ratio_margin {ANTENNA_MARGIN}")
         design.evalTclString(f"detailed_route -output_drc {drc_report} -verbose 1")
         markers = drc_markers(drc_report)
         antennas = antenna_count(design, pass_dir)
+        rounds += 1
     design.evalTclString(f"write_db {pass_dir}/scratch.odb")
 
     # held nets under the shorts
