@@ -151,6 +151,52 @@ took the falling edge of ``clk`` in test mode sees such a change half a cycle
 earlier, and the RTL with the ready clock's mux held in its functional
 position fails both checks once each.
 
+Benches beside the top-level bench
+----------------------------------
+
+Two chip benches of our own cover timing that the cases cannot reach, since
+the top-level bench lets ``rx_clk`` run one more edge after a stop's last byte
+and plays each case at one phase. Sign-off runs them as ``[[extra_bench]]``
+entries with the top-level bench, on both revisions, for the bench, coverage
+and mutants checks. At a release only the top-level bench counts, so they do
+not count there.
+
+======================= ================================================= =========================================
+Bench and run           What it drives and checks                         Interface section
+======================= ================================================= =========================================
+``tympanum_rx_stop_tb`` a status request, then ``rx_clk`` held low (and    Input port, Output port, Status report
+``status_stop``         high) for 20 us from the edge after its byte; the
+                        report must arrive whole within the packet's,
+                        the status write's and the output port's latency,
+                        before the clock restarts
+``tympanum_rx_stop_tb`` the set that closes a window (both references a   Input port, Sample sets, Peak detection
+``window_stop``         tap at ``k`` = 3, ``L`` = 4, ``W`` = 2), then the
+                        same stop; all 16 arrival reports must arrive
+                        before the clock restarts, the first within the
+                        set's ``4L + 32`` cycles and its report step
+``tympanum_report_tb``  two sets back to back, the second waiting, and a  Status report, Output reports
+``status_split``        status request moved 7 ns later on each of 32
+                        repetitions across the waiting set's take; sets
+                        taken, the next timestamp and the waiting flag
+                        must agree in every report
+``tympanum_report_tb``  a ``REF_LENGTH`` write, or ``CONTROL`` 0 then 1,   Peak detection, Scale seed
+``clear_in_step``       swept across the report step of a window with up-
+                        and down-chirp peaks in both orders (72
+                        repetitions); the reports before the clear must be
+                        those computed before it, and none may follow it
+``tympanum_report_tb``  34 status requests with ``tx_ready`` at 0;        Output reports
+``status_full``         exactly 32 reports leave and ``REPORTS_DROPPED``
+                        then reads 2
+======================= ================================================= =========================================
+
+Each of the first four runs failed on the RTL before the receiver wrote its
+FIFO on the sampling edge, the formatter took a status report's fields in
+one cycle and a detector clear ended the report step: the reports of a
+stopped ``rx_clk`` started 20.17 to 20.73 us after the last byte's edge,
+a status report gave 33 sets taken with the next timestamp 34 and no set
+waiting, and 21 of the 72 clears let a report of the interrupted step out.
+``status_full`` passes on both and catches a report memory that never fills.
+
 Scan shift and capture
 ----------------------
 
