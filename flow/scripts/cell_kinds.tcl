@@ -23,6 +23,7 @@ set block [ord::get_db_block]
 set kinds {
   logic        placed {^(_[0-9]+_|u_.*)$}                          {^CORE sg13g2_(?!buf_|dlygate|tie|fill_|decap_|antenna)}
   scan_enable  placed {^scan_enable_[0-9]+_[0-9]+_buffer$}         {^CORE sg13g2_buf_[0-9]+$}
+  clone_enable placed {^scan_enable_clone_[0-9]+_[0-9]+_buffer$}   {^CORE sg13g2_buf_[0-9]+$}
   lockup       placed {^scan_lockup_[0-9]+_[0-9]+$}                {^CORE sg13g2_dll}
   tie          placed {^tie_tie(hi|lo)_[0-9]+$}                    {^CORE sg13g2_tie(hi|lo)$}
   sram_input   placed {^sram_input_[0-9]+$}                        {^CORE sg13g2_buf_[0-9]+$}
@@ -53,6 +54,7 @@ set kinds {
 set labels {
   logic        "logic from synthesis"
   scan_enable  "scan enable tree"
+  clone_enable "scan enable tree, gate clones"
   lockup       "scan lock-up latches"
   tie          "tie cells"
   sram_input   "SRAM input buffers"

@@ -196,6 +196,53 @@ proc structure_drive { cluster sizes inst_name net_name {gate ""} {location ""} 
   return [list $x $y $input [structure_input_capacitance $master_name [[$input getMTerm] getName]] $load]
 }
 
+# clone test enables
+# Each clone takes scan_en through a tree of its own from the pad's net, built as the
+# scan stitch builds the scan flops' tree, since its gate's scan enable leaf already
+# has the kit's fanout and the clones of one gate lie across the core. On trial T23
+# the clones shared their gate's leaf net, which the repair split with sg13g2_buf_1
+# fanout buffers, and scan_en reached a clone 3.85 ns after that leaf, 0.20 ns inside
+# capture's setup with the ECO's clock balance and below it without.
+proc structure_clone_enables { clones } {
+  set block [ord::get_db_block]
+  set pad_net [[[$block findInst $::scan_enable_pad] findITerm p2c] getNet]
+  set room [expr {$::scan_enable_fanout - [llength [lmap iterm [$pad_net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set iterm
+  }]]}]
+  set master [$::structure_db findMaster $::clock_structure_enable_buffer]
+  set loads {}
+  foreach clone $clones {
+    set pin [$clone findITerm SCE]
+    $pin disconnect
+    lassign [$pin getAvgXY] found x y
+    lappend loads [list [expr {$x / 1000.0}] [expr {$y / 1000.0}] $pin 0.0]
+  }
+  set level 0
+  set count 0
+  while { [llength $loads] > $room } {
+    set next {}
+    foreach part [structure_clusters $loads $::scan_enable_fanout inf inf] {
+      set name scan_enable_clone_${level}_[llength $next]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
+      set net [odb::dbNet_create $block $name]
+      [$buffer findITerm X] connect $net
+      foreach item $part {
+        [lindex $item 2] connect $net
+      }
+      lassign [structure_place $buffer {*}[structure_centroid $part]] x y
+      lappend next [list $x $y [$buffer findITerm A] 0.0]
+      incr count
+    }
+    set loads $next
+    incr level
+  }
+  foreach item $loads {
+    [lindex $item 2] connect $pad_net
+  }
+  utl::info FLW 75 "scan_en to [llength $clones] gate clones: $count buffers in $level levels"
+}
+
 proc build_clock_structure {} {
   set block [ord::get_db_block]
   set ::structure_db [ord::get_db]
@@ -265,6 +312,7 @@ proc build_clock_structure {} {
   set leaf_count 0
   set group_count 0
   set clone_count 0
+  set clones {}
   set drivers {}
   foreach {owner sinks} $groups {
     set leaves {}
@@ -299,6 +347,7 @@ proc build_clock_structure {} {
       $clone_net setSigType CLOCK
       [$clone findITerm GCLK] connect $clone_net
       lappend drivers [structure_drive [list $group] {} {} {} $clone $location]
+      lappend clones $clone
       utl::info FLW 71 "clkgate_clone_${clone_count} of [$owner getName], [llength $cluster] leaves"
     }
   }
@@ -328,6 +377,8 @@ proc build_clock_structure {} {
     [list [expr {$x / 1000.0}] [expr {$y / 1000.0 - $::clock_structure_root_offset}]]]
   lassign $root x y input
   $input connect $root_net
+
+  structure_clone_enables $clones
 
   dict for {master count} $::structure_masters {
     utl::info FLW 73 "$master: $count"

@@ -143,6 +143,7 @@ set clock_structure_leaf_diameter 200
 set clock_structure_group_size 8
 set clock_structure_group_diameter 600
 set clock_structure_head_buffer sg13g2_buf_1
+set clock_structure_enable_buffer sg13g2_buf_4
 set clock_structure_root_offset 60
 set clock_structure_fanout 8
 set clock_structure_leaf_sizes {sg13g2_buf_2 45 sg13g2_buf_4 90 sg13g2_buf_8 180}
