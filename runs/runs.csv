@@ -91,3 +91,6 @@ R38,2026-12-26,8dd1fbe,sign-off (stopped in DRC after electrical failed),,,,,,,,
 T21,2026-12-26,"3ee61fc (ECO stage on R38's 5_2_route.odb)",ECO,,,,,,,,,,,0,"the ECO buffers a driver that repair_design leaves over a limit: max_cap16866 (buf_8) beside _55837_, two held-wire passes, 89 fF of wire on the ECO's extraction and no core pin over a slew or load limit; runs/r38_release_candidate.rst"
 R39,2026-12-26,3ee61fc,sign-off (release 1.4),43645,768779,,0.248,,,0.248,,0.068,0,0,"release 1.4: make signoff --record from a clean clone, 2 h 39 min; routed database equals R38's, ECO buffers R38's failing net; both SIGNOFF OPEN on the top_layer tool row alone (29 and 30 groups pass, goals 7 of 7 and 11 of 11); every project script passes on both; revision B 31.438 mW (clock group 8.497 mW), base 31.426 mW; clk 1.452 to 1.810 ns (0.358 ns), 8 to 11 cells from the pad, 7 balance buffers, 1,191 hold cells; port skew 0.397 ns; runs/r39_release.rst"
 T22,2026-12-26,"8619374 with the constraints and scan enable leaves of c0eea62",placement,39823,712540,52.5,0.238,0.000,3.017,-0.162,-1.376,,,,"scan_en timed in shift and capture at placement with ideal clocks: buf_1 leaves -0.91 ns to a scan enable pin in capture, buf_4 leaves +0.31 ns; scan_en to the tester outputs -3.01 ns (capture) and -20.52 ns (shift) in one period, given a third and a second; capture WNS is the rx and tx_ready inputs with ideal clocks; runs/t22_scan_enable.rst"
+T23,2026-12-26,e101395,final database; sign-off's timing groups,,,,,,,0.201,,-0.514,,,"receiver FIFO written from the pins and scan_en timed, base only; ECO routing stopped on one antenna net (238 against 200) until the diodes got three rounds; a group net round history SRAM 6 (4,104 um for 378) made the ECO's balance delay clk to 2.397 to 2.756 ns, so shift and capture hold failed at the FIFO's Gray pointer synchronizer (-0.514 ns) and capture port skew at 0.871 ns; scan_en reached a gate clone through sg13g2_buf_1 fanout buffers, +0.201 ns; runs/t23_receiver_and_scan_enable.rst"
+R40,2026-12-26,5912fb2,ECO (stopped),,,,,,,,,,,,"release candidate with the receiver, report and scan_en changes; ECO routing stopped on two Metal2 spacing markers between two trunk nets at the rx clock bypass mux, after the ECO's balance rerouted trunk nets towards an SRAM clock pin at 2.552 ns whose leaf was routed 1,980 um for 188; runs/r40_release_candidate.rst"
+T24,2026-12-26,"732a918, then 024a6be (clock stage on R40's placement)",clock tree,,,,,,,,,,,,"SRAM cuts for groups and the first trunk level: no leaf or first-level pin cut off (R40: 1 leaf, 22 group, 9 trunk), clk 1.535 to 1.831 ns at the clock stage against 1.784 to 2.070; gate clones' own scan_en tree, 23 buffers: capture setup from scan_en +1.93 ns (flops) and +3.09 ns (clones) with placement parasitics; runs/r40_release_candidate.rst, runs/t23_receiver_and_scan_enable.rst"
