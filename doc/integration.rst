@@ -146,21 +146,25 @@ clocks are replaced by ``clk``, and the tester drives every flop's reset
 through ``rst_n`` directly. ``test_mode`` may change only while ``rst_n`` is
 low, since the clock bypass muxes can cut a pulse as they switch.
 
-=========== ========== ============ ============== ============================================
-Mode        ``clk``    ``scan_en``  Inputs change  Outputs strobed
-=========== ========== ============ ============== ============================================
-``shift``   25 MHz     1            5 to 15 ns     20 ns after the edge
-``capture`` 133.12 MHz 0            4 to 6 ns      only after the last capture pulse, with the
-                                                   next ``clk`` edge at least 20 ns later
-=========== ========== ============ ============== ============================================
+=========== ========== ======================= ============== ============================================
+Mode        ``clk``    ``scan_en``             Inputs change  Outputs strobed
+=========== ========== ======================= ============== ============================================
+``shift``   25 MHz     1, rising at least 1 ns 5 to 15 ns     20 ns after the edge
+                       after a ``clk`` edge
+                       and at least 10 ns
+                       before the first shift
+                       edge
+``capture`` 133.12 MHz 0, falling at least     4 to 6 ns      only after the last capture pulse, with the
+                       1 ns after a ``clk``                   next ``clk`` edge at least 20 ns later
+                       edge and at least 5 ns
+                       before the capture edge
+=========== ========== ======================= ============== ============================================
 
-``scan_en`` falls before each capture pulse and rises after the strobe. Each
-edge of ``scan_en`` must come at least 1 ns after a ``clk`` edge and at least
-5 ns before a capture edge or 10 ns before a shift edge, because the shift and
-capture constraints time the ``scan_en`` tree to every scan flop and clock gate
-in that window. For example, ``scan_en`` falls 20 ns before the capture edge
-and rises 27.5 ns after it, with the first shift edge 40 ns after the capture
-edge.
+``scan_en`` falls before each capture pulse and rises after the strobe. The
+shift and capture constraints time the ``scan_en`` tree to every scan flop,
+clock gate and scan output multiplexer within these windows. For example,
+``scan_en`` falls 20 ns before the capture edge and rises 27.5 ns after it,
+with the first shift edge 40 ns after the capture edge.
 
 The inputs are ``rx_data``, ``rx_valid``, ``rx_sop`` and ``tx_ready``, and
 the strobed outputs ``tx_data``, ``tx_valid`` and ``tx_sop``. Times count
