@@ -784,21 +784,24 @@ stitched whole in a serpentine through its cells, the trees are visited west
 to east, and each chain starts with flops of the input port's clock, so that
 the scan input's first flop is clocked like the port. A synchronizer's first
 stage is always followed by its own second stage. ``scan_en`` gets its own
-buffer tree of fanout 8, since every mode holds it constant and the timing
-repair leaves it alone. Each chain's scan output reaches ``tx_data[i]``
-through a ``scan_en`` multiplexer in the top (``tympanum_scan_mux``).
+buffer tree of fanout 8 in ``sg13g2_buf_4``, since the flow's timing repair
+runs in ``func``, where ``scan_en`` is held at 0, and shift and capture time
+it (see Tester budgets). The clock gate clones that the clock stage adds take
+``scan_en`` through a tree of their own from the pad. Each chain's scan
+output reaches ``tx_data[i]`` through a ``scan_en`` multiplexer in the top
+(``tympanum_scan_mux``).
 
 ===================================== =====================================
 Chains                                8, from ``rx_data[i]`` to ``tx_data[i]``
-Scan flops                            6,497 (812 or 813 a chain)
-Shift cycles a chain                  812 or 813
-Lock-up latches (``sg13g2_dllrq_1``)  62, between 57 clock trees
+Scan flops                            6,530 (816 or 817 a chain)
+Shift cycles a chain                  816 or 817
+Lock-up latches (``sg13g2_dllrq_1``)  63, between 57 clock trees
 ===================================== =====================================
 
-The counts are those of ``make place`` on the RTL with ``clk_div8_ready``.
-``tx_ready_q`` now takes a shift cycle of its own, and its own clock tree
-puts a lock-up latch on either side of it, so run R12 had 812 shift cycles
-in every chain and 60 latches.
+The counts are those of the scan stitch in ``make ci`` at 09df9d9, on the
+base's global placement.
+``tx_ready_q`` takes a shift cycle of its own, and its own clock tree puts a
+lock-up latch on either side of it.
 
 ``make scan-sim`` shifts a pattern through every chain of the placed netlist
 and checks each chain's length and every bit. It also runs four capture
