@@ -41,6 +41,7 @@ set kinds {
   hold         placed {^hold[0-9]+$}                               {^CORE sg13g2_(dlygate|buf_)}
   repair       placed {^(wire|fanout|max_cap|max_length|load_slew|rebuffer|split)[0-9]+$} {^CORE sg13g2_(buf|inv)_[0-9]+$}
   antenna      placed {^ANTENNA_}                                  {^CORE_ANTENNACELL sg13g2_antennanp$}
+  antenna_buffer placed {^antenna_buffer[0-9]+$}                    {^CORE sg13g2_buf_[0-9]+$}
   eco_logic    placed {^eco_revb_[0-9]+$}                          {^CORE sg13g2_(?!buf_|dlygate|tie|fill_|decap_|antenna)}
   eco_tie      placed {^eco_revb_[0-9]+$}                          {^CORE sg13g2_tie(hi|lo)$}
   eco_isolation placed {^eco_revb_isolate_[0-9]+$}                 {^CORE sg13g2_buf_[0-9]+$}
@@ -72,6 +73,7 @@ set labels {
   hold         "hold and delay cells"
   repair       "repair buffers, repair_design and repair_timing"
   antenna      "antenna diodes"
+  antenna_buffer "buffers ahead of antenna pins"
   eco_logic    "revision B ECO, new cone gates"
   eco_tie      "revision B ECO, tie cells"
   eco_isolation "revision B ECO, isolation buffers"

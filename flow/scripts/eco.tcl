@@ -180,6 +180,42 @@ if { [llength $hold_repair_skipped_pins] > 0 } {
   unset_path_exceptions -hold -to [get_pins $hold_repair_skipped_pins]
 }
 
+# antenna pins that the route stage's diodes left
+# On run R42's routed database a 212 um Metal2 run to a hold cell's input kept a
+# cumulative area ratio of 268 against 200 through five rounds of diodes, which the
+# router joined to the net away from that run. A buffer beside such a pin takes the
+# run on its larger gate, and the ECO routes both nets again.
+check_antennas -report_file $::env(REPORT_DIR)/eco_antennas_before.rpt
+set antenna_pins {}
+set antenna_nets {}
+set antenna_net ""
+set antenna_pin ""
+set report [open $::env(REPORT_DIR)/eco_antennas_before.rpt]
+foreach line [split [read $report] "\n"] {
+  if { [regexp {^\s*Net:\s+(\S+)} $line -> net_name] } {
+    set antenna_net $net_name
+  } elseif { [regexp {^\s*Pin:\s+(\S+)} $line -> pin_name] } {
+    set antenna_pin $pin_name
+  } elseif { [regexp {VIOLATED} $line] && [lsearch -exact $antenna_pins $antenna_pin] < 0 } {
+    lappend antenna_pins $antenna_pin
+    lappend antenna_nets $antenna_net
+  }
+}
+close $report
+set number 0
+foreach pin_name $antenna_pins net_name $antenna_nets {
+  set pin [get_pins $pin_name]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell $eco_antenna_buffer -net [get_nets $net_name] -load_pins $pin \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_antenna]
+  if { [catch {$buffer getMaster}] } {
+    set buffer [sta::sta_to_db_inst $buffer]
+  }
+  $buffer rename antenna_buffer$number
+  utl::info FLW 98 "$pin_name breaks the antenna rule: antenna_buffer$number ($eco_antenna_buffer) ahead of it"
+  incr number
+}
+
 # legalisation of new and resized cells only, and the nets to route again
 # Unchanged cells are locked while the new and resized ones are legalised. A net is
 # routed again when one of its pins changed cell, moved or is new.

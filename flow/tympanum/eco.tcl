@@ -12,6 +12,10 @@ set eco_cap_margin 0
 # buffer for a net that repair_design leaves over a slew or load limit
 set eco_long_net_buffer sg13g2_buf_8
 
+# buffer ahead of a pin that still breaks the antenna rule after routing, whose input
+# gate is 2.9 times a delay cell's (0.3146 against 0.1092 um2 in the kit's LEF)
+set eco_antenna_buffer sg13g2_buf_4
+
 # Clocks whose captures the ECO's setup repair leaves to sign-off: the divided clocks
 # and the forwarded clock. With both corners loaded their latency mixes the corners:
 # R15's session read tx_clk's outputs at -0.31 ns and the divided clocks' recovery at
