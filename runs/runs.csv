@@ -94,3 +94,5 @@ T22,2026-12-26,"8619374 with the constraints and scan enable leaves of c0eea62",
 T23,2026-12-26,e101395,final database; sign-off's timing groups,,,,,,,0.201,,-0.514,,,"receiver FIFO written from the pins and scan_en timed, base only; ECO routing stopped on one antenna net (238 against 200) until the diodes got three rounds; a group net round history SRAM 6 (4,104 um for 378) made the ECO's balance delay clk to 2.397 to 2.756 ns, so shift and capture hold failed at the FIFO's Gray pointer synchronizer (-0.514 ns) and capture port skew at 0.871 ns; scan_en reached a gate clone through sg13g2_buf_1 fanout buffers, +0.201 ns; runs/t23_receiver_and_scan_enable.rst"
 R40,2026-12-26,5912fb2,ECO (stopped),,,,,,,,,,,,"release candidate with the receiver, report and scan_en changes; ECO routing stopped on two Metal2 spacing markers between two trunk nets at the rx clock bypass mux, after the ECO's balance rerouted trunk nets towards an SRAM clock pin at 2.552 ns whose leaf was routed 1,980 um for 188; runs/r40_release_candidate.rst"
 T24,2026-12-26,"732a918, then 024a6be (clock stage on R40's placement)",clock tree,,,,,,,,,,,,"SRAM cuts for groups and the first trunk level: no leaf or first-level pin cut off (R40: 1 leaf, 22 group, 9 trunk), clk 1.535 to 1.831 ns at the clock stage against 1.784 to 2.070; gate clones' own scan_en tree, 23 buffers: capture setup from scan_en +1.93 ns (flops) and +3.09 ns (clones) with placement parasitics; runs/r40_release_candidate.rst, runs/t23_receiver_and_scan_enable.rst"
+R42,2026-12-26,024a6be,ECO (stopped),,,,,,,,,,,,"release candidate with the SRAM cuts and the clones' scan_en tree; synthesis and placement equal R40's; ECO balance found clk at 1.467 to 1.818 ns (0.350 ns) and changed nothing; ECO check stopped on one antenna net that five rounds of route-stage diodes left (a 212 um Metal2 run to a hold cell, 268 against 200); runs/r42_release_candidate.rst"
+T25,2026-12-26,"b3af1e1 (ECO stage on R42's routed database)",ECO,,,,,,,,,,,0,"an sg13g2_buf_4 ahead of the antenna pin hold16582/A; 2 nets routed in one pass, no marker, no diode; ECO check passes with clk unchanged; runs/r42_release_candidate.rst"
