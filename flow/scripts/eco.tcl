@@ -58,6 +58,64 @@ proc inst_masters {} {
 set pins_before [net_pins]
 set masters_before [inst_masters]
 
+# bypass mux inputs behind a clock gate
+# The clock stage hangs each bypass mux's clk input from the net above its nearest leaf
+# (clock_taps.tcl). On run R43's tree that net lay below a gate clone, so in test mode
+# the ready register took clk only while the clone's enable was 1, and the gate-level
+# bench of reset_chip's capture part saw bytes leave with tx_ready at 0. Such an input
+# moves to the nearest clk tree net with room and no gate above it.
+proc behind_clock_gate { net } {
+  for {set level 0} {$level < 32} {incr level} {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if { [$master getName] in $::clock_gate_cells } {
+      return 1
+    }
+    if { [$master getType] ne "CORE" } {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+foreach {pin_name leaf_pattern} $clock_mux_register_inputs {
+  set sink [sta::sta_to_db_pin [get_pins $pin_name]]
+  set old_net [$sink getNet]
+  if { ![behind_clock_gate $old_net] } {
+    continue
+  }
+  lassign [$sink getAvgXY] found x y
+  set nearest ""
+  set nearest_distance inf
+  foreach net [$block getNets] {
+    if { ![regexp {^clknet_(leaf_[0-9]+_clk_in_regs|group_[0-9]+|trunk_[0-9]+_[0-9]+)$} [$net getName]]
+         || [llength [$net getITerms]] > $clock_cluster_size || [behind_clock_gate $net] } {
+      continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if { $distance < $nearest_distance } {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  if { $nearest eq "" } {
+    utl::error FLW 105 "no clk tree net with room and no gate above it for $pin_name"
+  }
+  $sink disconnect
+  $sink connect $nearest
+  utl::info FLW 104 [format "%s moved from %s, behind a clock gate, to %s, %.0f um away" \
+    $pin_name [$old_net getName] [$nearest getName] [expr {$nearest_distance / 1000.0}]]
+}
+
 # sign-off's parasitics
 # The routed nets were extracted as sign-off extracts them in a session of their own
 # (extract.tcl), since extraction leaves the router's jogs onto off-grid pins as
