@@ -41,6 +41,9 @@ THREADS = os.environ.get("THREADS", "8")
 PASSES = 10
 PASS_ITERATIONS = 3
 ANTENNA_MARGIN = 20
+# a pin's reach for the held clock wires' spacing, and the grid that finds pins (dbu)
+PIN_REACH = 5000
+PIN_CELL = 20000
 # On trial T23 one net still broke its cumulative area ratio (238 against 200) after
 # the first round of diodes, so the diodes get up to three rounds.
 ANTENNA_ROUNDS = 3
@@ -77,15 +80,38 @@ def route_pass(nets_file, pass_dir, iterations):
     dbu = block.getDbUnitsPerMicron()
     with open(nets_file) as handle:
         changed = {line.strip() for line in handle if line.strip()}
+    pin_points = []
     for name in changed:
         net = block.findNet(name)
         if net is None:
             fail(f"net {name} is not in {INPUT_DB}")
+        for iterm in net.getITerms():
+            found, x, y = iterm.getAvgXY()
+            if found:
+                pin_points.append((x, y))
         if net.getWire() is not None:
             odb.dbWire.destroy(net.getWire())
 
     # held wires as obstructions
     # The scratch copy may drop nets of cells and nets that the flow marked dont_touch.
+    # A held net with a non-default rule keeps its wider spacing as a grown obstruction,
+    # except within 5 um of a routed net's pin: a clock mux has both clock inputs
+    # 0.2 um apart, and in runs R40 and R44 the grown shape of the held input left the
+    # routed one no legal access (two Metal2 spacing markers that no pass cleared).
+    # make clock-check takes a trunk's narrowing within 5 um of a pin as its taper.
+    pin_cells = {}
+    for x, y in pin_points:
+        pin_cells.setdefault((x // PIN_CELL, y // PIN_CELL), []).append((x, y))
+
+    def near_pin(x0, y0, x1, y1):
+        x0, y0, x1, y1 = x0 - PIN_REACH, y0 - PIN_REACH, x1 + PIN_REACH, y1 + PIN_REACH
+        for cell_x in range(x0 // PIN_CELL, x1 // PIN_CELL + 1):
+            for cell_y in range(y0 // PIN_CELL, y1 // PIN_CELL + 1):
+                for x, y in pin_cells.get((cell_x, cell_y), ()):
+                    if x0 <= x <= x1 and y0 <= y <= y1:
+                        return True
+        return False
+
     for inst in block.getInsts():
         inst.setDoNotTouch(False)
     held_shapes = []
@@ -97,6 +123,8 @@ def route_pass(nets_file, pass_dir, iterations):
             clock = net.getNonDefaultRule() is not None
             for layer, x0, y0, x1, y1 in wire_shapes(wire):
                 grow = layer.getSpacing() if net.getNonDefaultRule() is not None and layer.getType() == "ROUTING" else 0
+                if grow and near_pin(x0, y0, x1, y1):
+                    grow = 0
                 odb.dbObstruction.create(block, layer, x0 - grow, y0 - grow, x1 + grow, y1 + grow)
                 held_shapes.append((layer.getName(), x0, y0, x1, y1, net.getName(), clock))
         net.setDoNotTouch(False)
