@@ -1,10 +1,11 @@
 Tympanum-CDA releases
 =====================
 
-Tympanum-CDA has had five releases. Each is one run of ``make signoff
-THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone, with an empty build
-folder and an empty HOME, at the commit named below, which is the commit to
-build that release from. None is signed off: sign-off's verdict on each is
+Tympanum-CDA has had six releases. Each up to 1.4 is one run of ``make
+signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone, with an empty
+build folder and an empty HOME, at the commit named below, which is the
+commit to build that release from. Release 1.5 was built in one clone by two
+runs, as its section gives. None is signed off: sign-off's verdict on each is
 SIGNOFF OPEN, and only SIGNOFF PASS is a sign-off. The README gives the
 current release with its targets and open items. This document keeps what
 each release measured and the runs that led from one release to the next.
@@ -14,6 +15,8 @@ their own records in runs/.
 ======= ==================================== === ========== =========== ==================================================================
 Release Configuration                        Run Built from Recorded in Verdicts
 ======= ==================================== === ========== =========== ==================================================================
+1.5     revision B, three RTL repairs and    R44 9446ffa    see below   SIGNOFF OPEN on both configurations, ``top_layer`` row alone;
+        ``scan_en`` timed                                                   revision B fails ``make clock-check``'s ``trunk/spacing``
 1.4     revision B, clock tree by structure  R39 3ee61fc    cfeca81     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
 1.3     revision B on a leaner clock network R37 fea1743    f237147     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
 1.2     revision B on release 1.1's database R27 583a48f    1bf52a4     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
@@ -25,11 +28,32 @@ The commit a release is built from is the one that its run's row in
 runs/runs.csv gives. The "Recorded in" commit is the one that wrote the
 run's figures into the README, the records and runs/signoff.csv.
 
+Release 1.5 (revision B, three RTL repairs and scan_en timed)
+--------------------------------------------------------------
+
+Release 1.5 is revision B, run R44, built from 9446ffa. Its verdicts,
+checksums and targets are in the README. It repairs three faults of the RTL
+on both revisions: the receiver FIFO is written on the ``rx_clk`` edge that
+samples the pins, a status report takes every field in one cycle, and every
+detector clear ends the report step. ``scan_en`` is timed in shift and
+capture, its tree is ``sg13g2_buf_4`` throughout and the gate clones have a
+tree of their own. The runs that led to it are trials T22 to T25 and runs
+R40 to R44 (runs/t22_scan_enable.rst, runs/t23_receiver_and_scan_enable.rst,
+runs/r40_release_candidate.rst, runs/r42_release_candidate.rst,
+runs/r43_gate_clock.rst, runs/r44_release.rst).
+
+R42 built synthesis to routing from a clean clone at 024a6be with an empty
+build folder and HOME. R43 (b3af1e1) and R44 (9446ffa) continued in that
+clone from the ECO stage, since no input of the stages up to routing changed
+between those commits, which the stage hashes confirmed. Release 1.5 is the
+first release not built by one run from an empty folder.
+
 Release 1.4 (revision B, clock tree by structure)
 -------------------------------------------------
 
-Release 1.4 is revision B, run R39, from a clean clone at 3ee61fc. Its
-verdicts, GDS checksums and targets are in the README. It has release 1.3's
+Release 1.4 is revision B, run R39, from a clean clone at 3ee61fc. Its GDS
+is ``build/revb/6_final.gds`` of R39 (sha256 c42e5c49...5890a06, from
+``build/revb/6_final.odb``, sha256 c6d874b0...783fca36). It has release 1.3's
 RTL, function, floorplan, pins, outline and limits, and ``clk``'s tree built
 by structure. The analysis behind it is runs/c30_clock_structure.rst, and
 the runs that led to it are trials T19 to T21 and run R38
@@ -64,6 +88,75 @@ revb-frozen`` (575, 221 and 962).
 
 ``doc/clock_tree_r37.png`` and ``doc/clock_tree_r39.png`` draw ``clk``'s tree
 before and after on revision B (``make picture-clock``).
+
+Release 1.4 against release 1.3, both revision B, sign-off's figures unless a
+row names a project script:
+
+======================================================== ============================= =============================
+Figure                                                   R37, revision B (release 1.3) R39, revision B (release 1.4)
+======================================================== ============================= =============================
+Power at the workload, typical (mW)                      32.75                         31.44
+Power, clock group (mW)                                  9.90                          8.50
+Power, sequential group (mW)                             14.58                         14.71
+Power, combinational group (mW)                          4.40                          4.37
+Power, macro group (mW)                                  1.19                          1.19
+Power, pad group (mW)                                    2.68                          2.67
+``clk`` arrival, slow, ``make clock-check`` (ns)         3.511 to 3.887                1.452 to 1.810
+``clk`` skew, slow, ``make clock-check`` (ns)            0.375                         0.358
+cells from the clk pad to a register                     23 to 28                      8 to 11
+clock trunk nets (with the rule)                         1,127                         566
+Setup, func (ns, slow / typical / fast)                  +0.153 / +1.579 / +2.326      +0.248 / +1.891 / +2.521
+Setup, shift                                             +2.963 / +4.686 / +5.690      +2.841 / +4.603 / +5.631
+Setup, capture                                           +0.153 / +1.579 / +2.192      +0.248 / +1.541 / +1.497
+Hold, func                                               +0.172 / +0.094 / +0.044      +0.171 / +0.117 / +0.068
+Hold, shift                                              +0.172 / +0.094 / +0.044      +0.171 / +0.117 / +0.068
+Hold, capture                                            +0.172 / +0.094 / +0.044      +0.171 / +0.117 / +0.068
+Port skew, capture, slow (ns)                            0.220                         0.397
+Clock slew, typical (ps)                                 116                           103
+Static IR drop, VDD (%)                                  0.178                         0.163
+Supply EM, worst of the LEF limit, ``make em-check`` (%) 18.11                         18.99
+Wire length (m)                                          2.933                         2.887
+Cell area (um2)                                          808,283                       768,779
+Placed cells                                             45,784                        43,645
+hold and delay cells (``make cell-kinds``)               2,782                         1,191
+delay-balance buffers (``make cell-kinds``)              303                           7
+======================================================== ============================= =============================
+
+Cells by kind (``make cell-kinds``), with the gate clones a kind of their own:
+
+=============================================== ======== ============== ======== ==============
+Kind                                            R37 base R37 revision B R39 base R39 revision B
+=============================================== ======== ============== ======== ==============
+logic from synthesis                            34,219   34,000         34,219   34,000
+scan enable tree                                938      938            938      938
+scan lock-up latches                            62       62             62       62
+tie cells                                       1,262    1,262          1,262    1,262
+SRAM input buffers                              68       68             68       68
+repair buffers, timing-driven placement         3,199    3,197          3,199    3,197
+clock tree, builder's other buffers             1,329    1,329          65       65
+clk trunk buffers                               0        0              38       38
+clk group buffers                               0        0              232      232
+clk group heads, ungated                        0        0              39       39
+clock tree, builder's leaf buffers              813      813            1,209    1,209
+clock tree, builder's dummy loads               0        0              0        0
+clock gate clones                               0        0              156      156
+clock leaf buffers for cut-off sinks            7        7              0        0
+rx_clk register subtree balance                 5        5              5        5
+clk delay balance                               303      303            7        7
+hold and delay cells                            2,782    2,782          1,191    1,191
+repair buffers, repair_design and repair_timing 255      255            350      350
+antenna diodes                                  196      198            259      259
+revision B ECO, new cone gates                  0        421            0        421
+revision B ECO, tie cells                       0        0              0        0
+revision B ECO, isolation buffers               0        102            0        102
+revision B ECO, repair buffers                  0        42             0        44
+placed cells                                    45,438   45,784         43,299   43,645
+fill                                            97,483   97,411         100,073  100,067
+decap                                           0        0              0        0
+taps                                            0        0              0        0
+SRAMs                                           10       10             10       10
+pad ring (pads, corners, fillers, bond pads)    282      282            282      282
+=============================================== ======== ============== ======== ==============
 
 Release 1.3 (revision B, power recovery)
 ----------------------------------------

@@ -96,3 +96,5 @@ R40,2026-12-26,5912fb2,ECO (stopped),,,,,,,,,,,,"release candidate with the rece
 T24,2026-12-26,"732a918, then 024a6be (clock stage on R40's placement)",clock tree,,,,,,,,,,,,"SRAM cuts for groups and the first trunk level: no leaf or first-level pin cut off (R40: 1 leaf, 22 group, 9 trunk), clk 1.535 to 1.831 ns at the clock stage against 1.784 to 2.070; gate clones' own scan_en tree, 23 buffers: capture setup from scan_en +1.93 ns (flops) and +3.09 ns (clones) with placement parasitics; runs/r40_release_candidate.rst, runs/t23_receiver_and_scan_enable.rst"
 R42,2026-12-26,024a6be,ECO (stopped),,,,,,,,,,,,"release candidate with the SRAM cuts and the clones' scan_en tree; synthesis and placement equal R40's; ECO balance found clk at 1.467 to 1.818 ns (0.350 ns) and changed nothing; ECO check stopped on one antenna net that five rounds of route-stage diodes left (a 212 um Metal2 run to a hold cell, 268 against 200); runs/r42_release_candidate.rst"
 T25,2026-12-26,"b3af1e1 (ECO stage on R42's routed database)",ECO,,,,,,,,,,,0,"an sg13g2_buf_4 ahead of the antenna pin hold16582/A; 2 nets routed in one pass, no marker, no diode; ECO check passes with clk unchanged; runs/r42_release_candidate.rst"
+R43,2026-12-26,"b3af1e1 (R42's clone, from the ECO stage)",sign-off (base; revision B stopped),43266,774331,,0.296,,,0.296,,0.049,0,0,"ECO buffered the antenna pin; base SIGNOFF FAIL on gatesim alone beside the top_layer row: the ready clock mux's test input hung below gate clone 105 and reset_chip's capture part failed on the final netlist; runs/r43_gate_clock.rst"
+R44,2026-12-26,"9446ffa (R42's clone, from the ECO stage)",sign-off (release 1.5),43568,777049,,0.289,,2.746,0.289,,0.050,0,0,"release 1.5: both SIGNOFF OPEN on the top_layer tool row alone (29 and 30 groups pass, gatesim 24 of 24, faults 13 of 13); every project script passes on the base; revision B fails make clock-check's trunk/spacing on 4 of 10,863 segments next to ECO-routed wires; revision B 31.95 mW (clock group 8.80 mW); clk 1.467 to 1.817 ns; port skew 0.318 ns; runs/r44_release.rst"

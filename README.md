@@ -10,191 +10,220 @@ arrival times with a time-scale seed back to the host on a second byte-wide
 port. It is one flat block in IHP SG13G2 with a 49-pad ring, ten SRAMs and
 about 45,000 standard cells as routed, clocked at 133.12 MHz.
 
-![Routed layout of revision B in run R39, release 1.4](doc/routed.png)
+![Routed layout of revision B in run R44, release 1.5](doc/routed.png)
 
-The picture is revision B's final database in run R39, release 1.4 (`make
+The picture is revision B's final database in run R44, release 1.5 (`make
 picture-revb`), on the floorplan of every release: core 2,524.8 x 1,073.5 um
 in a 3,245 x 1,797 um die, the history SRAMs in two rows with the 640 um lane
 band between them, the coefficient and report memories in the south band.
 Earlier releases and their runs are in [doc/releases.rst](doc/releases.rst).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is revision B, run R39: `make signoff THREADS=8
-SIGNOFF_ARGS=--record` from a clean clone at 3ee61fc beside the locked
-limits, with an empty build folder and an empty HOME (2 h 39 min). It has release
-1.3's RTL, function, floorplan, pins, outline and limits. `clk`'s tree is
-built by structure (flow/scripts/clock_structure.tcl): every register sits
-eight cells below the pad by structure, behind the root, four trunk levels, a
-group's head (its clock gate, one of 156 clones of a gate, or a buffer for registers
-without a gate), a group buffer and a leaf buffer
-(runs/c30_clock_structure.rst, runs/t20_structured_tree.rst,
-runs/r38_release_candidate.rst).
+Release 1.5 is revision B, run R44, built from 9446ffa. It repairs three
+faults of release 1.4's RTL on both revisions and times `scan_en` in shift
+and capture, in a new layout on the same floorplan, pins, outline and
+limits:
 
-**GDS to tape out: `build/revb/6_final.gds` of R39** (sha256 c42e5c49...5890a06,
-from `build/revb/6_final.odb`, sha256 c6d874b0...783fca36). The GDS writer stores no
-write time.
+- The receiver FIFO takes the input pins on the `rx_clk` edge that samples
+  them, so a packet acts within 7 `clk` cycles of the edge that takes its
+  last byte, with `rx_clk` stopped after it (doc/interface.rst, Input port).
+- A status report takes every field in the cycle its first word is written
+  (Status report).
+- Every detector clear ends the report step and drops the reports that it
+  has not written (Peak detection).
+- `scan_en` is timed from its pad to every scan flop, clock gate and scan
+  output multiplexer in `shift` and `capture`, in the tester window that
+  doc/integration.rst gives (Tester). Its tree is `sg13g2_buf_4`
+  throughout, and the gate clones take it through a tree of their own.
+- `clk`'s groups and first trunk level keep to one side of every SRAM, as
+  its leaves did. The ECO stage buffers a pin that the route stage's
+  diodes leave over the antenna rule, moves a bypass mux input that hangs
+  below a clock gate, and routes next to a held clock wire's pins at the
+  LEF spacing.
 
-Both verdicts of R39 are **SIGNOFF OPEN**, each with sign-off's `top_layer`
+R42 built synthesis to routing from a clean clone at 024a6be with an empty
+build folder and HOME. R43 and R44 moved that clone to b3af1e1 and then
+9446ffa, whose inputs to every stage up to routing are the same, and ran
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` from the ECO stage on. So
+release 1.5 was not built by one run from an empty folder as the earlier
+releases were. The records are runs/r40_release_candidate.rst to
+runs/r44_release.rst.
+
+**GDS to tape out: `build/revb/6_final.gds` of R44** (sha256 753f7c48...f1819b1, from
+`build/revb/6_final.odb`, sha256 a519371f...9874d0d).
+
+The GDS writer stores no write time. The base's GDS is 10b856f2...c78b6aa.
+
+Both verdicts of R44 are **SIGNOFF OPEN**, each with sign-off's `top_layer`
 item alone open, the `tool:` row of signoff/pending (Tools, below).
 **Neither is signed off**, since only SIGNOFF PASS is.
 
-- Base: 29 groups pass, lock (3 of 3), DRC, LVS (26 of 26), antenna,
-  electrical (28 of 28), slack (57 of 57), clocks, IR, goals (7 of 7) and
-  faults (12 of 12) among them.
-- Revision B: 30 groups pass, frozen (7 of 7), goals (11 of 11), equiv, rtl,
-  bench, gate simulation, coverage and mutants on revision B's sources, DRC,
-  LVS (26 of 26) and faults among them.
-- The goals of signoff/tympanum_common.toml are met on both: revision B draws
-  31.44 mW at the workload at the typical corner (at most 32.75, release 1.3
-  32.75) and 8.50 mW in the clock group (at most 9.90, release 1.3 9.90);
-  the base 31.43 and 8.49 mW.
-- Every project script passes on both: `reset-sim`, `scan-sim`,
-  `clock-check`, `em-check`, `layer-check`, `check-floorplan`, `pad-check`,
-  `cell-kinds`, and on revision B `revb-wire-check` (every one of the 566
-  trunk nets wired as on the base, shape for shape). `clk` arrives 1.452 to
-  1.810 ns after the pad at the slow corner on revision B (0.358 ns of skew),
-  every register 8 to 11 cells below the pad, with 7 delay-balance buffers
-  and 1,191 hold and delay cells.
-- The record group was not applicable, since `--record` wrote R39's figures
+- Base: 29 groups pass, gate simulation (24 of 24), slack (57 of 57),
+  clocks (21 of 21), electrical (28 of 28), DRC, LVS (26 of 26), antenna,
+  IR, goals (7 of 7) and faults (13 of 13, the new `late_scan_en_rise`
+  among them) among them.
+- Revision B: 30 groups pass, frozen (7 of 7), goals (11 of 11), equiv,
+  rtl, bench, gate simulation, coverage and mutants on revision B's
+  sources, DRC and LVS among them. Its ECO added 541 cells, removed 240 and
+  rerouted 915 nets, within the goals of `make revb-frozen` on R44's
+  netlist step (553, 240 and 968).
+- The power goals hold on both: revision B draws 31.95 mW at the workload
+  at the typical corner (at most 32.75) and 8.80 mW in the clock group (at
+  most 9.90); the base 31.94 and 8.79 mW.
+- Every project script passes on the base: `reset-sim`, `scan-sim` (with
+  the `scan_en` window), `clock-check`, `em-check`, `layer-check`,
+  `check-floorplan`, `pad-check` and `cell-kinds`. On revision B all pass
+  but `clock-check`, whose `trunk/spacing` item fails on 4 of 10,863 trunk
+  segments (Open items).
+- `clk` arrives 1.467 to 1.818 ns after the pad at the slow corner (0.350 ns
+  of skew, `make clock-check` on the base), with 13 delay-balance buffers and
+  1,190 hold and delay cells.
+- The record group was not applicable, since `--record` wrote R44's figures
   to the clone's runs/signoff.csv; those rows are now the project's.
-- Revision B's `[frozen]` table and ECO size goals are the output of `make
-  revb-frozen` on R39's netlist step, by release 1.2's rule (221 removed
-  cells; at most 575 cells added and 962 nets rerouted): 567 cells added,
-  221 removed, 0 moved, 922 nets rerouted.
 
 Revision B makes the status report's four error counters hold at 0xFFFF
 where the base lets them wrap (doc/interface.rst, Status report). It is an
-ECO on the base's routed database, which the frozen RTL and scripts still
-build, with its sources as patches in eco/revb. It leaves every pin, the
-clock tree and every kept cell where they were (runs/b1_revision_b_eco.rst).
+ECO on the base's routed database, with its sources as patches in eco/revb,
+and leaves every pin, the clock tree and every kept cell where they were
+(runs/b1_revision_b_eco.rst).
 
-Release 1.4 against release 1.3, both revision B, sign-off's figures unless
+Release 1.5 against release 1.4, both revision B, sign-off's figures unless
 a row names a project script:
 
-| Figure | R37, revision B (release 1.3) | R39, revision B (release 1.4) |
+| Figure | R39 (release 1.4) | R44 (release 1.5) |
 |---|---|---|
-| Power at the workload, typical (mW) | 32.75 | 31.44 |
-| &nbsp;&nbsp;clock group (mW) | 9.90 | 8.50 |
-| &nbsp;&nbsp;sequential group (mW) | 14.58 | 14.71 |
-| &nbsp;&nbsp;combinational group (mW) | 4.40 | 4.37 |
+| Power at the workload, typical (mW) | 31.44 | 31.95 |
+| &nbsp;&nbsp;clock group (mW) | 8.50 | 8.80 |
+| &nbsp;&nbsp;sequential group (mW) | 14.71 | 14.96 |
+| &nbsp;&nbsp;combinational group (mW) | 4.37 | 4.34 |
 | &nbsp;&nbsp;macro group (mW) | 1.19 | 1.19 |
-| &nbsp;&nbsp;pad group (mW) | 2.68 | 2.67 |
-| `clk` arrival, slow, `make clock-check` (ns) | 3.511 to 3.887 | 1.452 to 1.810 |
-| `clk` skew, slow, `make clock-check` (ns) | 0.375 | 0.358 |
-| cells from the clk pad to a register | 23 to 28 | 8 to 11 |
-| clock trunk nets (with the rule) | 1,127 | 566 |
-| Setup, func (ns, slow / typical / fast) | +0.153 / +1.579 / +2.326 | +0.248 / +1.891 / +2.521 |
-| Setup, shift | +2.963 / +4.686 / +5.690 | +2.841 / +4.603 / +5.631 |
-| Setup, capture | +0.153 / +1.579 / +2.192 | +0.248 / +1.541 / +1.497 |
-| Hold, func | +0.172 / +0.094 / +0.044 | +0.171 / +0.117 / +0.068 |
-| Hold, shift | +0.172 / +0.094 / +0.044 | +0.171 / +0.117 / +0.068 |
-| Hold, capture | +0.172 / +0.094 / +0.044 | +0.171 / +0.117 / +0.068 |
-| Port skew, capture, slow (ns) | 0.220 | 0.397 |
-| Clock slew, typical (ps) | 116 | 103 |
-| Static IR drop, VDD (%) | 0.178 | 0.163 |
-| Supply EM, worst of the LEF limit, `make em-check` (%) | 18.11 | 18.99 |
-| Wire length (m) | 2.933 | 2.887 |
-| Cell area (um2) | 808,283 | 768,779 |
-| Placed cells | 45,784 | 43,645 |
-| hold and delay cells (`make cell-kinds`) | 2,782 | 1,191 |
-| delay-balance buffers (`make cell-kinds`) | 303 | 7 |
+| &nbsp;&nbsp;pad group (mW) | 2.67 | 2.67 |
+| `clk` arrival, slow, `make clock-check` (ns) | 1.452 to 1.810 | 1.467 to 1.817 |
+| `clk` skew, slow, `make clock-check` (ns) | 0.358 | 0.350 |
+| clock trunk nets (with the rule) | 566 | 599 |
+| Setup, func (ns, slow / typical / fast) | +0.248 / +1.891 / +2.521 | +0.289 / +1.990 / +2.612 |
+| Setup, shift | +2.841 / +4.603 / +5.631 | +2.746 / +4.597 / +5.666 |
+| Setup, capture | +0.248 / +1.541 / +1.497 | +0.289 / +0.889 / +1.080 |
+| Hold, every mode | +0.171 / +0.117 / +0.068 | +0.185 / +0.092 / +0.050 |
+| Port skew, capture, slow (ns) | 0.397 | 0.318 |
+| Clock slew, typical (ps) | 103 | 108 |
+| Static IR drop, VDD (%) | 0.163 | 0.168 |
+| Wire length (m) | 2.887 | 2.879 |
+| Cell area (um2) | 768,779 | 777,049 |
+| Placed cells | 43,645 | 43,568 |
 
-Cells by kind (`make cell-kinds`), with the gate clones a kind of their own:
+Setup and hold in shift and capture now include `scan_en`'s paths, which
+release 1.4 held by case analysis. Cells by kind (`make cell-kinds`):
 
-| Kind | R37 base | R37 revision B | R39 base | R39 revision B |
-|---|---|---|---|---|
-| logic from synthesis | 34,219 | 34,000 | 34,219 | 34,000 |
-| scan enable tree | 938 | 938 | 938 | 938 |
-| scan lock-up latches | 62 | 62 | 62 | 62 |
-| tie cells | 1,262 | 1,262 | 1,262 | 1,262 |
-| SRAM input buffers | 68 | 68 | 68 | 68 |
-| repair buffers, timing-driven placement | 3,199 | 3,197 | 3,199 | 3,197 |
-| clock tree, builder's other buffers | 1,329 | 1,329 | 65 | 65 |
-| clk trunk buffers | 0 | 0 | 38 | 38 |
-| clk group buffers | 0 | 0 | 232 | 232 |
-| clk group heads, ungated | 0 | 0 | 39 | 39 |
-| clock tree, builder's leaf buffers | 813 | 813 | 1,209 | 1,209 |
-| clock tree, builder's dummy loads | 0 | 0 | 0 | 0 |
-| clock gate clones | 0 | 0 | 156 | 156 |
-| clock leaf buffers for cut-off sinks | 7 | 7 | 0 | 0 |
-| rx_clk register subtree balance | 5 | 5 | 5 | 5 |
-| clk delay balance | 303 | 303 | 7 | 7 |
-| hold and delay cells | 2,782 | 2,782 | 1,191 | 1,191 |
-| repair buffers, repair_design and repair_timing | 255 | 255 | 350 | 350 |
-| antenna diodes | 196 | 198 | 259 | 259 |
-| revision B ECO, new cone gates | 0 | 421 | 0 | 421 |
-| revision B ECO, tie cells | 0 | 0 | 0 | 0 |
-| revision B ECO, isolation buffers | 0 | 102 | 0 | 102 |
-| revision B ECO, repair buffers | 0 | 42 | 0 | 44 |
-| placed cells | 45,438 | 45,784 | 43,299 | 43,645 |
-| fill | 97,483 | 97,411 | 100,073 | 100,067 |
-| decap | 0 | 0 | 0 | 0 |
-| taps | 0 | 0 | 0 | 0 |
-| SRAMs | 10 | 10 | 10 | 10 |
-| pad ring (pads, corners, fillers, bond pads) | 282 | 282 | 282 | 282 |
+| Kind | R39 revision B | R44 base | R44 revision B |
+|---|---|---|---|
+| logic from synthesis | 34,000 | 34,200 | 33,964 |
+| scan enable tree | 938 | 942 | 942 |
+| scan enable tree, gate clones | 0 | 23 | 23 |
+| scan lock-up latches | 62 | 63 | 63 |
+| tie cells | 1,262 | 1,266 | 1,266 |
+| SRAM input buffers | 68 | 80 | 80 |
+| repair buffers, timing-driven placement | 3,197 | 3,193 | 3,189 |
+| clock tree, builder's other buffers | 65 | 63 | 63 |
+| clk trunk buffers | 38 | 50 | 50 |
+| clk group buffers | 232 | 239 | 239 |
+| clk group heads, ungated | 39 | 49 | 49 |
+| clock tree, builder's leaf buffers | 1,209 | 1,214 | 1,214 |
+| clock tree, builder's dummy loads | 0 | 0 | 0 |
+| clock gate clones | 156 | 153 | 153 |
+| clock leaf buffers for cut-off sinks | 0 | 0 | 0 |
+| rx_clk register subtree balance | 5 | 6 | 6 |
+| clk delay balance | 7 | 13 | 13 |
+| hold and delay cells | 1,191 | 1,190 | 1,190 |
+| repair buffers, repair_design and repair_timing | 0 | 302 | 302 |
+| antenna diodes | 259 | 219 | 220 |
+| buffers ahead of antenna pins | 0 | 1 | 1 |
+| revision B ECO, new cone gates | 421 | 0 | 400 |
+| revision B ECO, tie cells | 0 | 0 | 0 |
+| revision B ECO, isolation buffers | 102 | 0 | 103 |
+| revision B ECO, repair buffers | 44 | 0 | 38 |
+| placed cells | 43,645 | 43,266 | 43,568 |
+| fill | 100,067 | 99,587 | 99,578 |
+| decap | 0 | 0 | 0 |
+| taps | 0 | 0 | 0 |
+| SRAMs | 10 | 10 | 10 |
+| pad ring (pads, corners, fillers, bond pads) | 282 | 282 | 282 |
 
 ## Targets and results
 
-Figures are sign-off's on revision B, the release, in run R39 (commit
-3ee61fc) unless the row names one of the project's checks. The earlier
+Figures are sign-off's on revision B, the release, in run R44 (commit
+9446ffa) unless the row names one of the project's checks. The earlier
 releases' figures are in doc/releases.rst and runs/runs.csv.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput, `correlator_cycles` at L = 512 | at most 3,328 | 2080 | sign-off bench, R39 |
-| Setup, func | no negative slack | +0.248 / +1.891 / +2.521 ns (slow / typical / fast) | R39 |
-| Setup, shift | no negative slack | +2.841 / +4.603 / +5.631 ns (slow / typical / fast) | R39 |
-| Setup, capture | no negative slack | +0.248 / +1.541 / +1.497 ns (slow / typical / fast) | R39 |
-| Hold, func | no negative slack | +0.171 / +0.117 / +0.068 ns (slow / typical / fast) | R39 |
-| Hold, shift and capture | no negative slack | +0.171 / +0.117 / +0.068 / +0.171 / +0.117 / +0.068 ns (shift, then capture; slow / typical / fast) | R39 |
-| Recovery and removal | no negative slack | met | R39 |
-| Slew, load and fanout | within Liberty's limits | met | R39 |
-| Clock slew | at most 0.150 ns at the typical corner | 103 ps worst | R39 |
-| Port skew | at most 0.5 ns (capture, slow corner) | 0.397 ns (sign-off's port skew figure) | R39 |
-| Antennas | no violation | none | R39 |
-| DRC (kit's decks) | clean | clean: 0 markers from the kit's decks and density; the GDS matches the database | R39 |
-| LVS | clean | 26 of 26 items, SRAM and pad cells as black boxes | R39 |
-| Power at the workload | first estimate 60 mW | 31.4 mW (clock 8.5 mW, pads 2.7 mW, SRAMs 1.2 mW) at the typical corner; release 1.3 drew 32.7 mW | R39 |
-| Static IR drop per rail at the workload | at most 1.6% (2% at 1.25 times) | VDD 1.95 mV (0.16%) at the workload | R39 |
-| Supply wires and vias at 1.25 x workload current | at most half the LEF DC limit | worst 18.99% of the LEF limit (VSS Metal1); `make em-check` passes | R39, `make em-check` |
-| Clock root and trunk nets | twice minimum width and spacing | 566 trunk nets carry the rule, nets into clock gates' clock pins among them; 0 of 10618 trunk segments narrower or closer than twice the LEF minimum away from pins | R39, `make clock-check` |
-| Clock skew at the slow corner | at most 0.40 ns a clock | `clk` 0.358 ns (1.452 to 1.810 ns), `rx_clk` 0.146 ns, `clk_div8` 0.033 ns, `clk_div8_ready` 0.052 ns | R39, `make clock-check` |
-| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (`make layer-check`); sign-off's item counts the bond pads' TopMetal2 | R39 |
-| Outline at RTL freeze | 52%, die 5.77 to 5.84 mm2 | core 2,524.8 x 1,073.5 um, die 3,245 x 1,797 um (5.831 mm2); utilization is judged on the base's placed database | R39 |
-| Cells | 40,000 planned as placed (ABC's buffers and fill left out), 62,000 ceiling | 43,645 placed, 34,348 of them logic (sign-off's `logic_cells`); the base has 43,299; cell area 768,779 um2 | R39 |
-| Scan chains | 8, balanced, lock-up latches between trees | 8 chains, `make scan-sim` passes on the final database: 6,767 bits through 8 chains, 40 strobed outputs in 4 captures | R39 |
-| Bench, gate level | the same reports from random and all-ones starts | 12 tests from three seeds and all-ones, on revision B's synthesized netlist and the ECO's final netlist | R39 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; the 20 mutants of the saturation are caught by eco/revb/mutants.py | R39 |
-| Line and branch coverage | 90% | 99.7% of lines, 99.65% of branches | R39 |
+| Throughput, `correlator_cycles` at L = 512 | at most 3,328 | 2080 | sign-off bench, R44 |
+| Setup, func | no negative slack | +0.289 / +1.990 / +2.612 ns (slow / typical / fast) | R44 |
+| Setup, shift | no negative slack | +2.746 / +4.597 / +5.666 ns (slow / typical / fast), `scan_en` included | R44 |
+| Setup, capture | no negative slack | +0.289 / +0.889 / +1.080 ns (slow / typical / fast), `scan_en` included | R44 |
+| Hold, func | no negative slack | +0.185 / +0.092 / +0.050 ns (slow / typical / fast) | R44 |
+| Hold, shift and capture | no negative slack | +0.185 / +0.092 / +0.050 ns in each mode (slow / typical / fast) | R44 |
+| Recovery and removal | no negative slack | met | R44 |
+| Slew, load and fanout | within Liberty's limits | met | R44 |
+| Clock slew | at most 0.150 ns at the typical corner | 108 ps worst | R44 |
+| Port skew | at most 0.5 ns (capture, slow corner) | 0.318 ns over 6,530 port registers, every scan flop among them through `scan_en` | R44 |
+| Antennas | no violation | none | R44 |
+| DRC (kit's decks) | clean | clean: 0 markers from the kit's decks and density; the GDS matches the database | R44 |
+| LVS | clean | 26 of 26 items, SRAM and pad cells as black boxes | R44 |
+| Power at the workload | first estimate 60 mW | 31.95 mW (clock 8.80 mW, pads 2.67 mW, SRAMs 1.19 mW) at the typical corner; release 1.4 drew 31.44 mW | R44 |
+| Static IR drop per rail at the workload | at most 1.6% (2% at 1.25 times) | VDD 2.01 mV (0.168%) at the workload | R44 |
+| Supply wires and vias at 1.25 x workload current | at most half the LEF DC limit | worst 22.01% of the LEF limit (VDD Metal1); `make em-check` passes | R44, `make em-check` |
+| Clock root and trunk nets | twice minimum width and spacing | 599 trunk nets carry the rule; 0 of 10,863 trunk segments narrower than twice the LEF minimum away from pins; on revision B 4 segments lie 0.216 um from an ECO-routed net (the base: 0) | R44, `make clock-check` |
+| Clock skew at the slow corner | at most 0.40 ns a clock | `clk` 0.350 ns (1.467 to 1.817 ns), `rx_clk` 0.169 ns, `clk_div8` 0.022 ns, `clk_div8_ready` 0.070 ns | R44, `make clock-check` |
+| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (`make layer-check`); sign-off's item counts the bond pads' TopMetal2 | R44 |
+| Outline at RTL freeze | 52%, die 5.77 to 5.84 mm2 | core 2,524.8 x 1,073.5 um, die 3,245 x 1,797 um (5.831 mm2); utilization is judged on the base's placed database | R44 |
+| Cells | 40,000 planned as placed (ABC's buffers and fill left out), 62,000 ceiling | 43,568 placed, 34,288 of them logic (sign-off's `logic_cells`); the base has 43,266; cell area 777,049 um2 | R44 |
+| Scan chains | 8, balanced, lock-up latches between trees | 8 chains of 816 or 817 flops, `make scan-sim` passes on the final database: 6,798 bits through 8 chains, 40 strobed outputs in 4 captures, within `scan_en`'s window | R44 |
+| Bench, gate level | the same reports from random and all-ones starts | 12 tests from three seeds and all-ones, on revision B's synthesized netlist and the ECO's final netlist | R44 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control with the two benches beside the top-level bench; by the top-level bench alone, which binds at a release, 29 of 30 and 17 of 20 | R44 |
+| Line and branch coverage | 90% | 100% of lines and branches with the two benches beside the top-level bench; 99.7% of each by the top-level bench alone | R44 |
 
 ## Open items
 
-- `signoff run --release` was not run on R39. On R25 it failed on the
+- Revision B fails `make clock-check`'s `trunk/spacing` on 4 of 10,863
+  trunk segments: `clknet_trunk_1_19`, `clknet_group_32` and
+  `clknet_group_36` lie 0.216 um from wires that revision B's ECO routed,
+  where the rule asks for 0.42 um (sign-off's DRC passes). The ECO's routing
+  now leaves a held clock wire at the LEF spacing wherever a shape of it lies
+  within 5 um of a routed net's pin, which R44 needed at the ready clock mux,
+  but it drops the wider spacing over the whole shape, not only within those
+  5 um. The base's ECO routed 4 nets and kept the rule. Not yet rebuilt.
+- `signoff run --release` was not run on R44. On R25 it failed on the
   `top_layer` item alone, since the release bars allow no open row.
-- The capture-mode port skew is 0.397 ns on revision B against a limit of
-  0.5 ns (R37: 0.220 ns), since the test-mode clocks' port registers no
-  longer share the depth of `clk`'s tree.
-- The hold repair is the resizer's at every corner and mode, as before. The
-  fall from 2,782 to 1,191 hold and delay cells comes from the tree's
-  shallower unshared insertion; `make hold-analysis` was not run on R39's
-  databases, so the classes are R37's (runs/c30_clock_structure.rst).
-- The ECO's held-wire routing stops when a trunk net lies in the way, and a
-  balance chain on the top trunk net stopped trial T19's ECO there. R39's
-  ECO balance added no buffer.
+- The tests of this release's three repairs are in two chip benches beside
+  the top-level bench (`[[extra_bench]]`, doc/verification.rst), which
+  sign-off does not count at a release. The top-level bench and its cases
+  are held unchanged, and it has its twelve runs.
+- The clock stage still hangs a bypass mux's clk input from the net above
+  its nearest leaf, which may lie below a clock gate; the ECO stage moves
+  such an input (the ready clock's in R44). The route stage's diodes can
+  leave a pin over the antenna rule, which the ECO stage then buffers (one
+  in R44).
+- Release 1.5 was built by R42 to routing and by R44 from the ECO stage on,
+  in one clone, and not by one run from an empty folder (Release 1.5).
+- `scan_en`'s window rests on the test program, which `make scan-sim`
+  asserts in the bench's tester, as it does the capture-mode output strobe;
+  no production test program was run.
+- The hold repair is the resizer's at every corner and mode, as before, and
+  `make hold-analysis` was not run on R44's databases.
+- The ECO's held-wire routing stops when a held trunk wire lies in the way of
+  a routed net, away from that net's pins.
 - The ECO stage leaves a setup miss on sign-off's extraction to sign-off,
   since its resizing crashed, and revision B's post-route repair only buffers
   new nets over a slew or load limit (doc/releases.rst).
 - Revision B's `DROPPED` and `REPORTS_DROPPED` reach 0xFFFF only in the unit
   benches, since the top-level bench would need 1.6 million stimulus words,
   and `MALFORMED` and `TRUNCATED` only in `reset_chip`'s capture-mode part.
-- The capture-mode output budget rests on the test program strobing outputs
-  only after the last capture pulse, which `make scan-sim` asserts in the
-  bench's tester, not in a production test program.
 - Three mutants survive, each with a proof in tb/formal that it changes
   nothing the pins show (doc/verification.rst).
 - The hand-off Liberty models have no arcs for the output port and
-  `tx_ready` (doc/integration.rst).
+  `tx_ready` (doc/integration.rst), and `make handoff` was not run on R44.
 - The SRAMs have no -40 C view, so their -55 C view stands in at the fast
   corner, and their Liberty's `A_DOUT` max_capacitance unit is worked round
   in a build copy (flow/scripts/corners.tcl).
@@ -207,7 +236,7 @@ configurations with revision B's counter unit benches, the flow through
 global placement with its checks for unconstrained endpoints, constraints
 that match nothing, illegal macros and unconnected supplies in every mode,
 `signoff run --early` on the placed database and `make check-floorplan`. It
-took 8 minutes from a clean clone at 3ff861a.
+took 8 minutes from a clean clone at 09df9d9, with an empty HOME.
 
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` is the release run. It builds
 the base and revision B to GDS, runs `signoff run` on signoff/tympanum.toml
@@ -219,7 +248,7 @@ configuration. Each script has a deliberate fault under `[[fault]]`.
 | Target | Checks |
 |---|---|
 | `make reset-sim` | four-state reset in Icarus: no control output unknown after reset |
-| `make scan-sim` | a shift through all eight chains on the placed netlist, and capture pulses with the test program's timing, whose assertions hold the capture constraints' two-period output path; on revision B, the copy's script (eco/revb/scan.patch) on the ECO's final database, whose chains hold the hold repair's delay cells |
+| `make scan-sim` | a shift through all eight chains on the placed netlist, and capture pulses with the test program's timing, whose assertions hold the capture constraints' two-period output path and `scan_en`'s window in shift and capture; on revision B, the copy's script (eco/revb/scan.patch) on the ECO's final database, whose chains hold the hold repair's delay cells |
 | `make clock-check` | insertion delay per clock and skew against 0.40 ns; `clk`'s latest arrival against its goal, and the cells from the clk pad to every register against theirs, with each depth's cell and wire delays; the trunk's rule, its routed widths and its spacing to other nets (narrowing within 5 um of a pin counted as taper), a net into a clock gate's clock pin counting as trunk; `clk`'s sinks by group |
 | `make em-check` | every core supply wire and via at 1.25 times the workload current against half its LEF DC limit, from sign-off's per-segment currents |
 | `make layer-check` | no signal or clock wire or via above Metal5; port pins above it only on bond pads |
