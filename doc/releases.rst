@@ -15,7 +15,7 @@ their own records in runs/.
 ======= ==================================== === ========== =========== ==================================================================
 Release Configuration                        Run Built from Recorded in Verdicts
 ======= ==================================== === ========== =========== ==================================================================
-1.5     revision B, three RTL repairs and    R44 9446ffa    see below   SIGNOFF OPEN on both configurations, ``top_layer`` row alone;
+1.5     revision B, three RTL repairs and    R44 9446ffa    d4acab9     SIGNOFF OPEN on both configurations, ``top_layer`` row alone;
         ``scan_en`` timed                                                   revision B fails ``make clock-check``'s ``trunk/spacing``
 1.4     revision B, clock tree by structure  R39 3ee61fc    cfeca81     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
 1.3     revision B on a leaner clock network R37 fea1743    f237147     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
