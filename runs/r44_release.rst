@@ -26,11 +26,14 @@ script passed on the base. On revision B all passed but ``clock-check``::
   FAIL trunk/spacing: 4 of 10863 trunk wire segments closer than twice the minimum spacing to another net's shape (236 closer only at pin access, to shapes within 5.0 um of a pin of their net): clknet_trunk_1_19 Metal2 0.216 um at 2164.04 507.16 from a wire of u_core.count_dropped\[3\], clknet_trunk_1_19 Metal2 0.216 um at 2166.92 503.80 from a wire of eco_revb_net_373, clknet_group_32 Metal4 0.216 um at 2267.24 505.06 from a wire of net12408
 
 Revision B's ECO routed new nets next to those trunk wires at the LEF
-spacing. 9446ffa drops a held clock shape's wider spacing over the whole
-shape once any part of it lies within 5 um of a routed net's pin, where it
-was meant to drop it within those 5 um alone. The base's ECO, with 4 routed
-nets, kept the rule. The next step is to cut the grown obstruction around
-each pin window, and to rebuild from the ECO stage.
+spacing. The base's ECO, with 4 routed nets, kept the rule. 9446ffa drops a
+held clock shape's wider spacing over the whole shape once any part of it
+lies within 5 um of a routed net's pin. Trial T26 ran the ECO stages again
+on R44's routed database with the grown shape cut only around those pins,
+and ``make clock-check`` on its revision B found the same 4 segments and one
+more (``u_core.clk_div8``, 0.216 um from ``eco_revb_net_357``), so that
+exemption is not the cause, and the cause is not found yet. T26's change
+was not kept.
 
 ==================================== ================== ==================
 Figure                               Base               Revision B

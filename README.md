@@ -189,11 +189,11 @@ releases' figures are in doc/releases.rst and runs/runs.csv.
 - Revision B fails `make clock-check`'s `trunk/spacing` on 4 of 10,863
   trunk segments: `clknet_trunk_1_19`, `clknet_group_32` and
   `clknet_group_36` lie 0.216 um from wires that revision B's ECO routed,
-  where the rule asks for 0.42 um (sign-off's DRC passes). The ECO's routing
-  now leaves a held clock wire at the LEF spacing wherever a shape of it lies
-  within 5 um of a routed net's pin, which R44 needed at the ready clock mux,
-  but it drops the wider spacing over the whole shape, not only within those
-  5 um. The base's ECO routed 4 nets and kept the rule. Not yet rebuilt.
+  where the rule asks for 0.42 um (sign-off's DRC passes). The base's ECO
+  routed 4 nets and kept the rule. The ECO's routing leaves a held clock
+  shape at the LEF spacing when it lies within 5 um of a routed net's pin,
+  but trial T26, which kept the wider spacing outside those 5 um, still left
+  the same 4 segments and one more, so the cause is not found yet.
 - `signoff run --release` was not run on R44. On R25 it failed on the
   `top_layer` item alone, since the release bars allow no open row.
 - The tests of this release's three repairs are in two chip benches beside
