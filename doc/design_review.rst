@@ -62,7 +62,7 @@ now runs directly, and it held.
        cells picks five or six lanes. A round serves one reference, so a
        set still takes four rounds while the extra lanes idle, and lane 1
        would take channels 1 and 6 in different rows at opposite ends.
-       Three lanes take 3,120 cycles and leave 208 for a report step that
+       Three lanes take 3,104 cycles and leave 224 for a report step that
        can need 960.
      - serious
      - ``LANES`` is 4. If the cell count lands off 31,000 the planned size

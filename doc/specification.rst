@@ -138,15 +138,16 @@ Round Reference   Lane ``l`` takes channel   Detectors fed
 3     1 (down)    ``l + 4``                  ``l + 12``
 ===== =========== ========================== ===============
 
-A round takes ``L`` cycles of taps plus 8 cycles of pipeline fill and drain,
-so a set takes ``4(L + 8) = 4L + 32`` cycles, 2,080 at ``L`` = 512. Lane
+The four rounds issue their taps back to back, and round ``r``'s magnitudes
+reach its detectors in cycle ``(r + 1)L + 31`` of the set, counting the take
+as cycle 0, so a set takes ``4L + 32`` cycles, 2,080 at ``L`` = 512. Lane
 ``l`` only ever reads history ``l`` and history ``l + 4``, which is what
 lets it sit between the two in the floorplan.
 
 ``LANES`` = 4 is chosen for these reasons (Tympanum-CDA design review, R4).
 
 * Three lanes need ceil(8/3) = 3 rounds per reference, six rounds in all,
-  6 x (512 + 8) = 3,120 cycles. That leaves 208 of the 3,328 cycles, less
+  6 x 512 + 32 = 3,104 cycles. That leaves 224 of the 3,328 cycles, less
   than one report step of sixteen reports, so every window close would
   push sets into the one-set queue.
 * Five or six lanes still need ceil(8/5) = ceil(8/6) = 2 rounds per
