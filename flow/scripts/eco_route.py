@@ -9,7 +9,8 @@
 # those out, and without them R26 and trial B10 left six shorts between new wires and
 # held nets' patches that the scratch router could not see. A held wire of a clock trunk grows
 # by one minimum spacing on each side, so that new wires keep the trunk rule's double
-# spacing. The new wires are then appended to the changed nets of the placed database.
+# spacing, except near the trunk net's own pins. The new wires are then appended to the
+# changed nets of the placed database.
 #
 # The router picks a pin's access point before it looks at obstructions, so a pin
 # whose every access lies under a held wire ends in a short. Each such short names the
@@ -41,9 +42,11 @@ THREADS = os.environ.get("THREADS", "8")
 PASSES = 10
 PASS_ITERATIONS = 3
 ANTENNA_MARGIN = 20
-# a pin's reach for the held clock wires' spacing, and the grid that finds pins (dbu)
-PIN_REACH = 5000
-PIN_CELL = 20000
+# A held clock wire keeps its plain outline within this distance (dbu) of a pin box of
+# its own net, on both axes. A new wire that comes closer than twice the spacing to the
+# wire there lies within 3 + 0.21 um of that pin on each axis, at most 4.54 um away,
+# inside make clock-check's 5 um taper.
+PIN_REACH = 3000
 # On trial T23 one net still broke its cumulative area ratio (238 against 200) after
 # the first round of diodes, so the diodes get up to three rounds.
 ANTENNA_ROUNDS = 3
@@ -80,37 +83,38 @@ def route_pass(nets_file, pass_dir, iterations):
     dbu = block.getDbUnitsPerMicron()
     with open(nets_file) as handle:
         changed = {line.strip() for line in handle if line.strip()}
-    pin_points = []
     for name in changed:
         net = block.findNet(name)
         if net is None:
             fail(f"net {name} is not in {INPUT_DB}")
-        for iterm in net.getITerms():
-            found, x, y = iterm.getAvgXY()
-            if found:
-                pin_points.append((x, y))
         if net.getWire() is not None:
             odb.dbWire.destroy(net.getWire())
 
     # held wires as obstructions
     # The scratch copy may drop nets of cells and nets that the flow marked dont_touch.
     # A held net with a non-default rule keeps its wider spacing as a grown obstruction,
-    # except within 5 um of a routed net's pin: a clock mux has both clock inputs
-    # 0.2 um apart, and in runs R40 and R44 the grown shape of the held input left the
-    # routed one no legal access (two Metal2 spacing markers that no pass cleared).
-    # make clock-check takes a trunk's narrowing within 5 um of a pin as its taper.
-    pin_cells = {}
-    for x, y in pin_points:
-        pin_cells.setdefault((x // PIN_CELL, y // PIN_CELL), []).append((x, y))
-
-    def near_pin(x0, y0, x1, y1):
-        x0, y0, x1, y1 = x0 - PIN_REACH, y0 - PIN_REACH, x1 + PIN_REACH, y1 + PIN_REACH
-        for cell_x in range(x0 // PIN_CELL, x1 // PIN_CELL + 1):
-            for cell_y in range(y0 // PIN_CELL, y1 // PIN_CELL + 1):
-                for x, y in pin_cells.get((cell_x, cell_y), ()):
-                    if x0 <= x <= x1 and y0 <= y <= y1:
-                        return True
-        return False
+    # except within PIN_REACH of its own pins, where make clock-check takes a narrowing
+    # as the trunk's taper: a clock mux has both clock inputs 0.2 um apart, and in runs
+    # R40 and R44 the grown shape of the held input left the routed one no legal access
+    # (two Metal2 spacing markers that no pass cleared).
+    def grown_pieces(box, windows):
+        pieces = [box]
+        for wx0, wy0, wx1, wy1 in windows:
+            kept = []
+            for x0, y0, x1, y1 in pieces:
+                if wx0 >= x1 or wx1 <= x0 or wy0 >= y1 or wy1 <= y0:
+                    kept.append((x0, y0, x1, y1))
+                    continue
+                if x0 < wx0:
+                    kept.append((x0, y0, wx0, y1))
+                if wx1 < x1:
+                    kept.append((wx1, y0, x1, y1))
+                if y0 < wy0:
+                    kept.append((max(x0, wx0), y0, min(x1, wx1), wy0))
+                if wy1 < y1:
+                    kept.append((max(x0, wx0), wy1, min(x1, wx1), y1))
+            pieces = kept
+        return pieces
 
     for inst in block.getInsts():
         inst.setDoNotTouch(False)
@@ -121,11 +125,18 @@ def route_pass(nets_file, pass_dir, iterations):
         wire = net.getWire()
         if wire is not None:
             clock = net.getNonDefaultRule() is not None
+            windows = []
+            if clock:
+                for iterm in net.getITerms():
+                    box = iterm.getBBox()
+                    windows.append((box.xMin() - PIN_REACH, box.yMin() - PIN_REACH,
+                                    box.xMax() + PIN_REACH, box.yMax() + PIN_REACH))
             for layer, x0, y0, x1, y1 in wire_shapes(wire):
-                grow = layer.getSpacing() if net.getNonDefaultRule() is not None and layer.getType() == "ROUTING" else 0
-                if grow and near_pin(x0, y0, x1, y1):
-                    grow = 0
-                odb.dbObstruction.create(block, layer, x0 - grow, y0 - grow, x1 + grow, y1 + grow)
+                odb.dbObstruction.create(block, layer, x0, y0, x1, y1)
+                grow = layer.getSpacing() if clock and layer.getType() == "ROUTING" else 0
+                if grow:
+                    for piece in grown_pieces((x0 - grow, y0 - grow, x1 + grow, y1 + grow), windows):
+                        odb.dbObstruction.create(block, layer, *piece)
                 held_shapes.append((layer.getName(), x0, y0, x1, y1, net.getName(), clock))
         net.setDoNotTouch(False)
         odb.dbNet.destroy(net)
