@@ -31,9 +31,10 @@ held clock shape's wider spacing over the whole shape once any part of it
 lies within 5 um of a routed net's pin. Trial T26 ran the ECO stages again
 on R44's routed database with the grown shape cut only around those pins,
 and ``make clock-check`` on its revision B found the same 4 segments and one
-more (``u_core.clk_div8``, 0.216 um from ``eco_revb_net_357``), so that
-exemption is not the cause, and the cause is not found yet. T26's change
-was not kept.
+more (``u_core.clk_div8``, 0.216 um from ``eco_revb_net_357``). T26's change
+was not kept. Trial T27 (runs/t27_trunk_spacing.rst) found the cause: both
+variants exempted the spacing around the routed nets' pins, where the check
+exempts only the trunk net's own.
 
 ==================================== ================== ==================
 Figure                               Base               Revision B
