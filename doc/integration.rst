@@ -14,17 +14,16 @@ THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone at commit 015c083, and
 from the project's checks and ``make handoff`` on its final database. The
 design is not signed off (see the README).
 
-Release 1.2 is revision B, run R27 (``make signoff THREADS=8
-SIGNOFF_ARGS=--record`` from a clean clone at commit 583a48f). Its views
-come from ``make handoff RUN=R27`` on revision B's final database, which
-passed in 20 s and wrote 367 MB to ``build/revb/handoff``, with the
-manifest naming the database (sha256 8ce0f68e...9a3f100e), the GDS
-(6853bda4...6a32ee2) and sign-off's OPEN verdict on them. Revision B
-changes no pin, pad, supply or clock tree cell (sign-off's frozen check),
-and its own figures at the pins are in doc/releases.rst (release 1.2): ``clk`` reaches its
-registers 2.912 to 3.281 ns after the pad at the slow corner, and R27's
-port skew is 0.350 ns. The other R25 figures below were not taken again
-on revision B.
+Release 1.6, the current release, is revision B, run R45 (``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone at commit 14d9231). Its
+views come from ``make handoff RUN=R45`` on revision B's final database,
+which passed in 23 s and wrote 361 MB to ``build/revb/handoff``, with the
+manifest naming the database (sha256 109ad72e...c3cc49e), the GDS
+(649d8ae9...c471833) and sign-off's OPEN verdict on them. Revision B
+changes no pin, pad, supply or clock tree cell (sign-off's frozen check).
+On R45 ``clk`` reaches its registers 1.467 to 1.817 ns after the pad at the
+slow corner and the capture-mode port skew is 0.321 ns (README, Targets and
+results). The other R25 figures below were not taken again on revision B.
 
 Supplies
 --------
@@ -239,19 +238,19 @@ A few things about the views are not obvious.
   and ``*C_UNIT 0.88 PF``), and a reader that ignores the unit gets
   nominal capacitance.
 
-On R25 the target took 26 s, with four OpenROAD sessions in parallel, and
-wrote 365 MB. The folder ``work/`` keeps each session's log and time.
+On R45 the target took 23 s, with four OpenROAD sessions in parallel, and
+wrote 361 MB. The folder ``work/`` keeps each session's log and time.
 
 =============================================== ========================
-File                                            Bytes, R25
+File                                            Bytes, R45
 =============================================== ========================
-``gds/tympanum.gds``                            212,191,548
+``gds/tympanum.gds``                            210,787,276
 ``lef/tympanum.lef``                            6,447
-``netlist/tympanum.physical.v``                 14,792,637
-``netlist/tympanum.v``                          7,765,337
-``liberty/tympanum_<corner>.lib``, each         11,515 to 11,520
-``spef/tympanum_<corner>.spef``, each           49,028,832 to 49,028,835
-``sdc/``, five files                            7,694
+``netlist/tympanum.physical.v``                 14,176,478
+``netlist/tympanum.v``                          7,008,063
+``liberty/tympanum_<corner>.lib``, each         11,506 to 11,509
+``spef/tympanum_<corner>.spef``, each           48,422,904 to 48,422,907
+``sdc/``, five files                            8,947
 =============================================== ========================
 
 R25's models read, at the slow corner, a ``clk`` insertion of 2.95 to

@@ -1,7 +1,7 @@
 Tympanum-CDA releases
 =====================
 
-Tympanum-CDA has had six releases. Each up to 1.4 is one run of ``make
+Tympanum-CDA has had seven releases. Each but 1.5 is one run of ``make
 signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone, with an empty
 build folder and an empty HOME, at the commit named below, which is the
 commit to build that release from. Release 1.5 was built in one clone by two
@@ -15,6 +15,8 @@ their own records in runs/.
 ======= ==================================== === ========== =========== ==================================================================
 Release Configuration                        Run Built from Recorded in Verdicts
 ======= ==================================== === ========== =========== ==================================================================
+1.6     revision B, trunk spacing kept by    R45 14d9231    see README  SIGNOFF OPEN on both configurations, ``top_layer`` row alone
+        the ECO's routing
 1.5     revision B, three RTL repairs and    R44 9446ffa    d4acab9     SIGNOFF OPEN on both configurations, ``top_layer`` row alone;
         ``scan_en`` timed                                                   revision B fails ``make clock-check``'s ``trunk/spacing``
 1.4     revision B, clock tree by structure  R39 3ee61fc    cfeca81     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
@@ -31,10 +33,9 @@ run's figures into the README, the records and runs/signoff.csv.
 Release 1.5 (revision B, three RTL repairs and scan_en timed)
 --------------------------------------------------------------
 
-Release 1.5 is revision B, run R44, built from 9446ffa. Its verdicts,
-checksums and targets are in the README. It repairs three faults of the RTL
-on both revisions: the receiver FIFO is written on the ``rx_clk`` edge that
-samples the pins, a status report takes every field in one cycle, and every
+Release 1.5 is revision B, run R44, built from 9446ffa. It repairs three
+faults of the RTL on both revisions: the receiver FIFO is written on the
+``rx_clk`` edge that samples the pins, a status report takes every field in one cycle, and every
 detector clear ends the report step. ``scan_en`` is timed in shift and
 capture, its tree is ``sg13g2_buf_4`` throughout and the gate clones have a
 tree of their own. The runs that led to it are trials T22 to T25 and runs
@@ -47,6 +48,85 @@ build folder and HOME. R43 (b3af1e1) and R44 (9446ffa) continued in that
 clone from the ECO stage, since no input of the stages up to routing changed
 between those commits, which the stage hashes confirmed. Release 1.5 is the
 first release not built by one run from an empty folder.
+
+Its GDS is ``build/revb/6_final.gds`` of R44 (sha256 753f7c48...f1819b1,
+from ``build/revb/6_final.odb``, sha256 a519371f...9874d0d); the base's GDS
+is 10b856f2...c78b6aa. Both verdicts are SIGNOFF OPEN with the
+``top_layer`` tool row alone open: 29 groups pass on the base (gate
+simulation 24 of 24, goals 7 of 7, faults 13 of 13) and 30 on revision B
+(frozen 7 of 7, goals 11 of 11). Every project script passed on the base.
+On revision B all passed but ``make clock-check``, whose ``trunk/spacing``
+item failed on 4 of 10,863 trunk segments, 0.216 um from wires that its ECO
+had routed, since that ECO's routing gave up a trunk wire's doubled spacing
+near the routed nets' pins (runs/t27_trunk_spacing.rst). Revision B's ECO
+added 541 cells, removed 240 and rerouted 915 nets. ``make handoff``,
+``make hold-analysis`` and ``signoff run --release`` were not run on R44.
+
+Release 1.5 against release 1.4, both revision B, sign-off's figures unless a
+row names a project script. Setup and hold in shift and capture include
+``scan_en``'s paths, which release 1.4 held by case analysis.
+
+================================================ ======================== ========================
+Figure                                           R39 (release 1.4)        R44 (release 1.5)
+================================================ ======================== ========================
+Power at the workload, typical (mW)              31.44                    31.95
+Power, clock group (mW)                          8.50                     8.80
+Power, sequential group (mW)                     14.71                    14.96
+Power, combinational group (mW)                  4.37                     4.34
+Power, macro group (mW)                          1.19                     1.19
+Power, pad group (mW)                            2.67                     2.67
+``clk`` arrival, slow, ``make clock-check`` (ns) 1.452 to 1.810           1.467 to 1.817
+``clk`` skew, slow, ``make clock-check`` (ns)    0.358                    0.350
+clock trunk nets (with the rule)                 566                      599
+Setup, func (ns, slow / typical / fast)          +0.248 / +1.891 / +2.521 +0.289 / +1.990 / +2.612
+Setup, shift                                     +2.841 / +4.603 / +5.631 +2.746 / +4.597 / +5.666
+Setup, capture                                   +0.248 / +1.541 / +1.497 +0.289 / +0.889 / +1.080
+Hold, every mode                                 +0.171 / +0.117 / +0.068 +0.185 / +0.092 / +0.050
+Port skew, capture, slow (ns)                    0.397                    0.318
+Clock slew, typical (ps)                         103                      108
+Static IR drop, VDD (%)                          0.163                    0.168
+Wire length (m)                                  2.887                    2.879
+Cell area (um2)                                  768,779                  777,049
+Placed cells                                     43,645                   43,568
+================================================ ======================== ========================
+
+Cells by kind (``make cell-kinds``):
+
+=============================================== ============== ======== ==============
+Kind                                            R39 revision B R44 base R44 revision B
+=============================================== ============== ======== ==============
+logic from synthesis                            34,000         34,200   33,964
+scan enable tree                                938            942      942
+scan enable tree, gate clones                   0              23       23
+scan lock-up latches                            62             63       63
+tie cells                                       1,262          1,266    1,266
+SRAM input buffers                              68             80       80
+repair buffers, timing-driven placement         3,197          3,193    3,189
+clock tree, builder's other buffers             65             63       63
+clk trunk buffers                               38             50       50
+clk group buffers                               232            239      239
+clk group heads, ungated                        39             49       49
+clock tree, builder's leaf buffers              1,209          1,214    1,214
+clock tree, builder's dummy loads               0              0        0
+clock gate clones                               156            153      153
+clock leaf buffers for cut-off sinks            0              0        0
+rx_clk register subtree balance                 5              6        6
+clk delay balance                               7              13       13
+hold and delay cells                            1,191          1,190    1,190
+repair buffers, repair_design and repair_timing 0              302      302
+antenna diodes                                  259            219      220
+buffers ahead of antenna pins                   0              1        1
+revision B ECO, new cone gates                  421            0        400
+revision B ECO, tie cells                       0              0        0
+revision B ECO, isolation buffers               102            0        103
+revision B ECO, repair buffers                  44             0        38
+placed cells                                    43,645         43,266   43,568
+fill                                            100,067        99,587   99,578
+decap                                           0              0        0
+taps                                            0              0        0
+SRAMs                                           10             10       10
+pad ring (pads, corners, fillers, bond pads)    282            282      282
+=============================================== ============== ======== ==============
 
 Release 1.4 (revision B, clock tree by structure)
 -------------------------------------------------

@@ -10,76 +10,58 @@ arrival times with a time-scale seed back to the host on a second byte-wide
 port. It is one flat block in IHP SG13G2 with a 49-pad ring, ten SRAMs and
 about 45,000 standard cells as routed, clocked at 133.12 MHz.
 
-![Routed layout of revision B in run R44, release 1.5](doc/routed.png)
+![Routed layout of revision B in run R45, release 1.6](doc/routed.png)
 
-The picture is revision B's final database in run R44, release 1.5 (`make
+The picture is revision B's final database in run R45, release 1.6 (`make
 picture-revb`), on the floorplan of every release: core 2,524.8 x 1,073.5 um
 in a 3,245 x 1,797 um die, the history SRAMs in two rows with the 640 um lane
 band between them, the coefficient and report memories in the south band.
 Earlier releases and their runs are in [doc/releases.rst](doc/releases.rst).
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is revision B, run R44, built from 9446ffa. It repairs three
-faults of release 1.4's RTL on both revisions and times `scan_en` in shift
-and capture, in a new layout on the same floorplan, pins, outline and
-limits:
+Release 1.6 is revision B, run R45, built from 14d9231 by one run of `make
+signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone with an empty
+build folder and an empty HOME (2 h 25 min, runs/r45_release.rst). It has
+release 1.5's RTL, constraints, floorplan, pins, outline and limits: the
+receiver FIFO takes the pins on the `rx_clk` edge that samples them, a
+status report takes every field in one cycle, every detector clear ends the
+report step, and `scan_en` is timed in shift and capture (doc/releases.rst,
+release 1.5). In its layout the ECO's routing keeps every new wire at twice
+the minimum spacing from a clock trunk wire, except within 3 um of that
+trunk net's own pins, so both configurations meet the trunk rule.
 
-- The receiver FIFO takes the input pins on the `rx_clk` edge that samples
-  them, so a packet acts within 7 `clk` cycles of the edge that takes its
-  last byte, with `rx_clk` stopped after it (doc/interface.rst, Input port).
-- A status report takes every field in the cycle its first word is written
-  (Status report).
-- Every detector clear ends the report step and drops the reports that it
-  has not written (Peak detection).
-- `scan_en` is timed from its pad to every scan flop, clock gate and scan
-  output multiplexer in `shift` and `capture`, in the tester window that
-  doc/integration.rst gives (Tester). Its tree is `sg13g2_buf_4`
-  throughout, and the gate clones take it through a tree of their own.
-- `clk`'s groups and first trunk level keep to one side of every SRAM, as
-  its leaves did. The ECO stage buffers a pin that the route stage's
-  diodes leave over the antenna rule, moves a bypass mux input that hangs
-  below a clock gate, and routes next to a held clock wire's pins at the
-  LEF spacing.
+**GDS to tape out: `build/revb/6_final.gds` of R45** (sha256 649d8ae9...c471833, from
+`build/revb/6_final.odb`, sha256 109ad72e...c3cc49e).
 
-R42 built synthesis to routing from a clean clone at 024a6be with an empty
-build folder and HOME. R43 and R44 moved that clone to b3af1e1 and then
-9446ffa, whose inputs to every stage up to routing are the same, and ran
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` from the ECO stage on. So
-release 1.5 was not built by one run from an empty folder as the earlier
-releases were. The records are runs/r40_release_candidate.rst to
-runs/r44_release.rst.
+The GDS writer stores no write time. The base's GDS is 8e6fd44c...97d1404.
+`make handoff RUN=R45` wrote revision B's hand-off views (doc/integration.rst,
+Hand-off views) in 23 s, with sign-off's OPEN verdict on that database in
+their manifest.
 
-**GDS to tape out: `build/revb/6_final.gds` of R44** (sha256 753f7c48...f1819b1, from
-`build/revb/6_final.odb`, sha256 a519371f...9874d0d).
-
-The GDS writer stores no write time. The base's GDS is 10b856f2...c78b6aa.
-
-Both verdicts of R44 are **SIGNOFF OPEN**, each with sign-off's `top_layer`
+Both verdicts of R45 are **SIGNOFF OPEN**, each with sign-off's `top_layer`
 item alone open, the `tool:` row of signoff/pending (Tools, below).
 **Neither is signed off**, since only SIGNOFF PASS is.
 
 - Base: 29 groups pass, gate simulation (24 of 24), slack (57 of 57),
   clocks (21 of 21), electrical (28 of 28), DRC, LVS (26 of 26), antenna,
-  IR, goals (7 of 7) and faults (13 of 13, the new `late_scan_en_rise`
-  among them) among them.
+  IR, goals (7 of 7) and faults (13 of 13) among them.
 - Revision B: 30 groups pass, frozen (7 of 7), goals (11 of 11), equiv,
   rtl, bench, gate simulation, coverage and mutants on revision B's
   sources, DRC and LVS among them. Its ECO added 541 cells, removed 240 and
-  rerouted 915 nets, within the goals of `make revb-frozen` on R44's
-  netlist step (553, 240 and 968).
+  rerouted 917 nets, within the goals of signoff/tympanum_revb_frozen.toml
+  (553, 240 and 968).
 - The power goals hold on both: revision B draws 31.95 mW at the workload
   at the typical corner (at most 32.75) and 8.80 mW in the clock group (at
   most 9.90); the base 31.94 and 8.79 mW.
-- Every project script passes on the base: `reset-sim`, `scan-sim` (with
-  the `scan_en` window), `clock-check`, `em-check`, `layer-check`,
-  `check-floorplan`, `pad-check` and `cell-kinds`. On revision B all pass
-  but `clock-check`, whose `trunk/spacing` item fails on 4 of 10,863 trunk
-  segments (Open items).
-- `clk` arrives 1.467 to 1.818 ns after the pad at the slow corner (0.350 ns
-  of skew, `make clock-check` on the base), with 13 delay-balance buffers and
-  1,190 hold and delay cells.
-- The record group was not applicable, since `--record` wrote R44's figures
+- Every project script passes on both configurations: `reset-sim`,
+  `scan-sim` (with the `scan_en` window), `clock-check`, `em-check`,
+  `layer-check`, `check-floorplan`, `pad-check`, `cell-kinds`, and
+  `revb-wire-check` on revision B.
+- `clk` arrives 1.467 to 1.817 ns after the pad at the slow corner (0.350 ns
+  of skew, `make clock-check` on revision B), with 13 delay-balance buffers
+  and 1,190 hold and delay cells.
+- The record group was not applicable, since `--record` wrote R45's figures
   to the clone's runs/signoff.csv; those rows are now the project's.
 
 Revision B makes the status report's four error counters hold at 0xFFFF
@@ -88,132 +70,90 @@ ECO on the base's routed database, with its sources as patches in eco/revb,
 and leaves every pin, the clock tree and every kept cell where they were
 (runs/b1_revision_b_eco.rst).
 
-Release 1.5 against release 1.4, both revision B, sign-off's figures unless
+Release 1.6 against release 1.5, both revision B, sign-off's figures unless
 a row names a project script:
 
-| Figure | R39 (release 1.4) | R44 (release 1.5) |
+| Figure | R44 (release 1.5) | R45 (release 1.6) |
 |---|---|---|
-| Power at the workload, typical (mW) | 31.44 | 31.95 |
-| &nbsp;&nbsp;clock group (mW) | 8.50 | 8.80 |
-| &nbsp;&nbsp;sequential group (mW) | 14.71 | 14.96 |
-| &nbsp;&nbsp;combinational group (mW) | 4.37 | 4.34 |
-| &nbsp;&nbsp;macro group (mW) | 1.19 | 1.19 |
-| &nbsp;&nbsp;pad group (mW) | 2.67 | 2.67 |
-| `clk` arrival, slow, `make clock-check` (ns) | 1.452 to 1.810 | 1.467 to 1.817 |
-| `clk` skew, slow, `make clock-check` (ns) | 0.358 | 0.350 |
-| clock trunk nets (with the rule) | 566 | 599 |
-| Setup, func (ns, slow / typical / fast) | +0.248 / +1.891 / +2.521 | +0.289 / +1.990 / +2.612 |
-| Setup, shift | +2.841 / +4.603 / +5.631 | +2.746 / +4.597 / +5.666 |
-| Setup, capture | +0.248 / +1.541 / +1.497 | +0.289 / +0.889 / +1.080 |
-| Hold, every mode | +0.171 / +0.117 / +0.068 | +0.185 / +0.092 / +0.050 |
-| Port skew, capture, slow (ns) | 0.397 | 0.318 |
-| Clock slew, typical (ps) | 103 | 108 |
-| Static IR drop, VDD (%) | 0.163 | 0.168 |
-| Wire length (m) | 2.887 | 2.879 |
-| Cell area (um2) | 768,779 | 777,049 |
-| Placed cells | 43,645 | 43,568 |
+| Power at the workload, typical (mW) | 31.95 | 31.95 |
+| &nbsp;&nbsp;clock group (mW) | 8.80 | 8.80 |
+| `clk` arrival, slow, `make clock-check` (ns) | 1.467 to 1.817 | 1.467 to 1.817 |
+| trunk segments closer than twice the minimum spacing, `make clock-check` | 4 of 10,863 | 0 of 10,867 |
+| Setup, func (ns, slow / typical / fast) | +0.289 / +1.990 / +2.612 | +0.285 / +1.989 / +2.612 |
+| Setup, shift | +2.746 / +4.597 / +5.666 | +2.754 / +4.604 / +5.670 |
+| Setup, capture | +0.289 / +0.889 / +1.080 | +0.284 / +0.889 / +1.080 |
+| Hold, every mode | +0.185 / +0.092 / +0.050 | +0.185 / +0.092 / +0.050 |
+| Port skew, capture, slow (ns) | 0.318 | 0.321 |
+| Clock slew, typical (ps) | 108 | 108 |
+| Static IR drop, VDD (%) | 0.168 | 0.168 |
+| Wire length (m) | 2.879 | 2.880 |
+| Cell area (um2) | 777,049 | 777,044 |
+| Placed cells | 43,568 | 43,567 |
+| nets rerouted by revision B's ECO | 915 | 917 |
 
-Setup and hold in shift and capture now include `scan_en`'s paths, which
-release 1.4 held by case analysis. Cells by kind (`make cell-kinds`):
-
-| Kind | R39 revision B | R44 base | R44 revision B |
-|---|---|---|---|
-| logic from synthesis | 34,000 | 34,200 | 33,964 |
-| scan enable tree | 938 | 942 | 942 |
-| scan enable tree, gate clones | 0 | 23 | 23 |
-| scan lock-up latches | 62 | 63 | 63 |
-| tie cells | 1,262 | 1,266 | 1,266 |
-| SRAM input buffers | 68 | 80 | 80 |
-| repair buffers, timing-driven placement | 3,197 | 3,193 | 3,189 |
-| clock tree, builder's other buffers | 65 | 63 | 63 |
-| clk trunk buffers | 38 | 50 | 50 |
-| clk group buffers | 232 | 239 | 239 |
-| clk group heads, ungated | 39 | 49 | 49 |
-| clock tree, builder's leaf buffers | 1,209 | 1,214 | 1,214 |
-| clock tree, builder's dummy loads | 0 | 0 | 0 |
-| clock gate clones | 156 | 153 | 153 |
-| clock leaf buffers for cut-off sinks | 0 | 0 | 0 |
-| rx_clk register subtree balance | 5 | 6 | 6 |
-| clk delay balance | 7 | 13 | 13 |
-| hold and delay cells | 1,191 | 1,190 | 1,190 |
-| repair buffers, repair_design and repair_timing | 0 | 302 | 302 |
-| antenna diodes | 259 | 219 | 220 |
-| buffers ahead of antenna pins | 0 | 1 | 1 |
-| revision B ECO, new cone gates | 421 | 0 | 400 |
-| revision B ECO, tie cells | 0 | 0 | 0 |
-| revision B ECO, isolation buffers | 102 | 0 | 103 |
-| revision B ECO, repair buffers | 44 | 0 | 38 |
-| placed cells | 43,645 | 43,266 | 43,568 |
-| fill | 100,067 | 99,587 | 99,578 |
-| decap | 0 | 0 | 0 |
-| taps | 0 | 0 | 0 |
-| SRAMs | 10 | 10 | 10 |
-| pad ring (pads, corners, fillers, bond pads) | 282 | 282 | 282 |
+Cells by kind (`make cell-kinds`) in R45 are release 1.5's but for revision
+B's antenna diodes, 219 in place of 220: on the base 43,266 placed cells,
+34,200 of them logic from synthesis, 1,214 leaf buffers, 239 group buffers,
+50 trunk buffers, 153 gate clones, 13 delay-balance buffers, 1,190 hold and
+delay cells and 219 antenna diodes; revision B adds 400 new cone gates, 103
+isolation buffers and 38 repair buffers and removes 236 synthesized cells
+and 4 repair buffers (doc/releases.rst gives the full table for R44).
 
 ## Targets and results
 
-Figures are sign-off's on revision B, the release, in run R44 (commit
-9446ffa) unless the row names one of the project's checks. The earlier
+Figures are sign-off's on revision B, the release, in run R45 (commit
+14d9231) unless the row names one of the project's checks. The earlier
 releases' figures are in doc/releases.rst and runs/runs.csv.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput, `correlator_cycles` at L = 512 | at most 3,328 | 2080 | sign-off bench, R44 |
-| Setup, func | no negative slack | +0.289 / +1.990 / +2.612 ns (slow / typical / fast) | R44 |
-| Setup, shift | no negative slack | +2.746 / +4.597 / +5.666 ns (slow / typical / fast), `scan_en` included | R44 |
-| Setup, capture | no negative slack | +0.289 / +0.889 / +1.080 ns (slow / typical / fast), `scan_en` included | R44 |
-| Hold, func | no negative slack | +0.185 / +0.092 / +0.050 ns (slow / typical / fast) | R44 |
-| Hold, shift and capture | no negative slack | +0.185 / +0.092 / +0.050 ns in each mode (slow / typical / fast) | R44 |
-| Recovery and removal | no negative slack | met | R44 |
-| Slew, load and fanout | within Liberty's limits | met | R44 |
-| Clock slew | at most 0.150 ns at the typical corner | 108 ps worst | R44 |
-| Port skew | at most 0.5 ns (capture, slow corner) | 0.318 ns over 6,530 port registers, every scan flop among them through `scan_en` | R44 |
-| Antennas | no violation | none | R44 |
-| DRC (kit's decks) | clean | clean: 0 markers from the kit's decks and density; the GDS matches the database | R44 |
-| LVS | clean | 26 of 26 items, SRAM and pad cells as black boxes | R44 |
-| Power at the workload | first estimate 60 mW | 31.95 mW (clock 8.80 mW, pads 2.67 mW, SRAMs 1.19 mW) at the typical corner; release 1.4 drew 31.44 mW | R44 |
-| Static IR drop per rail at the workload | at most 1.6% (2% at 1.25 times) | VDD 2.01 mV (0.168%) at the workload | R44 |
-| Supply wires and vias at 1.25 x workload current | at most half the LEF DC limit | worst 22.01% of the LEF limit (VDD Metal1); `make em-check` passes | R44, `make em-check` |
-| Clock root and trunk nets | twice minimum width and spacing | 599 trunk nets carry the rule; 0 of 10,863 trunk segments narrower than twice the LEF minimum away from pins; on revision B 4 segments lie 0.216 um from an ECO-routed net (the base: 0) | R44, `make clock-check` |
-| Clock skew at the slow corner | at most 0.40 ns a clock | `clk` 0.350 ns (1.467 to 1.817 ns), `rx_clk` 0.169 ns, `clk_div8` 0.022 ns, `clk_div8_ready` 0.070 ns | R44, `make clock-check` |
-| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (`make layer-check`); sign-off's item counts the bond pads' TopMetal2 | R44 |
-| Outline at RTL freeze | 52%, die 5.77 to 5.84 mm2 | core 2,524.8 x 1,073.5 um, die 3,245 x 1,797 um (5.831 mm2); utilization is judged on the base's placed database | R44 |
-| Cells | 40,000 planned as placed (ABC's buffers and fill left out), 62,000 ceiling | 43,568 placed, 34,288 of them logic (sign-off's `logic_cells`); the base has 43,266; cell area 777,049 um2 | R44 |
-| Scan chains | 8, balanced, lock-up latches between trees | 8 chains of 816 or 817 flops, `make scan-sim` passes on the final database: 6,798 bits through 8 chains, 40 strobed outputs in 4 captures, within `scan_en`'s window | R44 |
-| Bench, gate level | the same reports from random and all-ones starts | 12 tests from three seeds and all-ones, on revision B's synthesized netlist and the ECO's final netlist | R44 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control with the two benches beside the top-level bench; by the top-level bench alone, which binds at a release, 29 of 30 and 17 of 20 | R44 |
-| Line and branch coverage | 90% | 100% of lines and branches with the two benches beside the top-level bench; 99.7% of each by the top-level bench alone | R44 |
+| Throughput, `correlator_cycles` at L = 512 | at most 3,328 | 2080 | sign-off bench, R45 |
+| Setup, func | no negative slack | +0.285 / +1.989 / +2.612 ns (slow / typical / fast) | R45 |
+| Setup, shift | no negative slack | +2.754 / +4.604 / +5.670 ns (slow / typical / fast), `scan_en` included | R45 |
+| Setup, capture | no negative slack | +0.284 / +0.889 / +1.080 ns (slow / typical / fast), `scan_en` included | R45 |
+| Hold, func | no negative slack | +0.185 / +0.092 / +0.050 ns (slow / typical / fast) | R45 |
+| Hold, shift and capture | no negative slack | +0.185 / +0.092 / +0.050 ns in each mode (slow / typical / fast) | R45 |
+| Recovery and removal | no negative slack | met | R45 |
+| Slew, load and fanout | within Liberty's limits | met | R45 |
+| Clock slew | at most 0.150 ns at the typical corner | 108 ps worst | R45 |
+| Port skew | at most 0.5 ns (capture, slow corner) | 0.321 ns over 6,530 port registers, every scan flop among them through `scan_en` | R45 |
+| Antennas | no violation | none | R45 |
+| DRC (kit's decks) | clean | clean: 0 markers from the kit's decks and density; the GDS matches the database | R45 |
+| LVS | clean | 26 of 26 items, SRAM and pad cells as black boxes | R45 |
+| Power at the workload | first estimate 60 mW | 31.95 mW (clock 8.80 mW, pads 2.67 mW, SRAMs 1.19 mW) at the typical corner, as release 1.5 | R45 |
+| Static IR drop per rail at the workload | at most 1.6% (2% at 1.25 times) | VDD 2.01 mV (0.168%) at the workload | R45 |
+| Supply wires and vias at 1.25 x workload current | at most half the LEF DC limit | worst 22.01% of the LEF limit (VDD Metal1); `make em-check` passes | R45, `make em-check` |
+| Clock root and trunk nets | twice minimum width and spacing | 599 trunk nets carry the rule; of 10,867 trunk segments, 0 narrower than twice the LEF minimum and 0 closer than twice the minimum spacing to another net away from pins, on both configurations | R45, `make clock-check` |
+| Clock skew at the slow corner | at most 0.40 ns a clock | `clk` 0.350 ns (1.467 to 1.817 ns), `rx_clk` 0.169 ns, `clk_div8` 0.022 ns, `clk_div8_ready` 0.073 ns | R45, `make clock-check` |
+| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (`make layer-check`); sign-off's item counts the bond pads' TopMetal2 | R45 |
+| Outline at RTL freeze | 52%, die 5.77 to 5.84 mm2 | core 2,524.8 x 1,073.5 um, die 3,245 x 1,797 um (5.831 mm2); utilization is judged on the base's placed database | R45 |
+| Cells | 40,000 planned as placed (ABC's buffers and fill left out), 62,000 ceiling | 43,567 placed, 34,288 of them logic (sign-off's `logic_cells`); the base has 43,266; cell area 777,044 um2 | R45 |
+| Scan chains | 8, balanced, lock-up latches between trees | 8 chains of 816 or 817 flops, `make scan-sim` passes on the final database: 6,798 bits through 8 chains, 40 strobed outputs in 4 captures, within `scan_en`'s window | R45 |
+| Bench, gate level | the same reports from random and all-ones starts | 12 tests from three seeds and all-ones, on revision B's synthesized netlist and the ECO's final netlist | R45 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control with the two benches beside the top-level bench (R45); by the top-level bench alone, which binds at a release, 29 of 30 and 17 of 20 (R44) | R45, R44 |
+| Line and branch coverage | 90% | 100% of lines and branches with the two benches beside the top-level bench (R45); 99.7% of each by the top-level bench alone (R44) | R45, R44 |
 
 ## Open items
 
-- Revision B fails `make clock-check`'s `trunk/spacing` on 4 of 10,863
-  trunk segments: `clknet_trunk_1_19`, `clknet_group_32` and
-  `clknet_group_36` lie 0.216 um from wires that revision B's ECO routed,
-  where the rule asks for 0.42 um (sign-off's DRC passes). The base's ECO
-  routed 4 nets and kept the rule. The ECO's routing leaves a held clock
-  shape at the LEF spacing when it lies within 5 um of a routed net's pin,
-  but trial T26, which kept the wider spacing outside those 5 um, still left
-  the same 4 segments and one more, so the cause is not found yet.
 - `signoff run --release` was not run on R44. On R25 it failed on the
   `top_layer` item alone, since the release bars allow no open row.
-- The tests of this release's three repairs are in two chip benches beside
+- The tests of release 1.5's three repairs are in two chip benches beside
   the top-level bench (`[[extra_bench]]`, doc/verification.rst), which
   sign-off does not count at a release. The top-level bench and its cases
   are held unchanged, and it has its twelve runs.
 - The clock stage still hangs a bypass mux's clk input from the net above
   its nearest leaf, which may lie below a clock gate; the ECO stage moves
-  such an input (the ready clock's in R44). The route stage's diodes can
+  such an input (the ready clock's in R45). The route stage's diodes can
   leave a pin over the antenna rule, which the ECO stage then buffers (one
-  in R44).
-- Release 1.5 was built by R42 to routing and by R44 from the ECO stage on,
-  in one clone, and not by one run from an empty folder (Release 1.5).
+  in R45).
 - `scan_en`'s window rests on the test program, which `make scan-sim`
   asserts in the bench's tester, as it does the capture-mode output strobe;
   no production test program was run.
 - The hold repair is the resizer's at every corner and mode, as before, and
-  `make hold-analysis` was not run on R44's databases.
-- The ECO's held-wire routing stops when a held trunk wire lies in the way of
-  a routed net, away from that net's pins.
+  `make hold-analysis` was not run on R45's databases.
+- The ECO's held-wire routing stops when a held trunk wire, or the doubled
+  spacing that it keeps away from its own pins, lies in the way of a routed
+  net; R45's ECO met none.
 - The ECO stage leaves a setup miss on sign-off's extraction to sign-off,
   since its resizing crashed, and revision B's post-route repair only buffers
   new nets over a slew or load limit (doc/releases.rst).
@@ -223,7 +163,7 @@ releases' figures are in doc/releases.rst and runs/runs.csv.
 - Three mutants survive, each with a proof in tb/formal that it changes
   nothing the pins show (doc/verification.rst).
 - The hand-off Liberty models have no arcs for the output port and
-  `tx_ready` (doc/integration.rst), and `make handoff` was not run on R44.
+  `tx_ready` (doc/integration.rst).
 - The SRAMs have no -40 C view, so their -55 C view stands in at the fast
   corner, and their Liberty's `A_DOUT` max_capacitance unit is worked round
   in a build copy (flow/scripts/corners.tcl).
@@ -236,7 +176,7 @@ configurations with revision B's counter unit benches, the flow through
 global placement with its checks for unconstrained endpoints, constraints
 that match nothing, illegal macros and unconnected supplies in every mode,
 `signoff run --early` on the placed database and `make check-floorplan`. It
-took 8 minutes from a clean clone at 09df9d9, with an empty HOME.
+took 9 minutes from a clean clone at 4123425, with an empty HOME.
 
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` is the release run. It builds
 the base and revision B to GDS, runs `signoff run` on signoff/tympanum.toml
@@ -259,8 +199,9 @@ configuration. Each script has a deliberate fault under `[[fault]]`.
 
 The stages are `make synth`, `floorplan`, `power`, `place`, `cts`, `route`,
 `eco`, `final` and `gds` for the base, and `make revb` for revision B. A
-stage runs again only when its inputs change. From synthesis to GDS the flow
-took 57 minutes on 8 threads in R25, 42 of them in the route stage. After
+stage runs again only when its inputs change. In R45, on 8 threads, the
+base reached GDS after 70 minutes, 56 of them in the route stage, and
+revision B after 81. After
 `make signoff`, `make handoff RUN=name` builds the hand-off views of
 doc/integration.rst, and `make picture-ir` and `make power-corners` the
 figures of doc/power_integrity.rst, on revision B by default. `make
@@ -275,8 +216,8 @@ power, insertion and hold cells down from its sign-off run
   judge the design, a row of signoff/pending whose reason starts with `tool:`
   names the project's check that stands in. Today that is only sign-off's
   `top_layer` item, which counts the 29 chip ports on the bond pads'
-  TopMetal2 as routing (signoff 1.6d still does), with `make layer-check` in
-  its place.
+  TopMetal2 as routing (signoff 1.6d still does in R45), with `make
+  layer-check` in its place.
 - OpenROAD with OpenSTA, Yosys with `read_slang`, KLayout, Icarus Verilog,
   Verilator 5, GNU make, and SymbiYosys with Yices for tb/formal.
 - Python 3 with numpy and pytest, `jq` and `patch`, which .ci/run installs.
