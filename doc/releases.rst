@@ -15,7 +15,7 @@ their own records in runs/.
 ======= ==================================== === ========== =========== ==================================================================
 Release Configuration                        Run Built from Recorded in Verdicts
 ======= ==================================== === ========== =========== ==================================================================
-1.6     revision B, trunk spacing kept by    R45 14d9231    see README  SIGNOFF OPEN on both configurations, ``top_layer`` row alone
+1.6     revision B, trunk spacing kept by    R45 14d9231    27c5bf7     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
         the ECO's routing
 1.5     revision B, three RTL repairs and    R44 9446ffa    d4acab9     SIGNOFF OPEN on both configurations, ``top_layer`` row alone;
         ``scan_en`` timed                                                   revision B fails ``make clock-check``'s ``trunk/spacing``
