@@ -60,4 +60,15 @@ slow corner is 4 ps below R44's (+0.289 ns); that path was not read.
 ``build/revb/handoff``; its manifest names the database (sha256
 109ad72e...c3cc49e), commit 14d9231 and sign-off's OPEN verdict on this
 database, GDS and constraints. ``make hold-analysis`` was not run.
+
+After the run, ``signoff run signoff/tympanum_revb.toml --release --out
+build/signoff_revb_release`` ran in the clone on revision B's final
+database (15 minutes)::
+
+  SIGNOFF FAIL tympanum_revb (not signed off): 31 passed; failed: routing; not applicable: rebuilt, levels
+
+The ``top_layer`` item alone failed, since the release bars take no pending
+row. Record passed 17 of 17 against R45's rows in runs/signoff.csv. Its DRC
+noted that the kit's extra rules were not run, since the design has over
+10,000 cells.
 runs/reports/r45_signoff.txt holds excerpts of the run's output.

@@ -135,8 +135,11 @@ releases' figures are in doc/releases.rst and runs/runs.csv.
 
 ## Open items
 
-- `signoff run --release` was not run on R44. On R25 it failed on the
-  `top_layer` item alone, since the release bars allow no open row.
+- `signoff run signoff/tympanum_revb.toml --release` on R45's revision B
+  gives SIGNOFF FAIL on the `top_layer` item alone, since the release bars
+  allow no open row: 31 groups pass, record (17 of 17 against R45's rows in
+  runs/signoff.csv) among them. Its DRC notes that the kit's extra rules
+  were not run, since the design has over 10,000 cells.
 - The tests of release 1.5's three repairs are in two chip benches beside
   the top-level bench (`[[extra_bench]]`, doc/verification.rst), which
   sign-off does not count at a release. The top-level bench and its cases
