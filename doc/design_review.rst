@@ -63,7 +63,7 @@ now runs directly, and it held.
        set still takes four rounds while the extra lanes idle, and lane 1
        would take channels 1 and 6 in different rows at opposite ends.
        Three lanes take 3,104 cycles and leave 224 for a report step that
-       can need 960.
+       can need 50 + 40n cycles for n reports, 690 for sixteen.
      - serious
      - ``LANES`` is 4. If the cell count lands off 31,000 the planned size
        is corrected and the reason recorded, and no lane is added.

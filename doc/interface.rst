@@ -225,6 +225,8 @@ candidate, and one lobe is never reported twice.
 
 When a window closes, the report step runs once all sixteen correlations of
 the set are done.
+It writes its ``k``-th report within ``50 + 40k`` ``clk`` cycles of the set's
+last cycle and ends within ``50 + 40n`` cycles of it, for ``n`` reports.
 It takes the detectors in the order channel 0 to 7, and for each channel its
 up-chirp (reference 0) and down-chirp (reference 1) detectors in the order
 given under Scale seed.

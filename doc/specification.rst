@@ -163,11 +163,12 @@ Cycle budget per sample set
 
 Samples arrive every 133.12 MHz / 40 kHz = 3,328 cycles. The correlator
 takes 4L + 32 = 2,080 of them at ``L`` = 512, which leaves 1,248 cycles. A
-report step at a window close takes at most 60 cycles per report, 960 cycles
-for all sixteen, so even the set that closes a window finishes within
-2,080 + 960 = 3,040 cycles, 288 short of the next sample. At ``L`` = 512 a
-set therefore waits only behind a host that sends sets in bursts or behind a
-reference load, and the one waiting slot absorbs that.
+report step at a window close takes at most ``50 + 40n`` cycles for ``n``
+reports (Tympanum-CDA interface, Peak detection), 690 for all sixteen, so
+even the set that closes a window finishes within 2,080 + 690 = 2,770
+cycles, 558 short of the next sample. At ``L`` = 512 a set therefore waits
+only behind a host that sends sets in bursts or behind a reference load, and
+the one waiting slot absorbs that.
 
 Configuration costs the correlator nothing, because the receiver parses
 packets while the lanes run. The input port carries 26 MHz / 40 kHz = 650

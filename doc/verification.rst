@@ -22,12 +22,12 @@ reports dropped for want of room are predicted.
 Most outcomes do not depend on timing. Where one does, the model works in
 nanoseconds with the figures the specification gives: a set completes in the
 chip at most 7 ``clk`` cycles after the rising edge of ``rx_clk`` that takes its
-last byte, a
-set takes ``4L + 32`` cycles in the correlator, a report step takes at most 60
-cycles per report, and the output port sends one byte per 60.096 ns. The
-generator runs every case in sixteen timing corners, in which the input port,
-``sync``, the core and the output port each run early or late by 250 ns
-beyond their stated latency. Every corner must give the same reports, so every
+last byte, a set takes ``4L + 32`` cycles in the correlator, a report step
+writes its ``k``-th report within ``50 + 40k`` cycles of the set's last cycle
+and ends within ``50 + 40n`` for ``n`` reports, and the output port sends one
+byte per 60.096 ns. The generator runs every case in sixteen timing corners,
+in which the input port, ``sync``, the core and the output port each run
+early or late by 250 ns beyond their stated latency. Every corner must give the same reports, so every
 race in a case is at least 500 ns from its boundary. The model also refuses a
 stimulus whose outcome the specification leaves free: a status request while a
 set is in progress or waiting, a ``THRESHOLD`` or ``WINDOW`` write during a

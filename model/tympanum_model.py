@@ -204,6 +204,11 @@ class DetectorBank:
         return reports
 
 
+def report_step_ns(count):
+    """Latest time of a report step's count-th report, and of the end of a step of count reports."""
+    return (50 + 40 * count) * CLK_NS
+
+
 # Timing corners
 
 @dataclass(frozen=True)
@@ -358,11 +363,10 @@ class Chip:
 
         reports = self.detectors.report_step(self.registers[NOMINAL], self.registers[TOLERANCE])
         self.report_busy = True
-        step = 60 * CLK_NS
         late = self.corner.core > 0
         for index, report in enumerate(reports):
-            self.schedule(time + ((index + 1) * step + MARGIN_NS if late else 0.0), "report_write", report)
-        self.report_end = time + ((len(reports) + 1) * step + MARGIN_NS if late else 0.0)
+            self.schedule(time + (report_step_ns(index + 1) + MARGIN_NS if late else 0.0), "report_write", report)
+        self.report_end = time + (report_step_ns(len(reports)) + MARGIN_NS if late else 0.0)
         self.report_start = time
         self.schedule(self.report_end, "report_step_end")
 
