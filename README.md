@@ -219,8 +219,8 @@ power, insertion and hold cells down from its sign-off run
   judge the design, a row of signoff/pending whose reason starts with `tool:`
   names the project's check that stands in. Today that is only sign-off's
   `top_layer` item, which counts the 29 chip ports on the bond pads'
-  TopMetal2 as routing (signoff 1.6d still does in R45), with `make
-  layer-check` in its place.
+  TopMetal2 as routing (signoff 1.6d still does, on R45's database again
+  on 2026-12-27), with `make layer-check` in its place.
 - OpenROAD with OpenSTA, Yosys with `read_slang`, KLayout, Icarus Verilog,
   Verilator 5, GNU make, and SymbiYosys with Yices for tb/formal.
 - Python 3 with numpy and pytest, `jq` and `patch`, which .ci/run installs.
