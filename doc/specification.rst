@@ -691,7 +691,7 @@ Power
 ============================== ============= ============ =============
 Grid element                   Layer         Width (um)   Pitch (um)
 ============================== ============= ============ =============
-core ring, one per rail        TopMetal1,    10           2 spacing
+core ring, one per rail        TopMetal1,    10           5 spacing
                                TopMetal2
 vertical straps                TopMetal1     6            75.6
 horizontal straps              TopMetal2     6            75.6
@@ -699,7 +699,10 @@ followpins                     Metal1        0.44         every row
 stripes over the SRAMs         Metal5        2            20
 ============================== ============= ============ =============
 
-The ring is fed by the twelve core supply pads. Over the SRAMs the Metal5
+The two rings lie 5 um apart, since their sides run parallel along the whole
+core and the kit's rule TM2.bR (SG13G2 layout rules, section 5.25 TopMetal2)
+asks 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than
+50 um. The ring is fed by the twelve core supply pads. Over the SRAMs the Metal5
 stripes cross the macros' upright Metal4 supply pins and join the TopMetal1
 straps. Signals use Metal1 to Metal5.
 

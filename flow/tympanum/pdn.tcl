@@ -16,8 +16,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core ring on the pad ring's supply rails
 # The pads' obstructions cover TopMetal1, so every connection to a pad is made on TopMetal2.
+# The two rings' north and south sides run parallel on TopMetal2 along the whole core, and
+# the kit's TM2.bR (SG13G2 layout rules, section 5.25 TopMetal2) asks 5.0 um beside a line
+# wider than 5.0 um over a run of more than 50 um, so the rings lie 5.0 um apart.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 -core_offsets 4.5 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 4.5 \
   -connect_to_pads -connect_to_pad_layers TopMetal2
 
 # rails and straps
