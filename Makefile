@@ -221,16 +221,16 @@ FORCE:
 # continuous integration
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: ci model-check tm2-check-test signoff-ci signoff-ci-revb signoff-early check-floorplan
+.PHONY: ci model-check wide-space-test signoff-ci signoff-ci-revb signoff-early check-floorplan
 
-ci: model-check tm2-check-test signoff-ci signoff-ci-revb ci-place signoff-early check-floorplan
+ci: model-check wide-space-test signoff-ci signoff-ci-revb ci-place signoff-early check-floorplan
 
 model-check:
 	python3 -m pytest -q model/test_model.py
 
-# the TopMetal2 check on small layouts that break TM2.bR and that meet it
-tm2-check-test:
-	python3 -m pytest -q tests/tm2/test_tm2_check.py
+# the wide-line space check on small layouts that break its rules and that meet them
+wide-space-test:
+	python3 -m pytest -q tests/wide_space/test_wide_space_check.py
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
@@ -299,18 +299,18 @@ layer-check:
 	  > $(CHECK_DIR)/layer_check.log 2>&1; grep -v '^\[' $(CHECK_DIR)/layer_check.log
 	@grep -q '^LAYER PASS' $(CHECK_DIR)/layer_check.log
 
-# TopMetal2 beside wide lines on the final GDS (the kit's TM2.bR, flow/scripts/tm2_check.py)
-# The target reads the GDS as it stands and does not rebuild it, so that a damaged copy
-# is checked as it is.
-TM2_GDS ?= $(RESULT_DIR)/6_final.gds
+# space beside wide metal lines on the final GDS, the kit's M1.e, M1.f, Mn.e, Mn.f and TM2.bR
+# (flow/scripts/wide_space_check.py). The target reads the GDS as it stands and does not
+# rebuild it, so that a damaged copy is checked as it is.
+WIDE_GDS ?= $(RESULT_DIR)/6_final.gds
 PYTHON_EXE ?= python3
 
-.PHONY: tm2-check
+.PHONY: wide-space-check
 
-tm2-check:
+wide-space-check:
 	@mkdir -p $(CHECK_DIR)
-	$(PYTHON_EXE) flow/scripts/tm2_check.py $(TM2_GDS) $(DESIGN) > $(CHECK_DIR)/tm2_check.log 2>&1; cat $(CHECK_DIR)/tm2_check.log
-	@grep -q '^TM2 PASS' $(CHECK_DIR)/tm2_check.log
+	$(PYTHON_EXE) flow/scripts/wide_space_check.py $(WIDE_GDS) $(DESIGN) > $(CHECK_DIR)/wide_space_check.log 2>&1; cat $(CHECK_DIR)/wide_space_check.log
+	@grep -q '^WIDE PASS' $(CHECK_DIR)/wide_space_check.log
 
 # scan shift through every chain
 # The target reads the placed database as it stands and does not rebuild it, so that a
@@ -331,7 +331,7 @@ scan-sim:
 # run whatever the command's verdict, and the target fails if either failed.
 # SIGNOFF_ARGS passes options to the command, such as --record after a change that
 # moves the recorded figures. The two revisions are signed off side by side.
-SIGNOFF_SCRIPTS := reset-sim scan-sim clock-check em-check layer-check tm2-check check-floorplan
+SIGNOFF_SCRIPTS := reset-sim scan-sim clock-check em-check layer-check wide-space-check check-floorplan
 
 .PHONY: signoff signoff-base signoff-revb
 
@@ -352,7 +352,7 @@ signoff-base: $(RESULT_DIR)/6_final.gds
 REVB_SCRIPT_ARGS = RESET_RTL="$(REVB_RTL)" RESET_TB=$(REVB_SRC)/tests/reset/tympanum_reset_tb.sv \
   SCAN_DB=$(REVB_DIR)/6_final.odb SCAN_OUT=$(REVB_DIR)/scan_sim SCAN_SCRIPT=$(REVB_SRC)/tests/scan/scan_sim.sh \
   CLOCK_DB_DIR=$(REVB_DIR) \
-  EM_DB=$(REVB_DIR)/6_final.odb EM_DIR=build/signoff_revb/ir LAYER_DB=$(REVB_DIR)/6_final.odb TM2_GDS=$(REVB_DIR)/6_final.gds \
+  EM_DB=$(REVB_DIR)/6_final.odb EM_DIR=build/signoff_revb/ir LAYER_DB=$(REVB_DIR)/6_final.odb WIDE_GDS=$(REVB_DIR)/6_final.gds \
   PAD_DB=$(REVB_DIR)/6_final.odb FLOORPLAN_DB=$(REVB_DIR)/6_final.odb FLOORPLAN_SKIP=utilization \
   CELL_KINDS_DB=$(REVB_DIR)/6_final.odb CELL_KINDS_REPORT=build/signoff_revb/report.json \
   ANALYSIS_DB=$(REVB_DIR)/6_final.odb ANALYSIS_SIGNOFF=build/signoff_revb \

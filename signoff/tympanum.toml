@@ -119,9 +119,9 @@ needs = ["build/tympanum/4_2_placed.odb", "build/tympanum/reports/scan_chains.tx
 # deliberate test bug: a 10 um TopMetal2 line 2.0 um beside the core supply ring's south side
 [[fault]]
 name = "topmetal2_line_beside_ring"
-build = "bash tests/faults/tm2_beside_ring.sh"
-command = "make tm2-check"
-says = "TM2 FAIL rule/TM2.bR"
+build = "bash tests/faults/wide_line_beside_ring.sh"
+command = "make wide-space-check"
+says = "WIDE FAIL rule/TM2.bR"
 needs = ["build/tympanum/6_final.gds"]
 
 # deliberate test bug: the tx_clk pad and the east edge's first VDD pad trade places

@@ -1,8 +1,8 @@
 """Deliberate test bug: a 10 um TopMetal2 line, 200 um long, 2.0 um beside the outer
-south side of the core supply ring in the final GDS, which the TopMetal2 check
+south side of the core supply ring in the final GDS, which the wide-line space check
 (TM2.bR) must catch.
 
-Usage: $PYTHON_EXE tm2_beside_ring.py GDS TOP (the GDS is written in place)
+Usage: $PYTHON_EXE wide_line_beside_ring.py GDS TOP (the GDS is written in place)
 """
 
 import sys

@@ -1,6 +1,0 @@
-#!/usr/bin/env bash
-# Deliberate test bug: a wide TopMetal2 line 2.0 um beside the core supply ring in the
-# final GDS (tests/faults/tm2_beside_ring.py).
-set -euo pipefail
-
-"${PYTHON_EXE:-python3}" tests/faults/tm2_beside_ring.py "${TM2_GDS:-build/tympanum/6_final.gds}" tympanum
