@@ -16,8 +16,8 @@ top = layout.cell(top_name)
 layer = layout.find_layer(134, 0)
 um = round(1 / layout.dbu)
 # the ring's outer south side: the lowest TopMetal2 shape of the top cell that runs
-# over 1,000 um east to west
-sides = [shape.bbox() for shape in top.shapes(layer).each() if shape.bbox().width() > 1000 * um]
+# over 1,000 um east to west and is 10 um wide (the seal ring's is narrower)
+sides = [box for box in (shape.bbox() for shape in top.shapes(layer).each()) if box.width() > 1000 * um and box.height() == 10 * um]
 if not sides:
     sys.exit(f"no TopMetal2 ring side in {top_name}")
 side = min(sides, key=lambda box: box.bottom)
