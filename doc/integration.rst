@@ -14,15 +14,15 @@ THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone at commit 015c083, and
 from the project's checks and ``make handoff`` on its final database. The
 design is not signed off (see the README).
 
-Release 1.6, the current release, is revision B, run R45 (``make signoff
-THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone at commit 14d9231). Its
-views come from ``make handoff RUN=R45`` on revision B's final database,
-which passed in 23 s and wrote 361 MB to ``build/revb/handoff``, with the
-manifest naming the database (sha256 109ad72e...c3cc49e), the GDS
-(649d8ae9...c471833) and sign-off's OPEN verdict on them. Revision B
+Release 1.7, the current release, is revision B, run R47 (``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone at commit a38cc95). Its
+views come from ``make handoff RUN=R47`` on revision B's final database,
+which passed in 16 s and wrote 361 MB to ``build/revb/handoff``, with the
+manifest naming the database (sha256 d2e40783...28f6a1b), the GDS
+(ffd0d4cc...82e30fb) and sign-off's OPEN verdict on them. Revision B
 changes no pin, pad, supply or clock tree cell (sign-off's frozen check).
-On R45 ``clk`` reaches its registers 1.467 to 1.817 ns after the pad at the
-slow corner and the capture-mode port skew is 0.321 ns (README, Targets and
+On R47 ``clk`` reaches its registers 1.472 to 1.795 ns after the pad at the
+slow corner and the capture-mode port skew is 0.416 ns (README, Targets and
 results). The other R25 figures below were not taken again on revision B.
 
 Supplies
@@ -238,18 +238,18 @@ A few things about the views are not obvious.
   and ``*C_UNIT 0.88 PF``), and a reader that ignores the unit gets
   nominal capacitance.
 
-On R45 the target took 23 s, with four OpenROAD sessions in parallel, and
+On R47 the target took 16 s, with four OpenROAD sessions in parallel, and
 wrote 361 MB. The folder ``work/`` keeps each session's log and time.
 
 =============================================== ========================
-File                                            Bytes, R45
+File                                            Bytes, R47
 =============================================== ========================
-``gds/tympanum.gds``                            210,787,276
+``gds/tympanum.gds``                            210,851,160
 ``lef/tympanum.lef``                            6,447
-``netlist/tympanum.physical.v``                 14,176,478
-``netlist/tympanum.v``                          7,008,063
+``netlist/tympanum.physical.v``                 14,173,636
+``netlist/tympanum.v``                          7,008,246
 ``liberty/tympanum_<corner>.lib``, each         11,506 to 11,509
-``spef/tympanum_<corner>.spef``, each           48,422,904 to 48,422,907
+``spef/tympanum_<corner>.spef``, each           48,460,492 to 48,460,495
 ``sdc/``, five files                            8,947
 =============================================== ========================
 

@@ -7,7 +7,12 @@ TopMetal1 straps running north to south and 6 um TopMetal2 straps running
 east to west at a 75.6 um pitch, and Metal1 followpins on every row. Over
 the SRAMs, 2 um Metal5 stripes cross the macros' Metal4 supply pins and join
 the TopMetal1 straps. The Tympanum-CDA specification, section Power, sizes
-the grid.
+the grid. The two rings, each 10 um wide, lie 5.0 um apart since release
+1.7, for the kit's rule TM2.bR; in run R25, whose figures follow, they lay
+2.0 um apart, with the outer ``VDD`` ring 3 um further in. Release 1.7's
+run R47 gives a static drop of 2.01 mV on ``VDD`` and a worst supply segment
+at 28.23% of its LEF limit at 1.25 times the workload (README, Targets and
+results); the figures below were not taken again on it.
 
 The specification's limits hold at 1.25 times the peak-workload power:
 

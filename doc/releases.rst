@@ -1,7 +1,7 @@
 Tympanum-CDA releases
 =====================
 
-Tympanum-CDA has had seven releases. Each but 1.5 is one run of ``make
+Tympanum-CDA has had eight releases. Each but 1.5 is one run of ``make
 signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone, with an empty
 build folder and an empty HOME, at the commit named below, which is the
 commit to build that release from. Release 1.5 was built in one clone by two
@@ -15,6 +15,8 @@ their own records in runs/.
 ======= ==================================== === ========== =========== ==================================================================
 Release Configuration                        Run Built from Recorded in Verdicts
 ======= ==================================== === ========== =========== ==================================================================
+1.7     revision B, core supply rings 5.0 um R47 a38cc95    pending     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
+        apart
 1.6     revision B, trunk spacing kept by    R45 14d9231    27c5bf7     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
         the ECO's routing
 1.5     revision B, three RTL repairs and    R44 9446ffa    d4acab9     SIGNOFF OPEN on both configurations, ``top_layer`` row alone;
@@ -29,6 +31,65 @@ Release Configuration                        Run Built from Recorded in Verdicts
 The commit a release is built from is the one that its run's row in
 runs/runs.csv gives. The "Recorded in" commit is the one that wrote the
 run's figures into the README, the records and runs/signoff.csv.
+
+Release 1.6 (revision B, trunk spacing kept by the ECO's routing)
+-----------------------------------------------------------------
+
+Release 1.6 is revision B, run R45, built from 14d9231 by one run of ``make
+signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone with an empty
+build folder and an empty HOME (2 h 25 min, runs/r45_release.rst). It has
+release 1.5's RTL, constraints, floorplan, pins, outline and limits. In its
+layout the ECO's routing keeps every new wire at twice the minimum spacing
+from a clock trunk wire, except within 3 um of that trunk net's own pins, so
+both configurations meet the trunk rule.
+
+Its GDS is ``build/revb/6_final.gds`` of R45 (sha256 649d8ae9...c471833,
+from ``build/revb/6_final.odb``, sha256 109ad72e...c3cc49e); the base's GDS
+is 8e6fd44c...97d1404. Both verdicts are SIGNOFF OPEN with the
+``top_layer`` tool row alone open: 29 groups pass on the base (gate
+simulation 24 of 24, slack 57 of 57, clocks 21 of 21, goals 7 of 7, faults
+13 of 13) and 30 on revision B (frozen 7 of 7, goals 11 of 11). Every
+project script passed on both configurations. Revision B's ECO added 541
+cells, removed 240 and rerouted 917 nets. ``make handoff RUN=R45`` passed;
+``make hold-analysis`` was not run. ``signoff run --release`` on revision B
+gave SIGNOFF FAIL on the ``top_layer`` item alone.
+
+Its core supply rings lie 2.0 um apart, and their north and south sides run
+parallel on TopMetal2 along the whole core, 10 um wide, so the layout breaks
+the kit's recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider than
+5.0 um over a parallel run of more than 50 um) at two places, (1622.40,
+347.38) and (1622.40, 1451.90). ``make wide-space-check`` finds these two on
+the power grid that 14d9231 draws, taken from the power stage's database
+alone; it was not run on R45's GDS. Sign-off's DRC passed on R45, since the
+kit's deck finds no such marker where both lines are wide (README, Open
+items). Release 1.7 moves the rings 5.0 um apart.
+
+Release 1.6 against release 1.5, both revision B, sign-off's figures unless
+a row names a project script:
+
+================================================ ======================== ========================
+Figure                                           R44 (release 1.5)        R45 (release 1.6)
+================================================ ======================== ========================
+Power at the workload, typical (mW)              31.95                    31.95
+Power, clock group (mW)                          8.80                     8.80
+``clk`` arrival, slow, ``make clock-check`` (ns) 1.467 to 1.817           1.467 to 1.817
+trunk segments closer than twice the minimum     4 of 10,863              0 of 10,867
+spacing, ``make clock-check``
+Setup, func (ns, slow / typical / fast)          +0.289 / +1.990 / +2.612 +0.285 / +1.989 / +2.612
+Setup, shift                                     +2.746 / +4.597 / +5.666 +2.754 / +4.604 / +5.670
+Setup, capture                                   +0.289 / +0.889 / +1.080 +0.284 / +0.889 / +1.080
+Hold, every mode                                 +0.185 / +0.092 / +0.050 +0.185 / +0.092 / +0.050
+Port skew, capture, slow (ns)                    0.318                    0.321
+Clock slew, typical (ps)                         108                      108
+Static IR drop, VDD (%)                          0.168                    0.168
+Wire length (m)                                  2.879                    2.880
+Cell area (um2)                                  777,049                  777,044
+Placed cells                                     43,568                   43,567
+nets rerouted by revision B's ECO                915                      917
+================================================ ======================== ========================
+
+Cells by kind (``make cell-kinds``) in R45 are release 1.5's but for
+revision B's antenna diodes, 219 in place of 220.
 
 Release 1.5 (revision B, three RTL repairs and scan_en timed)
 --------------------------------------------------------------

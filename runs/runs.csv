@@ -101,3 +101,5 @@ R44,2026-12-26,"9446ffa (R42's clone, from the ECO stage)",sign-off (release 1.5
 T26,2026-12-26,"9446ffa with the grown clock shapes cut only around routed pins (ECO stages on R44's routed database)",revision B ECO,,,,,,,,,,,,"revision B make clock-check trunk/spacing still fails: the same 4 segments as R44 and u_core.clk_div8 0.216 um from eco_revb_net_357; the change was not kept; runs/r44_release.rst"
 T27,2026-12-26,"14d9231 (ECO stages on R44's routed database)",ECO (base and revision B),,,,,,,,,,,0,"held trunk wires keep the doubled spacing except within 3 um of their own pins; revision B ECO routed 677 nets in 3 passes, no clock net in the way; make clock-check passes on both, trunk/spacing 0 of 10,867 segments (R44 revision B: 4 of 10,863); runs/t27_trunk_spacing.rst"
 R45,2026-12-26,14d9231,sign-off (release 1.6),43567,777044,,0.285,,2.754,0.284,,0.050,0,0,"release 1.6, one run from an empty build folder and HOME (2 h 25 min): both SIGNOFF OPEN on the top_layer tool row alone (29 and 30 groups pass, gatesim 24 of 24, faults 13 of 13); every project script passes on both; make clock-check trunk/spacing 0 of 10,867 segments on both; revision B 31.95 mW (clock group 8.80 mW); clk 1.467 to 1.817 ns; port skew 0.321 ns; make handoff passes; runs/r45_release.rst"
+R46,2026-12-27,cb321f1,GDS (trial),43240,774246,,,,,,,,,,"core supply rings 5.0 um apart; the release run was stopped after the base's GDS, with revision B in its ECO, since the deliberate fault, tried on that GDS, drew its line below the lowest long TopMetal2 shape, the seal ring's, rather than the core ring (a38cc95); the wide-space check of 3523e76 on its base GDS: no marker of M1.e, M1.f, Mn.e, Mn.f or TM2.bR, in 91 s; its base GDS is byte for byte R47's; runs/r47_release.rst"
+R47,2026-12-27,a38cc95,sign-off (release 1.7),43541,776966,,0.275,,2.653,0.274,,0.057,0,0,"release 1.7, one run from an empty build folder and HOME (1 h 26 min): core supply rings 5.0 um apart; both SIGNOFF OPEN on the top_layer tool row alone (29 and 30 groups pass, gatesim 24 of 24, faults 14 of 14); every project script passes on both, make wide-space-check no marker on either GDS; revision B 31.96 mW (clock group 8.81 mW); clk 1.472 to 1.795 ns; port skew 0.416 ns; make handoff passes; runs/r47_release.rst"
