@@ -102,4 +102,15 @@ segment were not read.
 d2e40783...28f6a1b), commit a38cc95 and sign-off's OPEN verdict on this
 database, GDS and constraints. ``make hold-analysis`` was not run.
 
+After the run, ``signoff run signoff/tympanum_revb.toml --release --out
+build/signoff_revb_release`` ran in the clone on revision B's final
+database (19 minutes)::
+
+  SIGNOFF FAIL tympanum_revb (not signed off): 31 passed; failed: routing; not applicable: rebuilt, levels
+
+The ``top_layer`` item alone failed, since the release bars take no pending
+row. Record passed 17 of 17 against R47's rows in runs/signoff.csv. Its DRC
+noted that the kit's extra rules were not run, since the design has over
+10,000 cells.
+
 runs/reports/r47_signoff.txt holds excerpts of the run's output.

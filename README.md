@@ -163,11 +163,12 @@ releases' figures are in doc/releases.rst and runs/runs.csv.
   space beside a 45-degree edge, are measured the same way against the
   layer's own edges and were not measured here. The kit's other rules rest
   on sign-off's run of its deck alone.
-- `signoff run signoff/tympanum_revb.toml --release` on R45's revision B
+- `signoff run signoff/tympanum_revb.toml --release` on R47's revision B
   gives SIGNOFF FAIL on the `top_layer` item alone, since the release bars
-  allow no open row: 31 groups pass, record (17 of 17 against R45's rows in
+  allow no open row: 31 groups pass, record (17 of 17 against R47's rows in
   runs/signoff.csv) among them. Its DRC notes that the kit's extra rules
-  were not run, since the design has over 10,000 cells.
+  were not run, since the design has over 10,000 cells; the release run's
+  own DRC (R47) ran them.
 - The tests of release 1.5's three repairs are in two chip benches beside
   the top-level bench (`[[extra_bench]]`, doc/verification.rst), which
   sign-off does not count at a release. The top-level bench and its cases
@@ -208,7 +209,7 @@ configurations with revision B's counter unit benches, the flow through
 global placement with its checks for unconstrained endpoints, constraints
 that match nothing, illegal macros and unconnected supplies in every mode,
 `signoff run --early` on the placed database and `make check-floorplan`. It
-took 9 minutes from a clean clone at 4123425, with an empty HOME.
+took 7 minutes from a clean clone at df9909e, with an empty HOME.
 
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` is the release run. It builds
 the base and revision B to GDS, runs `signoff run` on signoff/tympanum.toml
