@@ -15,7 +15,7 @@ their own records in runs/.
 ======= ==================================== === ========== =========== ==================================================================
 Release Configuration                        Run Built from Recorded in Verdicts
 ======= ==================================== === ========== =========== ==================================================================
-1.7     revision B, core supply rings 5.0 um R47 a38cc95    pending     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
+1.7     revision B, core supply rings 5.0 um R47 a38cc95    df9909e     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
         apart
 1.6     revision B, trunk spacing kept by    R45 14d9231    27c5bf7     SIGNOFF OPEN on both configurations, ``top_layer`` row alone
         the ECO's routing

@@ -24,14 +24,13 @@ Release 1.7 is revision B, run R47, built from a38cc95 by one run of `make
 signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone with an empty
 build folder and an empty HOME (1 h 26 min, runs/r47_release.rst). It has
 release 1.6's RTL, constraints, floorplan, pins, outline and limits. Its
-core supply rings lie 5.0 um apart, where release 1.6's lay 2.0 um apart:
-their north and south sides run parallel on TopMetal2 along the whole core,
-10 um wide, and the kit's recommended rule TM2.bR asks 5.0 um beside a
-TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um.
-Release 1.6 broke it at (1622.40, 347.38) and (1622.40, 1451.90). The inner
-ring stays 4.5 um from the core and the outer one moves 3 um out. `make
-wide-space-check`, new, measures TM2.bR and the kit's other rules for the
-space beside a wide line on the final GDS (Open items).
+core supply rings lie 5.0 um apart: their north and south sides run
+parallel on TopMetal2 along the whole core, 10 um wide, and the kit's
+recommended rule TM2.bR asks 5.0 um beside a TopMetal2 line wider than 5.0
+um over a parallel run of more than 50 um. The inner ring lies 4.5 um from
+the core. `make wide-space-check` measures TM2.bR and the kit's other rules
+for the space beside a wide line on the final GDS (Open items); release
+1.6's two TM2.bR markers are in doc/releases.rst.
 
 **GDS to tape out: `build/revb/6_final.gds` of R47** (sha256 ffd0d4cc...82e30fb, from
 `build/revb/6_final.odb`, sha256 d2e40783...28f6a1b).
@@ -154,15 +153,14 @@ releases' figures are in doc/releases.rst and runs/runs.csv.
   a wide line (M1.e, M1.f, Mn.e, Mn.f and the recommended TM2.bR) from the
   layer to its wide parts with shielding on, so it finds nothing where both
   lines are wide: two 10 um TopMetal2 lines 2.0 um apart, or two 0.40 um
-  Metal2 lines 0.22 um apart, give it no marker. Release 1.6's core supply
-  rings, 2.0 um apart, broke TM2.bR at (1622.40, 347.38) and (1622.40,
-  1451.90) with sign-off's DRC clean. `make wide-space-check` measures these
-  five rules with shielding off and stands in for them; it finds no marker
-  on R47's GDS of either configuration. It is the project's own reading of
-  the rules' text in the kit's rule values, and sign-off does not judge it. M1.i and Mn.i, the
-  space beside a 45-degree edge, are measured the same way against the
-  layer's own edges and were not measured here. The kit's other rules rest
-  on sign-off's run of its deck alone.
+  Metal2 lines 0.22 um apart, give it no marker. `make wide-space-check`
+  measures these five rules with shielding off and stands in for them; it
+  finds no marker on R47's GDS of either configuration, and `make
+  wide-space-test` holds it to such pairs. It is the project's reading of
+  the rules' text, with the kit's values, and sign-off does not judge it.
+  The deck measures M1.i and Mn.i, the space beside a 45-degree edge,
+  against the layer's own edges too; they were not measured here. The
+  kit's other rules rest on sign-off's run of its deck alone.
 - `signoff run signoff/tympanum_revb.toml --release` on R47's revision B
   gives SIGNOFF FAIL on the `top_layer` item alone, since the release bars
   allow no open row: 31 groups pass, record (17 of 17 against R47's rows in
